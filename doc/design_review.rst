@@ -1,0 +1,139 @@
+=========================
+Malanga-TOF design review
+=========================
+
+The plan was reviewed against the requirements before design work, and each
+fault found was worked through a concrete case. The table keeps the result.
+Runs named in the last column are runs of the top-level testbench.
+
+Review of the architecture
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - At full load with a marker every 1,024 cycles, each marker took a merge
+       slot and an output word. Events got 1,023 slots in 1,024, which is
+       117.39 M events/s against 117.5, and the link buffers filled after
+       about 18 ms.
+     - High
+     - The merge takes a marker in the same cycle as the oldest event. The
+       history is written at the merge edge and read one stage later. No word
+       is sent for a marker, and the newest pulse is readable on the ring.
+     - ``workload`` (``throughput_meps`` at least 117.5 with markers),
+       ``frames_masks`` (marker and event chosen in one cycle)
+   * - R2
+     - A link streams at 62.5 M events/s while BIST starts. ``A_MEN`` could be
+       high next to the ``BIST_EN`` change, which the datasheet forbids, and
+       the write pointer kept moving, so March data could leave as up to 512
+       false events per link.
+     - High
+     - BIST first holds every link buffer on both sides, asynchronously on the
+       link side so that a stopped link clock does not matter. ``BIST_EN``
+       changes 8 core cycles after every functional enable is low. The
+       buffers restart empty and the table is reloaded.
+     - ``bist`` with all links streaming and one link clock stopped, the SRAM
+       enable assertion in the wrappers, no word after BIST until new traffic
+   * - R3
+     - ``link0_rst_n`` falls 2 ns before a core edge while the merge is
+       choosing link 0. Head queue 0 clears in mid-cycle, the merge registers
+       capture a mix of two events, and link 1 loses or repeats one. The ring
+       reset had the same fault on the held address and data.
+     - High
+     - On the core side a link reset acts only through a two-flop
+       synchroniser, as a synchronous clear, and the merge masks the head from
+       the same edge. The ring reset clears the request flop and frame state
+       only.
+     - ``resets``, each link reset at random phases during four-link traffic,
+       every event of the other links exactly once
+   * - R4
+     - Two heads ``2^47`` ticks apart each compare older than the other. An
+       all-pairs select finds no winner and hangs, or two and merges them. A
+       head far in the future starves its link.
+     - High
+     - A tournament of pairwise compares gives exactly one winner for any
+       inputs. Heads outside the window around the newest pulse are dropped
+       and counted at transport.
+     - ``frames_masks``, heads ``2^47`` apart and far in the future,
+       ``WINDOW_COUNT`` checked, the other events delivered
+   * - R5
+     - Link 2's Gray drop count is 9 when ``link2_rst_n`` clears it. The core
+       adds (0 - 9) mod 16 = 7 drops that never happened.
+     - Medium
+     - The link's drop count is cleared only by the core reset.
+     - ``overflow``, ``LINK_DROPS`` read before and after a link reset that
+       follows overflow
+   * - R6
+     - Four heads arrive at one edge and leave one per cycle, so the fourth
+       reaches the port at edge 15. An unconditional 13-cycle check fails the
+       workload run.
+     - Medium
+     - The 13-cycle limit applies to an event that meets no older head, an
+       empty FIFO and ``out_ready`` high.
+     - ``latency`` (``latency_cycles`` at most 13)
+   * - R7
+     - With unit gates at the root of the strip, sinks 2.85 mm of wire away
+       see about 4 ns of insertion delay. The 5% derates on the unshared part
+       cost about 0.4 ns of the 0.6 ns limit, which leaves 0.2 ns to balance
+       ten subtrees of 1.2 to 4 ns.
+     - Medium
+     - An ungated, scripted trunk runs along the core band, with the unit
+       gates at its taps and the head queues on the merge's branch. The limit
+       is split into 0.25 ns of OCV and 0.35 ns of balance.
+     - Skew at the slow corner with derates, after clock tree synthesis and on
+       the routed design
+   * - R8
+     - Eight core chains of 700 flops hold 5,600, but the core has about 5,800
+       flops at a ``PULSE_DEPTH`` of 16 and about 6,900 at 32.
+     - Medium
+     - Sixteen chains, eleven of them in the core, each at most 700 flops.
+     - Scan shift simulation through every chain, chain lengths in the
+       floorplan and scan check
+   * - R9
+     - March on all 12 SRAMs at once draws about 72 mW in the SRAMs, 2.7 times
+       their full-load power, and the mesh estimate gives 2.2% drop on a grid
+       sized to 2% at 1.25 times full load.
+     - Medium
+     - BIST runs in two passes (banks, then link SRAMs) of about 40 mW each.
+     - ``bist`` on the final netlist, BIST power and drop figures
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - An output stall fills the buffers with events stamped before tick
+       10,000. Markers M1 (10,100) and M2 (11,189) arrive while the backlog
+       drains with no free merge cycle. The next event E (11,500) is issued
+       together with M1 alone, so it is stamped against M1 with a TOF of 1,400
+       instead of 311.
+     - High
+     - The merge also compares the second queued marker. If it too is not
+       after the event, M1 is taken alone and the event waits one cycle.
+     - ``backpressure``, which replays this case and expects TOF 311
+   * - S2
+     - An asynchronous core reset clears the table's address and enable flops
+       inside the SRAM's setup window, or changes the address before the write
+       enable during a ring write, and corrupts an entry. The table is only
+       reloaded after BIST.
+     - High
+     - The core reset is synchronised to ``core_clk`` on assertion as well,
+       so every change at the SRAM pins is timed. The table keeps its contents
+       through a core reset.
+     - ``resets`` (table read back after a core reset during traffic and a
+       ring write), timing of the reset paths in every mode

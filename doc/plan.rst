@@ -1,0 +1,936 @@
+=================
+Malanga-TOF plan
+=================
+
+Design
+======
+
+Malanga-TOF stamps each neutron event with its time of flight (TOF) and
+wavelength. Four detector links deliver 64-bit events on their own clocks. The
+block merges them in time order with the source-pulse markers from the timing
+receiver, finds the pulse that each event belongs to, reads the pixel's
+calibration entry and sends one 64-bit result word per core cycle to the output
+framer. It is one flat level, ``malanga_tof``, on IHP SG13G2 with the kit's
+SRAMs, and runs at 117.5 MHz (8.51 ns).
+
+The data flow is a single pipeline:
+
+* Each link writes its events into a 512-entry buffer of two 2-port SRAMs on
+  the link clock. The core reads the buffer head, checks it against the newest
+  pulse time and places it in a five-entry head queue at the merge.
+* The merge chooses the oldest of the four heads each cycle and takes pending
+  markers in the same cycle. A taken marker is written into the pulse history.
+* The pulse history returns the newest pulse not after the event and the pulse
+  before it. In parallel the calibration table returns the pixel's entry.
+* The compute stages resolve the frame, apply the mask, form TOF and
+  wavelength and write the word into a 16-entry output FIFO.
+* A register ring on its own clock gives access to the table, the counters,
+  the newest pulse and the memory BIST.
+
+The units, one module each, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Module
+     - Instance
+     - Job
+   * - ``tof_link_ingress``
+     - ``u_link0`` to ``u_link3``
+     - Link-side input register, buffer write, overflow, drop count. Core-side
+       read, capture, window check, head queue.
+   * - ``tof_merge``
+     - ``u_merge``
+     - Marker port register and queue, oldest-head choice, credit counter
+   * - ``tof_pulse_history``
+     - ``u_history``
+     - ``PULSE_DEPTH`` pulse times and the one-cycle lookup
+   * - ``tof_calibration``
+     - ``u_table``
+     - Four table banks, ring access and bubble request
+   * - ``tof_compute``
+     - ``u_compute``
+     - Frame, drops, multiply, rounding, saturation
+   * - ``tof_output_fifo``
+     - ``u_fifo``
+     - 16-entry FIFO and the output register
+   * - ``tof_counters``
+     - ``u_counters``
+     - Event and drop counters
+   * - ``tof_ring_node``, ``tof_registers``
+     - ``u_ring``, ``u_registers``
+     - Ring node on ``ring_clk``, core registers behind the handshake
+   * - ``tof_mbist``
+     - ``u_mbist``
+     - March C- through the SRAM BIST ports
+   * - Wrappers
+     -
+     - ``tof_sram_2p``, ``tof_sram_1p``, ``tof_clock_gate``, ``tof_sync``,
+       ``tof_reset_sync``, ``tof_core_reset_sync``
+
+The ports and registers are specified in Malanga-TOF interface. This note
+gives the behaviour behind them, the derivations and the physical plan.
+
+Word formats and arithmetic
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Word
+     - Fields (MSB first)
+   * - Link event
+     - ``pixel_id[15:0]``, ``timestamp[47:0]`` in 8 ns ticks
+   * - Calibration entry
+     - ``coefficient[23:0]`` (bits 63:40), ``min_tof[23:0]`` (bits 39:16),
+       ``mask[15:0]`` (bits 15:0)
+   * - Output word
+     - ``pixel_id[15:0]``, ``tof[23:0]``, ``wavelength[23:0]``
+
+Time compare is modular on 48 bits. Time ``a`` is not after time ``b`` when
+``(b - a) mod 2^48 < 2^47``. Every ordering decision in the block (merge,
+marker take, pulse lookup) uses this rule.
+
+For an event at time ``t`` the history gives the pulse ``p`` and, when it
+exists, the previous pulse ``q``. The compute stages then work as follows:
+
+1. ``d0 = (t - p) mod 2^48`` and ``d1 = (t - q) mod 2^48``.
+2. If ``d0`` is below the zero-extended ``min_tof`` (a 48-bit unsigned
+   compare), the event belongs to the older frame and ``d = d1``. Otherwise
+   ``d = d0``. The older frame is taken without a second check against
+   ``min_tof``.
+3. ``tof = min(d, 2^24 - 1)``.
+4. ``wavelength = min(2^24 - 1, (tof * coefficient + 2^19) >> 20)``. The
+   coefficient therefore has 20 fractional bits, and halves round up. For
+   example ``tof`` 3 with coefficient ``2^19`` gives 2.
+
+An event that leaves no output word is counted in exactly one counter. The
+checks are made in this order:
+
+1. Range: ``pixel_id`` is 2048 or above. No bank is enabled for it.
+2. Masked: ``mask[0]`` is 1. Bits 15:1 of the mask are stored and read back but
+   do not affect processing.
+3. Unresolved: no valid history entry is not after the event, or the older
+   frame is needed and there is no valid previous pulse.
+
+The window drop at transport (see Link ingress) happens before the merge and
+is counted separately.
+
+Pipeline
+========
+
+An event on link *i* is sampled by the input register at link edge L0. It is
+written into the buffer, and the write pointer advances, at link edge L1. It
+becomes visible in the core at V, the second core edge after L1, through the
+two-flop synchroniser of the Gray write pointer. Without contention (no older
+head at the merge, credit available, no table bubble, empty output FIFO and
+``out_ready`` high) the event then moves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - V+1
+     - Port B samples the read address (``B_MEN``, ``B_REN``)
+   * - V+2
+     - Capture register beside the SRAM takes ``B_DOUT``. The slow-corner
+       clock-to-output of 6.62 ns leaves no room for logic before it.
+   * - V+3
+     - Transport register at the merge. Window check, head-queue write.
+   * - V+4
+     - Merge choice registered (``ev_valid``, ``ev_pixel``, ``ev_time``,
+       ``ev_link``). A marker taken in this cycle is written into the history
+       at this edge. The addressed bank samples the table address.
+   * - V+5
+     - Pulse lookup registered
+   * - V+6
+     - Table read data captured beside the bank
+   * - V+7
+     - Carried to the centre and bank-muxed
+   * - V+8
+     - Frame resolved, mask applied, drops decided
+   * - V+9
+     - Multiply, first stage
+   * - V+10
+     - Multiply, second stage, rounding and saturation
+   * - V+11
+     - FIFO write
+   * - V+12
+     - ``out_valid`` and ``out_data`` at the port
+
+The latency from V to the edge after which ``out_valid`` shows the word is 12
+core cycles, against the limit of 13. The latency run measures it and prints
+``latency_cycles``. An event that meets an older head waits one cycle for
+each head chosen before it, so four heads that arrive together leave on four
+consecutive cycles.
+
+Only the merge waits. Every stage after it always advances, because the
+merge's credit covers every item between the merge and the FIFO.
+
+Link ingress
+============
+
+Link side
+---------
+
+* The input register samples ``link<i>_valid`` and ``link<i>_data`` at every
+  link edge.
+* The buffer holds 512 events in two ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+  macros. The low one holds ``timestamp[31:0]``, the high one
+  ``{pixel_id, timestamp[47:32]}``. Port A writes on the link clock, port B
+  reads on the core clock.
+* Pointers are 10-bit binary with Gray copies for the crossings. The buffer is
+  full when ``(wptr - rptr_sync) mod 1024 == 512``. The link side sees the core's
+  reads through a two-flop synchroniser, so its view of the fill level trails
+  the core by up to three link cycles.
+* An event that finds the buffer full is lost. ``link<i>_overflow`` is high
+  for one link cycle, from edge L1 for the event sampled at L0, and the
+  link's 4-bit Gray drop count advances by one.
+* The drop count is cleared only by the core reset. The core synchronises it
+  and adds ``(new - old) mod 16`` to ``LINK_DROPS[i]`` every core cycle. The
+  count can advance at most once per 16 ns link cycle, so it cannot wrap
+  between two core samples.
+
+The 2P macro has no collision handling. Port B therefore reads an entry only
+after its write pointer has crossed to the core, which is always at least two
+core edges after the write.
+
+Core side
+---------
+
+* A read is started whenever the buffer is not empty (``wptr_sync != rptr``)
+  and a head-queue credit is free.
+* At transport the event is checked against the newest pulse time ``p`` as
+  held after the previous edge. Once a marker has been taken since the core
+  reset, an event with ``min((t - p) mod 2^48, (p - t) mod 2^48) >=
+  2^WINDOW_LOG2`` is dropped, counted in ``WINDOW_COUNT`` and not written into
+  the head queue. ``WINDOW_LOG2`` resets to 30 (about 8.6 s) and is at most 45.
+  This keeps every head at the merge well inside half the timestamp range, so
+  the modular compare there is meaningful.
+* ``LINK_EVENTS[i]`` counts every event read out at transport, window drops
+  included.
+* The head queue holds five entries and its front is seen by the merge.
+
+Five entries keep one link poppable on consecutive cycles. A pop at merge edge
+M returns the credit, the next read is sampled by port B at M+1, captured at
+M+2, transported at M+3 and can be chosen at M+4. That loop holds four events
+in flight, and the fifth entry covers the cycle in which the credit returns.
+
+Merge and markers
+=================
+
+Event choice
+------------
+
+The merge picks the oldest present head by a tournament of pairwise modular
+compares. Heads 0 and 1 play first, heads 2 and 3 second, and the two winners
+play last. A tie goes to the lower link number and an absent head always
+loses, so exactly one present head wins for any inputs, even for heads
+``2^47`` apart. One link's events keep their order because each link has one
+queue.
+
+The chosen event is issued when some head is present, the credit count is
+above zero and the table does not request a bubble in that cycle.
+
+Marker queue
+------------
+
+``pulse_valid`` high at a core edge is one marker. It is sampled by the port
+register at that edge (P) and written into a four-entry queue at P+1. Markers
+must arrive in time order and at least four core cycles apart. A marker that
+reaches a full queue is lost and counted in ``MARKER_LOST``, even if a marker
+is taken at the same edge. A marker waits in the queue only while older
+events are issued or markers ahead of it are taken.
+
+Marker take
+-----------
+
+Let M1 be the queue front and M2 the entry behind it. In each cycle:
+
+* If an event would issue and M1 is not after it, and M2 is present and also
+  not after it, M1 is taken alone and the event is held for one cycle.
+* If an event would issue and M1 is not after it, and M2 is absent or after
+  it, M1 is taken and the event is issued at the same edge.
+* If M1 is after the chosen event, the event is issued and M1 stays.
+* If no event would issue (no head, no credit, or a bubble), M1 is taken if
+  present.
+
+A marker taken at an edge is in the history from that edge, and the event
+issued at the same edge looks it up one stage later, so it sees the marker.
+With any number of queued markers not after the event, the rule takes them one
+per cycle and issues the event with the last of them. Markers take no event
+slot and produce no output word.
+
+Marker lead time
+----------------
+
+An event stamped at or after a pulse's time must not be issued before that
+pulse's marker is taken, or it is resolved against the older pulse. A marker
+is in time when it is in the queue by the edge before the event's earliest
+issue edge, so the condition is P+1 <= V+3. We derive the time budget from the
+fastest event path.
+
+* L1 follows L0 by one link period, 16.0 ns.
+* V follows L1 by more than one core period, because the first core edge after
+  L1 can follow it arbitrarily closely and V is one period later. So V is more
+  than 24.51 ns after L0.
+* The condition P <= V+2 therefore holds whenever P is at most 16.0 +
+  3 x 8.51 = 41.53 ns after L0.
+
+The rule for senders is that the marker must be sampled at the pulse port no
+later than 40 ns after the link edge that samples the first event stamped at
+or after its pulse time. The 1.5 ns below the derived bound covers clock
+tolerance. A marker sent before that event always meets the rule.
+Contention at the merge only delays events and never tightens it.
+
+An event that arrives late, stamped before a pulse already taken, is still
+resolved correctly as long as its pulse is one of the ``PULSE_DEPTH`` newest.
+
+Pulse history
+=============
+
+The history holds ``PULSE_DEPTH`` entries of ``{valid, time[47:0]}`` as a
+shift register with entry 0 the newest, plus the newest pulse ID for the ring.
+``PULSE_DEPTH`` is 16 by default, and 8 to 32 are allowed. A taken marker
+shifts in at the merge edge.
+
+For the event in the merge register the lookup finds the lowest index *j*
+whose entry is valid and not after the event, in one cycle, and registers
+``found``, ``pulse = time[j]``, ``prev_found = valid[j+1]`` and
+``prev = time[j+1]`` at V+5. At *j* = ``PULSE_DEPTH`` - 1 there is no previous
+pulse. Because markers arrive in time order, the lowest such index is the
+newest pulse not after the event. An event older than every valid entry is
+unresolved. The core reset clears every valid bit.
+
+The lookup and the merge choice are the two decisions that must stay in one
+cycle, since the next event depends on them.
+
+Calibration table
+=================
+
+The table holds 2,048 entries of 64 bits in four
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks. The bank is ``pixel_id[10:9]``
+and the address ``pixel_id[8:0]``.
+
+* The merge register drives the addressed bank's ``MEN``, ``REN`` and address,
+  and only that bank is enabled. No bank is enabled for a pixel of 2048 or
+  above, or in a cycle without an event.
+* Read data is captured beside the bank at V+6 and bank-muxed into a register
+  at the centre at V+7.
+* A ring access (one entry, read or write) waits for a cycle in which its bank
+  is not read by an event. After 16 such waiting cycles the table asks the
+  merge for one bubble, so no event is issued in that cycle and the bank is
+  free in the next one. A ring access therefore reaches its bank within 18
+  core cycles of its request, and costs at most one event slot.
+* A ring access completes after the SRAM edge for a write, and after the data
+  is captured for a read.
+* While BIST runs, ring table accesses are refused.
+
+The table keeps its contents through a core reset. BIST overwrites it, so it
+must be reloaded after every BIST run.
+
+Output FIFO and credit
+======================
+
+The output FIFO holds 16 words of 64 bits in flops and is written at V+11.
+The output register at the port loads from it when it is empty or
+``out_ready`` is high, and holds ``out_valid`` and ``out_data`` until a
+transfer (``out_valid`` and ``out_ready`` high at a core edge).
+
+The merge's credit counter starts at 16, the FIFO depth. An issued event takes
+one credit. One credit returns when a word moves from the FIFO into the output
+register, and one for each event dropped in the pipeline (range, masked,
+unresolved). Up to two credits can return in one cycle. Items between the
+merge and the FIFO plus the FIFO entries never exceed 16, so the FIFO cannot
+overflow and no stage after the merge stalls.
+
+The credit loop is nine cycles long. An event issued at V+4 reaches the output
+register at V+12, and its credit can be used again at V+13. Sixteen credits
+therefore sustain one event per cycle while ``out_ready`` stays high.
+
+Counters
+========
+
+Every counter is 32 bits wide, wraps, and is cleared only by the core reset.
+A ring read returns the value of one core edge and does not clear it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Counter
+     - Counts
+   * - ``LINK_EVENTS[i]``
+     - Events read out of link *i*'s buffer at transport, window drops included
+   * - ``LINK_DROPS[i]``
+     - Events lost at link *i*'s full buffer
+   * - ``MASKED_COUNT``
+     - Events dropped for ``mask[0]``
+   * - ``RANGE_COUNT``
+     - Events dropped for ``pixel_id`` of 2048 or above
+   * - ``UNRESOLVED_COUNT``
+     - Events with no pulse, or with no previous pulse when one was needed
+   * - ``WINDOW_COUNT``
+     - Events dropped by the window check at transport
+   * - ``MARKER_LOST``
+     - Markers lost at a full marker queue
+
+When the pipeline is empty, the sum of ``LINK_EVENTS`` equals the output
+words plus ``MASKED_COUNT``, ``RANGE_COUNT``, ``UNRESOLVED_COUNT`` and
+``WINDOW_COUNT``, less the events that a link reset or BIST flushed from a
+head queue after they were counted at transport.
+
+Memory BIST
+===========
+
+``tof_mbist`` runs March C- on the core clock through the SRAMs' BIST ports.
+It is started by writing 1 to ``CONTROL`` bit 8 while it is idle. The sequence
+is:
+
+1. Assert ``bist_hold``, which holds every link buffer on both sides. On the
+   link side the hold is asserted asynchronously, so port A is disabled even
+   with a link clock stopped.
+2. Wait 8 core cycles, after which every functional enable is low. Raise
+   ``BIST_EN`` on the four banks and run March C- on them in parallel.
+3. Drop ``BIST_EN`` and wait 8 cycles. Raise ``BIST_EN`` on the eight link
+   SRAMs, write through port A's BIST pins and read through port B's, all in
+   parallel.
+4. Drop ``BIST_EN``, wait 8 cycles, release ``bist_hold``, and set
+   ``BIST_BUSY`` to 0 and ``BIST_DONE`` to 1.
+
+March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0),
+with all-zero and all-one words. A mismatch sets that SRAM's fail bit, which
+stays set until the next start. The table holds zeros after a run. The datasheet
+allows no access in the cycle before or after a ``BIST_EN`` change, and the
+8-cycle waits cover it with margin.
+
+Each pass is 10 operations for each of 512 addresses, so a run takes about
+10,300 core cycles (about 88 us). The figure is to be measured in the bist run.
+Two passes keep the BIST power (about 40 mW a pass) below the full-load case
+that the grid is sized for.
+
+Every SRAM's BIST clock pins get ``core_clk`` through one ``tof_clock_gate``
+that is open only while a pass runs. Events offered during BIST are lost and
+counted nowhere, and the link buffers restart empty.
+
+Clocks and crossings
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``core_clk``
+     - 8.51 ns
+     - Everything from port B of the link buffers to the output, the
+       registers, BIST and the SRAM BIST clocks
+   * - ``link0_clk`` to ``link3_clk``
+     - 16.0 ns
+     - Input register, port A, write pointer, overflow and drop count of their
+       own link
+   * - ``ring_clk``
+     - 50 ns
+     - Ring node
+
+All six clocks are asynchronous to each other. In shift mode every clock port
+runs at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Crossing
+     - Scheme
+   * - Write pointer, link to core
+     - Gray code, two-flop ``tof_sync``
+   * - Read pointer, core to link
+     - Gray code, two-flop ``tof_sync``
+   * - Drop count, link to core
+     - 4-bit Gray count, two-flop ``tof_sync``
+   * - ``link<i>_rst_n`` to core
+     - Two-flop ``tof_sync``, used as a synchronous clear
+   * - Ring request to core, acknowledge to ring
+     - Four-phase handshake with held data (qualified), two-flop ``tof_sync``
+       each way
+   * - Core reset to ring
+     - Two-flop ``tof_sync``
+   * - Core reset and ``bist_hold`` to the link domains
+     - ``tof_reset_sync``, asynchronous assertion, three-flop release
+
+Crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of at
+most 8.51 ns and released from hold with ``set_false_path -hold``. The bound is
+the shortest source period among the Gray crossings, so that two successive
+Gray codes never overlap at a destination flop. No clock groups and no blanket
+false paths are used.
+
+Resets
+======
+
+Every domain has its own active-low reset. No port accepts a transfer while
+the logic behind it is in reset. Edge counts after a reset rises start with
+the first rising edge strictly after the change.
+
+Core reset
+----------
+
+``core_rst_n`` is synchronised to ``core_clk`` on assertion and on release by
+two flops without an asynchronous clear. The synchronised reset drives the
+core flops' reset pins and is timed as recovery and removal. An asynchronous
+assertion would let the table's address, enable and write-enable flops change
+inside the SRAM's setup window and corrupt an entry, and the table is only
+reloaded after BIST.
+
+A core reset alone has these effects.
+
+* The pipeline, head queues, marker queue, history, output FIFO and register,
+  counters and registers are cleared, and BIST stops.
+* Every link side is held through its hold synchroniser, which clears the
+  write pointer, the drop count and the read-pointer synchroniser. All four
+  buffers restart empty.
+* The ring node sees the reset and ends an access in flight with status 0x02.
+* The calibration table keeps its contents, unless BIST was running.
+
+``core_clk`` must run while ``core_rst_n`` is low. The first marker accepted
+is the one sampled at the third core edge after ``core_rst_n`` rises. The
+link sides are released through their three-flop synchronisers after the
+synchronised core reset ends at the second core edge, and the first event
+accepted is the one sampled at the fourth link edge after that.
+
+Link reset
+----------
+
+``link<i>_rst_n`` holds the link side asynchronously and reaches the core
+side only through a two-flop synchroniser on ``core_clk``, as a synchronous
+clear. An asynchronous clear there would change the merge's inputs in
+mid-cycle and corrupt another link's event.
+
+A link reset alone has these effects.
+
+* Writes stop and the link's input is ignored, without overflow or counting.
+* The buffer is flushed. While the core-side clear is active, the read
+  pointer is set to the synchronised write pointer every cycle, the head queue
+  is emptied and reads in flight are discarded. The merge sees no head from
+  the same edge.
+* The write pointer and the drop count are kept, so no false drops appear.
+* The other links, the merge and everything after it keep running. Events of
+  this link already issued by the merge are delivered.
+
+The first event accepted is the one sampled at the fourth link edge after
+``link<i>_rst_n`` rises. ``core_clk`` must run during a link reset.
+
+Ring reset
+----------
+
+``ring_rst_n`` is asserted asynchronously and released by two flops on
+``ring_clk``. It clears the node's frame state, its buffers and the request
+flop, but not the held address and data, which the core may be sampling. A
+core access in flight completes in the core and may take effect, but no
+answer is sent. Frames are accepted from the third ring edge after
+``ring_rst_n`` rises.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Reset
+     - Minimum low time
+     - Clocks that must run
+   * - ``core_rst_n``
+     - 200 ns (4 ring periods)
+     - ``core_clk`` and ``ring_clk``. Link clocks are needed only for the
+       release.
+   * - ``link<i>_rst_n``
+     - 64 ns (4 link periods)
+     - ``core_clk``. ``link<i>_clk`` is needed only for the release.
+   * - ``ring_rst_n``
+     - 150 ns (3 ring periods)
+     - ``core_clk``. ``ring_clk`` is needed only for the release.
+
+The synchronised core reset can be up to one core period shorter than the
+pulse at the port, and within it three things must happen.
+
+* The core flops clear at the first edge, which needs one core period.
+* The ring node must see the reset through its two-flop synchroniser, or an
+  access in flight would wait for an acknowledge that never comes, since the
+  core ignores a request until it has seen it low once. Two whole ring periods
+  inside the pulse guarantee one clean sample, so the port needs 2 x 50 + 8.51
+  = 108.5 ns.
+* After a reset during BIST, no functional enable may rise within 8 core
+  cycles of ``BIST_EN`` falling. ``BIST_EN`` falls as the reset starts, and
+  the first functional enable can only follow the reset's end, so 8 core
+  cycles of pulse (68.1 ns) cover the rule on their own.
+
+The largest of these is 108.5 ns. We specify 200 ns, which puts at least three
+ring edges inside the pulse.
+
+The link reset must be seen by the core-side synchroniser at a clean edge,
+which needs two core periods (17.0 ns). The core-side clear must then last
+until the last write before the reset has crossed. That write is at or before
+the fall, and its pointer is final at the core at most three core edges later
+(25.5 ns), while the clear lasts until the second core edge after the rise. So
+17.0 ns of low time suffices. The link-side release takes three link edges
+(more than 32 ns), by which time the core's read pointer has reached its final
+value. We specify 64 ns, four of the link's own periods.
+
+The ring reset clears the request flop at once, and the request stays low
+after the release until a new frame has been received, so the core always
+sees it fall. The reset must span one ring edge so that the release
+synchroniser starts from reset. We specify three ring periods, 150 ns, which
+leaves two periods of margin.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 35 25
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+     - Timed
+   * - ``func``
+     - core 8.51 ns, links 16.0 ns, ring 50 ns
+     - ``test_mode`` 0, ``scan_en`` 0, SRAM ``BIST_EN`` 0
+     - Every functional path
+   * - ``bist``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, SRAM ``BIST_EN`` 1
+     - BIST engine to the SRAM BIST pins at speed
+   * - ``shift``
+     - every clock port 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1, resets inactive
+     - Scan chains
+
+``test_mode`` opens every clock gate through its ``SCE`` pin, bypasses the
+reset synchronisers (their output follows the reset port) and forces every
+SRAM's ``MEN`` low.
+
+Scan
+====
+
+Every flop is a scan flop. Chains never cross a clock domain, so there are no
+lockup latches, and no chain ends on the first stage of a synchroniser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Domain
+     - Chains
+   * - 0 to 10
+     - ``core_clk``
+     - Eleven chains
+   * - 11 to 14
+     - ``link0_clk`` to ``link3_clk``
+     - One each
+   * - 15
+     - ``ring_clk``
+     - One
+
+Each chain holds at most 700 flops. The core has about 5,800 flops at a
+``PULSE_DEPTH`` of 16 and about 6,900 at 32, and 6,900 / 11 = 627 leaves room
+on every core chain. In the RTL ``scan_out`` is tied low and ``scan_en`` and
+``scan_in`` are read by nothing until scan insertion.
+
+Clock gating
+============
+
+At least 90% of flops sit behind a ``tof_clock_gate`` (``sg13g2_slgcp_1``).
+Each unit has a unit gate whose enable covers every case in which one of its
+flops must change. Wide register groups (pipeline data, head-queue entries,
+FIFO entries, history entries, counters, table staging) have leaf gates behind
+it, enabled by their write enable. Synchronisers and the few flops that compute
+gate enables may stay ungated.
+
+An SRAM's ``MEN`` is high only in a cycle with ``REN`` or ``WEN``, on every
+port and on the functional and BIST pins alike. The SRAM wrappers assert it.
+
+Floorplan
+=========
+
+Size and outline
+----------------
+
+The outline is 3:1, long axis east-west, with a 5 um core inset, at 52%
+utilisation. Utilisation is (standard cells + macros) / core area, as
+OpenROAD's ``report_design_area`` gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Item
+     - Each (um)
+     - Total (mm2)
+   * - 8 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.5 x 219.8
+     - 1.205
+   * - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.5 x 191.3
+     - 0.600
+   * - Standard cells (estimate)
+     -
+     - 0.65
+   * - Total
+     -
+     - 2.456
+
+At 52% the core needs 2.456 / 0.52 = 4.72 mm2, which at 3:1 is 3,764 x 1,255
+um. We round the die to 3,780 x 1,260 um, a core of 3,770 x 1,250 um (4.713
+mm2) and 52.1% utilisation. The outline is sized again from the cell area of
+the first synthesis and fixed at RTL freeze.
+
+Macro rows
+----------
+
+The two link SRAMs of each link form a column, and both pin rows face the
+link band between them. Coordinates are die coordinates in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 40 20
+
+   * - Row
+     - y
+     - Contents
+     - Orientation
+   * - Link low
+     - 5.0 to 224.8
+     - ``u_link<i>/u_buffer_low/u_sram``, flush with the south edge
+     - MX (pins north)
+   * - Link band
+     - 224.8 to 350.0
+     - Link-domain logic, port B reads, capture registers
+     -
+   * - Link high
+     - 350.0 to 569.8
+     - ``u_link<i>/u_buffer_high/u_sram``
+     - R0 (pins south)
+   * - Core band
+     - 569.8 to 1,063.7
+     - Merge, history, compute and FIFO at the centre. Ring node, marker
+       registers and scan ports at the west end. Table capture registers
+       below their banks.
+     -
+   * - Table
+     - 1,063.7 to 1,255.0
+     - ``u_table/u_bank<k>/u_sram``, flush with the north edge
+     - R0 (pins south)
+
+Each link owns a column of 3,770 / 4 = 942.5 um. Its SRAMs take 685.5 um and
+the remaining 257 um is its channel, on the side of the column that faces the
+centre. The channels of links 1 and 2 therefore join into one central channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Link SRAMs, both rows
+     - x
+   * - Link 0
+     - 5.0 to 690.5
+   * - Link 1
+     - 947.5 to 1,633.0
+   * - Link 2
+     - 2,147.0 to 2,832.5
+   * - Link 3
+     - 3,089.5 to 3,775.0
+
+Banks 0 and 1 lie from the west edge and banks 2 and 3 from the east edge, 40
+um apart (two halos). Bank 0 spans x 5.0 to 789.5, bank 1 829.5 to 1,614.0,
+bank 2 2,166.0 to 2,950.5 and bank 3 2,990.5 to 3,775.0, which leaves a
+central channel of 552 um for the output bus, ``core_clk`` and
+``core_rst_n``.
+
+The SRAMs block Metal1 to Metal4, so vertical signals cross a macro row only
+in a channel, and horizontal signals over a macro only on Metal5. A link's
+pins come in through its channel to the link band, and its head data go up the
+same channel to the core band. From the channels of links 0 and 3 to the
+centre the head paths are about 1.4 mm, and from banks 0 and 3 the table paths
+are about 1.5 mm, equal on both sides.
+
+Every macro has a 20 um halo. The mouths of the channels get soft placement
+blockages. Macros are R0 or MX only and are never rotated.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Edge
+     - Ports
+     - Place and layers
+   * - South
+     - ``link<i>_*``
+     - In link *i*'s channel (links 1 and 2 each in their half of the central
+       channel). Metal2 and Metal4.
+   * - North
+     - ``out_*``, ``core_clk``, ``core_rst_n``
+     - Central channel between banks 1 and 2. Metal2 and Metal4.
+   * - West
+     - ``pulse_*``, ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - Along the core band, y 589.8 to 1,043.7. Metal3 and Metal5.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip.
+
+Clock tree
+==========
+
+``core_clk`` enters at the centre of the north edge. A scripted trunk of
+strong buffers, about one per 0.5 mm and so four each way, runs east and west
+along the middle of the core band. Its taps are balanced to each other. The
+trunk is not gated, because its load is wire and a few buffers and costs little
+idle power.
+
+Unit clock gates sit at the trunk taps beside their units, not at the root.
+There is one for each link's core side, the merge and history, the table and
+compute, the output FIFO, the counters, the registers and BIST. The head queues
+are clocked from the merge's branch, so no gated subtree spans both the centre
+and a link band. A link's core-side branch leaves its tap and runs down the
+link's channel to port B and the capture registers. The table capture
+registers take their clock from the tap nearest their bank. Leaf gates follow
+below the unit gates. Fanout is at most 8 at every stage, which is the
+library's limit.
+
+The BIST clock gate drives the BIST clock pins of all twelve SRAMs across the
+die. It sits at the root, and its net gets its own tree, built to the latency
+of the trunk taps, so that the bist mode's paths from the engine to the SRAM
+pins see no more skew than the functional ones.
+
+Skew is the spread of clock arrival at the core domain's register and SRAM
+clock pins at the slow corner, with OCV derates and common-path credit. It must
+be 0.6 ns or less, and we split it as follows.
+
+* OCV, 0.25 ns. The 5% early and 5% late derates cost a tenth of the unshared
+  latency, so the latency below the last common buffer must stay under 2.5 ns.
+* Balance, 0.35 ns, between the taps and within the subtrees below them.
+
+Port registers sit on taps near the mean latency. The link and ring clocks
+have small local trees in their link band and at the west end. The SDC limits
+clock-path transition, and the project's own script measures it at every clock
+pin.
+
+Power grid
+==========
+
+* Metal1 follow-pins, joined to the TopMetal1 straps by via stacks where they
+  cross.
+* Metal5 horizontal straps over the whole core, crossing the SRAMs' Metal4
+  supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and every TopMetal1 strap.
+* TopMetal1 vertical straps, which are the block's supply pins.
+* No shape on TopMetal2.
+
+Each rail is fed by the chip at five points, one on a TopMetal1 strap at x =
+378, 1,134, 1,890, 2,646 and 3,402 um (W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of
+the 3,780 um die), at mid-height.
+
+The static drop must be at most 2% at 1.25 times full-load power. The drop is
+linear in current, so the limit at the full-load workload is 2% / 1.25 = 1.6%
+(19.2 mV at 1.2 V). At about 60 mW a rail carries 50 mA, 10 mA per feed, and
+each feed serves a 756 um stretch of the die. We budget it as follows.
+
+* Metal5 between feeds, under 1 mV.
+* The fed TopMetal1 strap. Taken alone it carries 5 mA each way from
+  mid-height, falling to zero at the 625 um ends, and drops 5 mA x (0.021 /
+  *w*) x 625 / 2 = 32.8 mV / *w* for a width *w* in um. A strap of 3.5 um keeps
+  this bound at 9.4 mV, half the budget. The Metal5 straps share the current
+  with the neighbouring TopMetal1 straps, so the real drop is lower.
+* Follow-pins, negligible. A 0.44 um Metal1 rail between TopMetal1 straps 100
+  um apart drops well under 0.1 mV at the densest placement.
+
+The Metal5 strap pitch is traded against the signal tracks over the SRAM
+rows, where Metal5 is the only horizontal signal layer. The measured drop is
+to be measured on the routed design.
+
+Power workloads
+===============
+
+Each workload is a bench run, measured on the routed netlist with extracted
+parasitics. The figures are to be measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 30
+
+   * - Workload
+     - Bench run
+     - Activity
+     - Limit
+   * - Full load
+     - ``workload``
+     - All four links together at one event per core cycle (29.4 M events/s
+       each), a marker every 1,024 core cycles, ``out_ready`` high. The window
+       lies between ``load_start_ns`` and ``load_end_ns``.
+     - Sizes the grid. Throughput at least 117.5 M events/s.
+   * - Idle
+     - ``idle``
+     - Links valid low, clocks running, markers arriving
+     - Standard-cell power at most 15% of full load's
+   * - One link
+     - ``one_link``
+     - Link 0 alone at a quarter of the full-load rate
+     - Total power at most 35% of full load
+   * - BIST
+     - ``bist``
+     - One pass at a time, about 40 mW each
+     - Below full load
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Estimate (cells)
+     - Measured
+   * - ``tof_pulse_history``
+     - 5,500
+     - to be measured
+   * - ``tof_merge`` with the marker queue
+     - 2,500
+     - to be measured
+   * - ``tof_link_ingress`` (four)
+     - 4 x 2,300
+     - to be measured
+   * - ``tof_calibration``
+     - 1,500
+     - to be measured
+   * - ``tof_compute``
+     - 4,000
+     - to be measured
+   * - ``tof_output_fifo`` and ``tof_counters``
+     - 4,000
+     - to be measured
+   * - ``tof_ring_node`` and ``tof_registers``
+     - 2,000
+     - to be measured
+   * - ``tof_mbist``
+     - 2,000
+     - to be measured
+   * - Wrappers
+     - 300
+     - to be measured
+   * - Total
+     - about 31,000
+     - to be measured
+
+``PULSE_DEPTH`` moves the size most. The measured counts and the
+``PULSE_DEPTH`` setting follow the first synthesis.

@@ -1,0 +1,491 @@
+// Link event buffer from the link clock into the core, ending in the head queue at the merge.
+module tof_link_ingress #(
+  parameter int LINK = 0
+) (
+  // LINK DOMAIN
+  input  logic        link_clk,
+  input  logic        link_rst_n,
+  input  logic        link_valid,
+  input  logic [63:0] link_data,
+  output logic        link_overflow,
+
+  // CORE DOMAIN
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        bist_hold,
+  input  logic        window_valid,
+  input  logic [47:0] window_time,
+  input  logic [5:0]  window_log2,
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  input  logic        head_pop,
+  output logic        event_read,
+  output logic        window_drop,
+  output logic [3:0]  lost_delta,
+
+  // BIST
+  input  logic        bist_en,
+  input  logic        bist_clk,
+  input  logic        bist_a_men,
+  input  logic        bist_a_wen,
+  input  logic [8:0]  bist_a_addr,
+  input  logic [31:0] bist_a_din,
+  input  logic        bist_b_men,
+  input  logic        bist_b_ren,
+  input  logic [8:0]  bist_b_addr,
+  output logic [31:0] bist_dout_low,
+  output logic [31:0] bist_dout_high
+);
+
+  localparam int QUEUE_DEPTH = 5;
+
+  function automatic logic [9:0] gray_to_binary10(input logic [9:0] gray);
+    logic [9:0] binary;
+    binary[9] = gray[9];
+    for (int i = 8; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [3:0] gray_to_binary4(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // LINK-SIDE RESETS
+  logic hold_n;
+  logic link_hold_rst_n;     // input register, overflow flag
+  logic link_pointer_rst_n;  // read pointer synchroniser
+  logic link_core_rst_n;     // write pointer, drop count
+
+  // BIST hold is masked in test mode so that scan sees only pin-controlled resets
+  assign hold_n = link_rst_n & core_rst_n & (~bist_hold | test_mode);
+
+  tof_reset_sync #(.STAGES(3)) u_hold_reset_sync (
+    .clk        (link_clk),
+    .rst_n      (hold_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (link_hold_rst_n)
+  );
+
+  // The read pointer synchroniser is released one edge before the input register,
+  // so the first full check after a hold already sees the flushed read pointer.
+  tof_reset_sync #(.STAGES(2)) u_pointer_reset_sync (
+    .clk        (link_clk),
+    .rst_n      (hold_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (link_pointer_rst_n)
+  );
+
+  tof_reset_sync #(.STAGES(3)) u_core_reset_sync (
+    .clk        (link_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (link_core_rst_n)
+  );
+
+  // LINK-SIDE CLOCK GATES
+  logic        input_valid;
+  logic [63:0] input_data;
+  logic        input_clk;
+  logic        link_unit_clk;
+
+  tof_clock_gate u_input_gate (
+    .clk       (link_clk),
+    .enable    (link_valid),
+    .test_mode (test_mode),
+    .gated_clk (input_clk)
+  );
+
+  tof_clock_gate u_link_gate (
+    .clk       (link_clk),
+    .enable    (input_valid | link_overflow),
+    .test_mode (test_mode),
+    .gated_clk (link_unit_clk)
+  );
+
+  // INPUT REGISTER
+  always_ff @(posedge link_clk or negedge link_hold_rst_n) begin
+    if (!link_hold_rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= link_valid;
+    end
+  end
+
+  always_ff @(posedge input_clk or negedge link_hold_rst_n) begin
+    if (!link_hold_rst_n) begin
+      input_data <= '0;
+    end else begin
+      input_data <= link_data;
+    end
+  end
+
+  // WRITE SIDE
+  logic [9:0] write_gray;
+  logic [9:0] write_binary;
+  logic [9:0] write_binary_next;
+  logic [9:0] read_gray;        // core domain
+  logic [9:0] read_gray_link;
+  logic [9:0] read_binary_link;
+  logic [9:0] occupancy;
+  logic       buffer_full;
+  logic       buffer_write;
+  logic       buffer_lost;
+  logic [3:0] drop_gray;
+  logic [3:0] drop_binary_next;
+
+  tof_sync #(.WIDTH(10), .STAGES(2)) u_read_pointer_sync (
+    .clk   (link_clk),
+    .rst_n (link_pointer_rst_n),
+    .d     (read_gray),
+    .q     (read_gray_link)
+  );
+
+  assign write_binary      = gray_to_binary10(write_gray);
+  assign write_binary_next = write_binary + 10'd1;
+  assign read_binary_link  = gray_to_binary10(read_gray_link);
+  assign occupancy         = write_binary - read_binary_link;
+  assign buffer_full       = (occupancy == 10'd512);
+  assign buffer_write      = input_valid & ~buffer_full;
+  assign buffer_lost       = input_valid & buffer_full;
+  assign drop_binary_next  = gray_to_binary4(drop_gray) + 4'd1;
+
+  // Both counters are held as Gray registers. A hold that lands near a link edge
+  // can then only leave the old or the new value, never a mix of bits.
+  always_ff @(posedge link_unit_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) begin
+      write_gray <= '0;
+    end else if (buffer_write) begin
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge link_unit_clk or negedge link_core_rst_n) begin
+    if (!link_core_rst_n) begin
+      drop_gray <= '0;
+    end else if (buffer_lost) begin
+      drop_gray <= drop_binary_next ^ (drop_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge link_unit_clk or negedge link_hold_rst_n) begin
+    if (!link_hold_rst_n) begin
+      link_overflow <= 1'b0;
+    end else begin
+      link_overflow <= buffer_lost;
+    end
+  end
+
+  // CORE-SIDE SYNCHRONISERS
+  logic [9:0] write_gray_core;
+  logic [3:0] drop_gray_core;
+  logic [3:0] drop_gray_previous;
+  logic       link_rst_n_core;
+  logic       flush;
+
+  tof_sync #(.WIDTH(10), .STAGES(2)) u_write_pointer_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (write_gray),
+    .q     (write_gray_core)
+  );
+
+  tof_sync #(.WIDTH(4), .STAGES(2)) u_drop_count_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (drop_gray),
+    .q     (drop_gray_core)
+  );
+
+  tof_sync #(.WIDTH(1), .STAGES(2)) u_link_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (link_rst_n),
+    .q     (link_rst_n_core)
+  );
+
+  assign flush = ~link_rst_n_core | bist_hold;
+
+  // DROP COUNT DELTA
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_gray_previous <= '0;
+    end else begin
+      drop_gray_previous <= drop_gray_core;
+    end
+  end
+
+  assign lost_delta = gray_to_binary4(drop_gray_core) - gray_to_binary4(drop_gray_previous);
+
+  // CORE-SIDE CLOCK GATE
+  logic [9:0] read_binary;
+  logic [9:0] read_binary_next;
+  logic       buffer_empty;
+  logic       buffer_read;
+  logic [2:0] credits;
+  logic       read_pending;
+  logic       capture_valid;
+  logic       credit_refund;
+  logic [2:0] queue_count;
+  logic       core_active;
+  logic       core_unit_clk;
+
+  assign buffer_empty = (write_gray_core == read_gray);
+  assign core_active  = ~buffer_empty | read_pending | capture_valid | credit_refund | (queue_count != 3'd0);
+
+  tof_clock_gate u_core_gate (
+    .clk       (core_clk),
+    .enable    (core_active),
+    .test_mode (test_mode),
+    .gated_clk (core_unit_clk)
+  );
+
+  // READ SIDE
+  assign buffer_read      = ~buffer_empty & (credits != 3'd0) & ~flush;
+  assign read_binary_next = read_binary + 10'd1;
+
+  // A flush moves the read pointer onto the write pointer, emptying the buffer
+  always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+    end else if (flush) begin
+      read_binary <= gray_to_binary10(write_gray_core);
+      read_gray   <= write_gray_core;
+    end else if (buffer_read) begin
+      read_binary <= read_binary_next;
+      read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  // BUFFER SRAMS
+  logic [31:0] read_low;
+  logic [31:0] read_high;
+  logic [31:0] unused_low_a;
+  logic [31:0] unused_high_a;
+
+  tof_sram_2p u_buffer_low (
+    .test_mode   (test_mode),
+    .a_clk       (link_unit_clk),
+    .a_men       (buffer_write),
+    .a_wen       (1'b1),
+    .a_ren       (1'b0),
+    .a_addr      (write_binary[8:0]),
+    .a_din       (input_data[31:0]),
+    .a_dout      (unused_low_a),
+    .b_clk       (core_unit_clk),
+    .b_men       (buffer_read),
+    .b_wen       (1'b0),
+    .b_ren       (1'b1),
+    .b_addr      (read_binary[8:0]),
+    .b_din       ('0),
+    .b_dout      (read_low),
+    .bist_en     (bist_en),
+    .bist_clk    (bist_clk),
+    .bist_a_men  (bist_a_men),
+    .bist_a_wen  (bist_a_wen),
+    .bist_a_ren  (1'b0),
+    .bist_a_addr (bist_a_addr),
+    .bist_a_din  (bist_a_din),
+    .bist_b_men  (bist_b_men),
+    .bist_b_wen  (1'b0),
+    .bist_b_ren  (bist_b_ren),
+    .bist_b_addr (bist_b_addr),
+    .bist_b_din  ('0)
+  );
+
+  tof_sram_2p u_buffer_high (
+    .test_mode   (test_mode),
+    .a_clk       (link_unit_clk),
+    .a_men       (buffer_write),
+    .a_wen       (1'b1),
+    .a_ren       (1'b0),
+    .a_addr      (write_binary[8:0]),
+    .a_din       (input_data[63:32]),
+    .a_dout      (unused_high_a),
+    .b_clk       (core_unit_clk),
+    .b_men       (buffer_read),
+    .b_wen       (1'b0),
+    .b_ren       (1'b1),
+    .b_addr      (read_binary[8:0]),
+    .b_din       ('0),
+    .b_dout      (read_high),
+    .bist_en     (bist_en),
+    .bist_clk    (bist_clk),
+    .bist_a_men  (bist_a_men),
+    .bist_a_wen  (bist_a_wen),
+    .bist_a_ren  (1'b0),
+    .bist_a_addr (bist_a_addr),
+    .bist_a_din  (bist_a_din),
+    .bist_b_men  (bist_b_men),
+    .bist_b_wen  (1'b0),
+    .bist_b_ren  (bist_b_ren),
+    .bist_b_addr (bist_b_addr),
+    .bist_b_din  ('0)
+  );
+
+  assign bist_dout_low  = read_low;
+  assign bist_dout_high = read_high;
+
+  // CAPTURE REGISTER
+  logic        capture_clk;
+  logic [31:0] capture_low;
+  logic [31:0] capture_high;
+
+  always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pending  <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      read_pending  <= buffer_read;
+      capture_valid <= read_pending & ~flush;
+    end
+  end
+
+  tof_clock_gate u_capture_gate (
+    .clk       (core_unit_clk),
+    .enable    (read_pending),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  // SRAM data goes straight into these flops because its clock-to-output leaves no room for logic
+  always_ff @(posedge capture_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      capture_low  <= '0;
+      capture_high <= '0;
+    end else begin
+      capture_low  <= read_low;
+      capture_high <= read_high;
+    end
+  end
+
+  // WINDOW CHECK
+  logic [63:0] capture_word;
+  logic [47:0] capture_time;
+  logic [47:0] distance;
+  logic [47:0] above_window;
+  logic        high_any;
+  logic        high_all;
+  logic        low_any;
+  logic        outside_window;
+  logic        transport_valid;
+  logic        queue_write;
+
+  assign capture_word = {capture_high, capture_low};
+  assign capture_time = capture_word[47:0];
+
+  // Carry-select subtract in 8-bit blocks, because a 48-bit ripple chain does not fit the cycle
+  logic [8:0] block_sum [6][2];
+  logic [6:0] block_carry;
+
+  assign block_carry[0] = 1'b1;
+
+  for (genvar k = 0; k < 6; k++) begin : gen_block
+    assign block_sum[k][0] = {1'b0, capture_time[8*k +: 8]} + {1'b0, ~window_time[8*k +: 8]};
+    assign block_sum[k][1] = {1'b0, capture_time[8*k +: 8]} + {1'b0, ~window_time[8*k +: 8]} + 9'd1;
+    assign distance[8*k +: 8] = block_carry[k] ? block_sum[k][1][7:0] : block_sum[k][0][7:0];
+    assign block_carry[k+1]   = block_carry[k] ? block_sum[k][1][8] : block_sum[k][0][8];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 48; b++) begin
+      above_window[b] = (6'(b) >= window_log2);
+    end
+  end
+
+  // Outside when 2^k <= (t - p) mod 2^48 <= 2^48 - 2^k
+  assign high_any        = |(distance & above_window);
+  assign high_all        = &(distance | ~above_window);
+  assign low_any         = |(distance & ~above_window);
+  assign outside_window  = window_valid & high_any & ~(high_all & low_any);
+  assign transport_valid = capture_valid & ~flush;
+  assign queue_write     = transport_valid & ~outside_window;
+  assign event_read      = transport_valid;
+  assign window_drop     = transport_valid & outside_window;
+
+  // HEAD QUEUE
+  logic [63:0]            entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] entry_load;
+  logic [63:0]            entry_next [QUEUE_DEPTH];
+  logic                   queue_pop;
+  logic [2:0]             queue_last;
+
+  assign head_valid = (queue_count != 3'd0) & ~flush;
+  assign head_data  = entry[0];
+  assign queue_pop  = head_pop & head_valid;
+  assign queue_last = queue_count - 3'd1;
+
+  // Entry 0 is always the front, so the merge sees flops without a read mux
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_pop) begin
+        entry_load[i] = (3'(i) < queue_last) | (queue_write & (3'(i) == queue_last));
+        entry_next[i] = (3'(i) < queue_last) ? entry[(i+1) % QUEUE_DEPTH] : capture_word;
+      end else begin
+        entry_load[i] = queue_write & (3'(i) == queue_count);
+        entry_next[i] = capture_word;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_entry
+    logic        entry_clk;
+    logic [63:0] entry_data;
+
+    tof_clock_gate u_entry_gate (
+      .clk       (core_unit_clk),
+      .enable    (entry_load[i]),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_data <= '0;
+      end else begin
+        entry_data <= entry_next[i];
+      end
+    end
+
+    assign entry[i] = entry_data;
+  end
+
+  // CREDITS AND COUNT
+
+  // A window drop returns its credit one edge late to keep the subtract out of the credit path
+  always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      credit_refund <= 1'b0;
+    end else begin
+      credit_refund <= window_drop;
+    end
+  end
+
+  always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_count <= '0;
+      credits     <= 3'(QUEUE_DEPTH);
+    end else if (flush) begin
+      queue_count <= '0;
+      credits     <= 3'(QUEUE_DEPTH);
+    end else begin
+      queue_count <= queue_count + 3'(queue_write) - 3'(queue_pop);
+      credits     <= credits - 3'(buffer_read) + 3'(queue_pop) + 3'(credit_refund);
+    end
+  end
+
+  // ASSERTIONS
+  always @(posedge core_clk) begin
+    assert (!(head_pop && !head_valid))
+    else $error("link %0d: head_pop without head_valid", LINK);
+  end
+
+endmodule

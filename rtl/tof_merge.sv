@@ -1,0 +1,282 @@
+// Time-ordered merge of the four link heads and the pulse markers.
+module tof_merge (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        pulse_valid,
+  input  logic [47:0] pulse_time,
+  input  logic [15:0] pulse_id,
+  input  logic [3:0]  head_valid,
+  input  logic [63:0] head_data0,
+  input  logic [63:0] head_data1,
+  input  logic [63:0] head_data2,
+  input  logic [63:0] head_data3,
+  output logic [3:0]  head_pop,
+  input  logic [1:0]  credit_return,
+  input  logic        table_bubble,
+  output logic        ev_valid,
+  output logic [15:0] ev_pixel,
+  output logic [47:0] ev_time,
+  output logic [1:0]  ev_link,
+  output logic        marker_take,
+  output logic [47:0] marker_time,
+  output logic [15:0] marker_id,
+  output logic        marker_lost
+);
+
+  localparam logic [4:0] CREDITS = 5'd16;
+
+  // First is after second when bit 47 of (second - first) mod 2^48 is set
+  function automatic logic is_after(input logic [47:0] first, input logic [47:0] second);
+    logic [47:0] difference;
+    difference = second - first;
+    return difference[47];
+  endfunction
+
+  // CLOCK GATES
+
+  logic        unit_clk;
+  logic        port_clk;
+  logic        event_clk;
+  logic        unit_enable;
+  logic        port_valid;
+  logic [2:0]  queue_count;
+  logic        issue;
+
+  assign unit_enable = pulse_valid | port_valid | (queue_count != 3'd0) | (|head_valid) | ev_valid | (|credit_return);
+
+  tof_clock_gate u_unit_gate (
+    .clk       (core_clk),
+    .enable    (unit_enable),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  tof_clock_gate u_port_gate (
+    .clk       (unit_clk),
+    .enable    (pulse_valid),
+    .test_mode (test_mode),
+    .gated_clk (port_clk)
+  );
+
+  tof_clock_gate u_event_gate (
+    .clk       (unit_clk),
+    .enable    (issue),
+    .test_mode (test_mode),
+    .gated_clk (event_clk)
+  );
+
+  // MARKER PORT REGISTER
+
+  logic [47:0] port_time;
+  logic [15:0] port_id;
+
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= pulse_valid;
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_time <= '0;
+      port_id   <= '0;
+    end else begin
+      port_time <= pulse_time;
+      port_id   <= pulse_id;
+    end
+  end
+
+  // MARKER QUEUE
+
+  // Entry 0 is the front. The queue shifts on a take, so the two markers compared with the heads come
+  // straight from flops and no read pointer fans out into the compare path.
+  logic [63:0] queue_entry [5];            // {id, time}, entry 4 is a constant fill
+  logic        queue_full;
+  logic        queue_write;
+  logic [2:0]  queue_slot;
+  logic [47:0] first_time;
+  logic [47:0] second_time;
+  logic        first_present;
+  logic        second_present;
+
+  assign queue_full     = queue_count[2];
+  assign queue_write    = port_valid & ~queue_full;
+  assign marker_lost    = port_valid & queue_full;
+  assign queue_slot     = queue_count - 3'(marker_take);
+  assign first_time     = queue_entry[0][47:0];
+  assign second_time    = queue_entry[1][47:0];
+  assign first_present  = queue_count != 3'd0;
+  assign second_present = queue_count > 3'd1;
+  assign queue_entry[4] = '0;
+
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic        entry_clk;
+    logic        fill;
+    logic [63:0] marker;
+
+    assign fill = queue_write && queue_slot == 3'(k);
+
+    tof_clock_gate u_entry_gate (
+      .clk       (unit_clk),
+      .enable    (marker_take | fill),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        marker <= '0;
+      end else if (fill) begin
+        marker <= {port_id, port_time};
+      end else begin
+        marker <= queue_entry[k+1];
+      end
+    end
+
+    assign queue_entry[k] = marker;
+  end
+
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 3'(queue_write) - 3'(marker_take);
+    end
+  end
+
+  assign marker_time = queue_entry[0][47:0];
+  assign marker_id   = queue_entry[0][63:48];
+
+  // HEAD TOURNAMENT
+
+  logic [47:0] head_time [4];
+  logic [15:0] head_pixel [4];
+
+  assign head_time[0]  = head_data0[47:0];
+  assign head_time[1]  = head_data1[47:0];
+  assign head_time[2]  = head_data2[47:0];
+  assign head_time[3]  = head_data3[47:0];
+  assign head_pixel[0] = head_data0[63:48];
+  assign head_pixel[1] = head_data1[63:48];
+  assign head_pixel[2] = head_data2[63:48];
+  assign head_pixel[3] = head_data3[63:48];
+
+  // The final round's four possible pairings are compared alongside the first round and picked afterwards,
+  // so the choice costs one compare deep. The result is the same as comparing the two round winners.
+  logic after_01;
+  logic after_23;
+  logic after_02;
+  logic after_03;
+  logic after_12;
+  logic after_13;
+
+  assign after_01 = is_after(head_time[0], head_time[1]);
+  assign after_23 = is_after(head_time[2], head_time[3]);
+  assign after_02 = is_after(head_time[0], head_time[2]);
+  assign after_03 = is_after(head_time[0], head_time[3]);
+  assign after_12 = is_after(head_time[1], head_time[2]);
+  assign after_13 = is_after(head_time[1], head_time[3]);
+
+  logic       pick_1;                      // head 1 beats head 0
+  logic       pick_3;                      // head 3 beats head 2
+  logic       pair_low_valid;
+  logic       pair_high_valid;
+  logic       pair_low_after;
+  logic       pick_high;                   // winner of 2 and 3 beats winner of 0 and 1
+  logic [3:0] winner;
+
+  assign pick_1          = head_valid[1] & (~head_valid[0] | after_01);
+  assign pick_3          = head_valid[3] & (~head_valid[2] | after_23);
+  assign pair_low_valid  = head_valid[0] | head_valid[1];
+  assign pair_high_valid = head_valid[2] | head_valid[3];
+
+  // Picked with AND-OR rather than a case, so synthesis does not share one comparator between the pairings
+  assign pair_low_after = (~pick_1 & ~pick_3 & after_02) | (~pick_1 & pick_3 & after_03) | (pick_1 & ~pick_3 & after_12) | (pick_1 & pick_3 & after_13);
+
+  assign pick_high = pair_high_valid & (~pair_low_valid | pair_low_after);
+  assign winner[0] = pair_low_valid & ~pick_high & ~pick_1;
+  assign winner[1] = ~pick_high & pick_1;
+  assign winner[2] = pick_high & ~pick_3;
+  assign winner[3] = pick_high & pick_3;
+
+  // MARKER AGAINST EVENT
+
+  logic [3:0] first_after;
+  logic [3:0] second_after;
+  logic       first_after_winner;
+  logic       second_after_winner;
+
+  for (genvar i = 0; i < 4; i++) begin : g_marker_compare
+    assign first_after[i]  = is_after(first_time, head_time[i]);
+    assign second_after[i] = is_after(second_time, head_time[i]);
+  end
+
+  assign first_after_winner  = |(winner & first_after);
+  assign second_after_winner = |(winner & second_after);
+
+  // ISSUE AND MARKER TAKE
+
+  logic [4:0] credit;
+  logic       can_issue;
+  logic       hold_event;
+
+  assign can_issue   = (|head_valid) & (credit != 5'd0) & ~table_bubble;
+
+  // Two queued markers both due before the event: take the older one alone and hold the event a cycle,
+  // because the event must be stamped against the newer one.
+  assign hold_event  = first_present & ~first_after_winner & second_present & ~second_after_winner;
+  assign issue       = can_issue & ~hold_event;
+  assign marker_take = first_present & (~can_issue | ~first_after_winner);
+  assign head_pop    = winner & {4{issue}};
+
+  // CREDIT
+
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      credit <= CREDITS;
+    end else begin
+      credit <= credit - 5'(issue) + 5'(credit_return);
+    end
+  end
+
+  // EVENT REGISTER
+
+  logic [15:0] next_pixel;
+  logic [47:0] next_time;
+  logic [1:0]  next_link;
+
+  always_comb begin
+    next_pixel = '0;
+    next_time  = '0;
+    for (int i = 0; i < 4; i++) begin
+      next_pixel = next_pixel | (head_pixel[i] & {16{winner[i]}});
+      next_time  = next_time | (head_time[i] & {48{winner[i]}});
+    end
+  end
+
+  assign next_link = {winner[2] | winner[3], winner[1] | winner[3]};
+
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ev_valid <= 1'b0;
+    end else begin
+      ev_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ev_pixel <= '0;
+      ev_time  <= '0;
+      ev_link  <= '0;
+    end else begin
+      ev_pixel <= next_pixel;
+      ev_time  <= next_time;
+      ev_link  <= next_link;
+    end
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+// Sixteen-word output FIFO in flops with the registered output port.
+module tof_output_fifo (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        fifo_write,
+  input  logic [63:0] fifo_data,
+  output logic        out_valid,
+  output logic [63:0] out_data,
+  input  logic        out_ready,
+  output logic        credit_pop
+);
+
+  // CONTROL
+
+  logic [63:0] entry [16];
+  logic [3:0]  write_index;
+  logic [3:0]  read_index;
+  logic [4:0]  count;
+  logic        stored;
+  logic        load;
+  logic        bypass;
+  logic        store;
+  logic        pop;
+
+  // A word that finds the FIFO empty goes straight to the port register, which keeps the latency at one edge.
+  assign stored = count != 5'd0;
+  assign load   = (~out_valid | out_ready) & (stored | fifo_write);
+  assign bypass = load & ~stored;
+  assign store  = fifo_write & ~bypass;
+  assign pop    = load & stored;
+
+  // CLOCK GATES
+
+  logic unit_clk;
+  logic port_clk;
+
+  tof_clock_gate u_unit_gate (
+    .clk       (core_clk),
+    .enable    (fifo_write | load | (out_valid & out_ready) | credit_pop),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  tof_clock_gate u_port_gate (
+    .clk       (unit_clk),
+    .enable    (load),
+    .test_mode (test_mode),
+    .gated_clk (port_clk)
+  );
+
+  // ENTRIES
+
+  for (genvar k = 0; k < 16; k++) begin : g_entry
+    logic entry_clk;
+
+    tof_clock_gate u_entry_gate (
+      .clk       (unit_clk),
+      .enable    (store && write_index == 4'(k)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    logic [63:0] word;
+
+    always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        word <= '0;
+      end else begin
+        word <= fifo_data;
+      end
+    end
+
+    assign entry[k] = word;
+  end
+
+  // POINTERS
+
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+    end else begin
+      write_index <= write_index + 4'(store);
+      read_index  <= read_index + 4'(pop);
+      count       <= count + 5'(store) - 5'(pop);
+    end
+  end
+
+  // PORT REGISTER
+
+  // The credit goes back one edge after the word reaches the port register, to keep out_ready off the merge's path.
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_valid  <= 1'b0;
+      credit_pop <= 1'b0;
+    end else begin
+      out_valid  <= load | (out_valid & ~out_ready);
+      credit_pop <= load;
+    end
+  end
+
+  always_ff @(posedge port_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= stored ? entry[read_index] : fifo_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,149 @@
+// Recent source-pulse times, searched in one cycle for each merged event.
+module tof_pulse_history #(
+  parameter int DEPTH = 16
+) (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        marker_take,
+  input  logic [47:0] marker_time,
+  input  logic [15:0] marker_id,
+  input  logic        ev_valid,
+  input  logic [47:0] ev_time,
+  output logic        lk_found,
+  output logic [47:0] lk_pulse,
+  output logic        lk_prev_found,
+  output logic [47:0] lk_prev,
+  output logic        newest_valid,
+  output logic [47:0] newest_time,
+  output logic [15:0] newest_id
+);
+
+  // CLOCK GATES
+
+  logic unit_clk;
+  logic lookup_clk;
+
+  tof_clock_gate u_unit_gate (
+    .clk       (core_clk),
+    .enable    (marker_take | ev_valid),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  tof_clock_gate u_lookup_gate (
+    .clk       (unit_clk),
+    .enable    (ev_valid),
+    .test_mode (test_mode),
+    .gated_clk (lookup_clk)
+  );
+
+  // PULSE ENTRIES
+
+  logic [47:0] entry_time [DEPTH];         // entry 0 is the newest
+  logic        entry_valid [DEPTH];
+
+  for (genvar j = 0; j < DEPTH; j++) begin : g_entry
+    logic entry_clk;
+
+    tof_clock_gate u_entry_gate (
+      .clk       (unit_clk),
+      .enable    (marker_take),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    logic        stored_valid;
+    logic [47:0] stored_time;
+    logic        shift_valid;
+    logic [47:0] shift_time;
+
+    if (j == 0) begin : g_newest
+      assign shift_valid = 1'b1;
+      assign shift_time  = marker_time;
+
+      always_ff @(posedge entry_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          newest_id <= '0;
+        end else begin
+          newest_id <= marker_id;
+        end
+      end
+    end else begin : g_older
+      assign shift_valid = entry_valid[j-1];
+      assign shift_time  = entry_time[j-1];
+    end
+
+    always_ff @(posedge entry_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        stored_valid <= 1'b0;
+        stored_time  <= '0;
+      end else begin
+        stored_valid <= shift_valid;
+        stored_time  <= shift_time;
+      end
+    end
+
+    assign entry_valid[j] = stored_valid;
+    assign entry_time[j]  = stored_time;
+  end
+
+  assign newest_valid = entry_valid[0];
+  assign newest_time  = entry_time[0];
+
+  // PARALLEL COMPARE
+
+  logic [DEPTH-1:0] candidate;             // valid and not after the event
+
+  for (genvar j = 0; j < DEPTH; j++) begin : g_compare
+    logic [47:0] difference;
+
+    assign difference   = ev_time - entry_time[j];
+    assign candidate[j] = entry_valid[j] & ~difference[47];
+  end
+
+  // PRIORITY SELECT
+
+  logic [DEPTH-1:0] select;
+  logic [47:0]      next_pulse;
+  logic             next_prev_found;
+  logic [47:0]      next_prev;
+
+  // Each select looks at all newer candidates at once to avoid a ripple through the entries
+  assign select[0] = candidate[0];
+
+  for (genvar j = 1; j < DEPTH; j++) begin : g_select
+    assign select[j] = candidate[j] & ~(|candidate[j-1:0]);
+  end
+
+  // One-hot AND-OR of the entries, so no index is encoded before the wide mux
+  always_comb begin
+    next_pulse      = '0;
+    next_prev_found = 1'b0;
+    next_prev       = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      next_pulse = next_pulse | (entry_time[j] & {48{select[j]}});
+    end
+    for (int j = 0; j < DEPTH - 1; j++) begin
+      next_prev_found = next_prev_found | (entry_valid[j+1] & select[j]);
+      next_prev       = next_prev | (entry_time[j+1] & {48{select[j]}});
+    end
+  end
+
+  // LOOKUP REGISTER
+
+  always_ff @(posedge lookup_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lk_found      <= 1'b0;
+      lk_pulse      <= '0;
+      lk_prev_found <= 1'b0;
+      lk_prev       <= '0;
+    end else begin
+      lk_found      <= |candidate;
+      lk_pulse      <= next_pulse;
+      lk_prev_found <= next_prev_found;
+      lk_prev       <= next_prev;
+    end
+  end
+
+endmodule
