@@ -91,6 +91,9 @@ module malanga_tof #(
   logic              newest_valid;
   logic [47:0]       newest_time;
   logic [15:0]       newest_id;
+  logic              window_valid;
+  logic [47:0]       window_base;
+  logic [47:0]       window_mask;
 
   logic [63:0]       cal_entry;
   logic              fifo_write;
@@ -132,6 +135,8 @@ module malanga_tof #(
   logic              bank_ren;
   logic [8:0]        bank_addr;
   logic [63:0]       bank_din;
+  logic              bank_capture;
+  logic              link_capture;
   logic [63:0]       bank_dout0;
   logic [63:0]       bank_dout1;
   logic [63:0]       bank_dout2;
@@ -144,22 +149,41 @@ module malanga_tof #(
   logic              link_b_ren;
   logic [8:0]        link_b_addr;
 
+  // LINK PORTS AS ARRAYS
+  // The instances keep the names u_link0 to u_link3 that the floorplan uses, which a generate loop
+  // cannot produce, so they are written out and differ only in their index.
+  logic [3:0]       link_clk;
+  logic [3:0]       link_rst_n;
+  logic [3:0]       link_valid;
+  logic [3:0][63:0] link_data;
+  logic [3:0]       link_overflow;
+
+  assign link_clk   = {link3_clk, link2_clk, link1_clk, link0_clk};
+  assign link_rst_n = {link3_rst_n, link2_rst_n, link1_rst_n, link0_rst_n};
+  assign link_valid = {link3_valid, link2_valid, link1_valid, link0_valid};
+  assign link_data  = {link3_data, link2_data, link1_data, link0_data};
+
+  assign link0_overflow = link_overflow[0];
+  assign link1_overflow = link_overflow[1];
+  assign link2_overflow = link_overflow[2];
+  assign link3_overflow = link_overflow[3];
+
   // LINK INGRESS
   tof_link_ingress #(
     .LINK (0)
   ) u_link0 (
-    .link_clk       (link0_clk),
-    .link_rst_n     (link0_rst_n),
-    .link_valid     (link0_valid),
-    .link_data      (link0_data),
-    .link_overflow  (link0_overflow),
+    .link_clk       (link_clk[0]),
+    .link_rst_n     (link_rst_n[0]),
+    .link_valid     (link_valid[0]),
+    .link_data      (link_data[0]),
+    .link_overflow  (link_overflow[0]),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_sync),
     .test_mode      (test_mode),
     .bist_hold      (bist_hold),
-    .window_valid   (newest_valid),
-    .window_time    (newest_time),
-    .window_log2    (window_log2),
+    .window_valid   (window_valid),
+    .window_base    (window_base),
+    .window_mask    (window_mask),
     .head_valid     (head_valid[0]),
     .head_data      (head_data[0]),
     .head_pop       (head_pop[0]),
@@ -175,6 +199,7 @@ module malanga_tof #(
     .bist_b_men     (link_b_men),
     .bist_b_ren     (link_b_ren),
     .bist_b_addr    (link_b_addr),
+    .bist_capture   (link_capture),
     .bist_dout_low  (link_dout_low[0]),
     .bist_dout_high (link_dout_high[0])
   );
@@ -182,18 +207,18 @@ module malanga_tof #(
   tof_link_ingress #(
     .LINK (1)
   ) u_link1 (
-    .link_clk       (link1_clk),
-    .link_rst_n     (link1_rst_n),
-    .link_valid     (link1_valid),
-    .link_data      (link1_data),
-    .link_overflow  (link1_overflow),
+    .link_clk       (link_clk[1]),
+    .link_rst_n     (link_rst_n[1]),
+    .link_valid     (link_valid[1]),
+    .link_data      (link_data[1]),
+    .link_overflow  (link_overflow[1]),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_sync),
     .test_mode      (test_mode),
     .bist_hold      (bist_hold),
-    .window_valid   (newest_valid),
-    .window_time    (newest_time),
-    .window_log2    (window_log2),
+    .window_valid   (window_valid),
+    .window_base    (window_base),
+    .window_mask    (window_mask),
     .head_valid     (head_valid[1]),
     .head_data      (head_data[1]),
     .head_pop       (head_pop[1]),
@@ -209,6 +234,7 @@ module malanga_tof #(
     .bist_b_men     (link_b_men),
     .bist_b_ren     (link_b_ren),
     .bist_b_addr    (link_b_addr),
+    .bist_capture   (link_capture),
     .bist_dout_low  (link_dout_low[1]),
     .bist_dout_high (link_dout_high[1])
   );
@@ -216,18 +242,18 @@ module malanga_tof #(
   tof_link_ingress #(
     .LINK (2)
   ) u_link2 (
-    .link_clk       (link2_clk),
-    .link_rst_n     (link2_rst_n),
-    .link_valid     (link2_valid),
-    .link_data      (link2_data),
-    .link_overflow  (link2_overflow),
+    .link_clk       (link_clk[2]),
+    .link_rst_n     (link_rst_n[2]),
+    .link_valid     (link_valid[2]),
+    .link_data      (link_data[2]),
+    .link_overflow  (link_overflow[2]),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_sync),
     .test_mode      (test_mode),
     .bist_hold      (bist_hold),
-    .window_valid   (newest_valid),
-    .window_time    (newest_time),
-    .window_log2    (window_log2),
+    .window_valid   (window_valid),
+    .window_base    (window_base),
+    .window_mask    (window_mask),
     .head_valid     (head_valid[2]),
     .head_data      (head_data[2]),
     .head_pop       (head_pop[2]),
@@ -243,6 +269,7 @@ module malanga_tof #(
     .bist_b_men     (link_b_men),
     .bist_b_ren     (link_b_ren),
     .bist_b_addr    (link_b_addr),
+    .bist_capture   (link_capture),
     .bist_dout_low  (link_dout_low[2]),
     .bist_dout_high (link_dout_high[2])
   );
@@ -250,18 +277,18 @@ module malanga_tof #(
   tof_link_ingress #(
     .LINK (3)
   ) u_link3 (
-    .link_clk       (link3_clk),
-    .link_rst_n     (link3_rst_n),
-    .link_valid     (link3_valid),
-    .link_data      (link3_data),
-    .link_overflow  (link3_overflow),
+    .link_clk       (link_clk[3]),
+    .link_rst_n     (link_rst_n[3]),
+    .link_valid     (link_valid[3]),
+    .link_data      (link_data[3]),
+    .link_overflow  (link_overflow[3]),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_sync),
     .test_mode      (test_mode),
     .bist_hold      (bist_hold),
-    .window_valid   (newest_valid),
-    .window_time    (newest_time),
-    .window_log2    (window_log2),
+    .window_valid   (window_valid),
+    .window_base    (window_base),
+    .window_mask    (window_mask),
     .head_valid     (head_valid[3]),
     .head_data      (head_data[3]),
     .head_pop       (head_pop[3]),
@@ -277,6 +304,7 @@ module malanga_tof #(
     .bist_b_men     (link_b_men),
     .bist_b_ren     (link_b_ren),
     .bist_b_addr    (link_b_addr),
+    .bist_capture   (link_capture),
     .bist_dout_low  (link_dout_low[3]),
     .bist_dout_high (link_dout_high[3])
   );
@@ -327,7 +355,11 @@ module malanga_tof #(
     .lk_prev       (lk_prev),
     .newest_valid  (newest_valid),
     .newest_time   (newest_time),
-    .newest_id     (newest_id)
+    .newest_id     (newest_id),
+    .window_log2   (window_log2),
+    .window_valid  (window_valid),
+    .window_base   (window_base),
+    .window_mask   (window_mask)
   );
 
   // CALIBRATION TABLE
@@ -352,6 +384,7 @@ module malanga_tof #(
     .bist_ren     (bank_ren),
     .bist_addr    (bank_addr),
     .bist_din     (bank_din),
+    .bist_capture (bank_capture),
     .bist_dout0   (bank_dout0),
     .bist_dout1   (bank_dout1),
     .bist_dout2   (bank_dout2),
@@ -476,6 +509,7 @@ module malanga_tof #(
     .bank_ren        (bank_ren),
     .bank_addr       (bank_addr),
     .bank_din        (bank_din),
+    .bank_capture    (bank_capture),
     .bank_dout0      (bank_dout0),
     .bank_dout1      (bank_dout1),
     .bank_dout2      (bank_dout2),
@@ -487,6 +521,7 @@ module malanga_tof #(
     .link_b_men      (link_b_men),
     .link_b_ren      (link_b_ren),
     .link_b_addr     (link_b_addr),
+    .link_capture    (link_capture),
     .link_dout_low0  (link_dout_low[0]),
     .link_dout_high0 (link_dout_high[0]),
     .link_dout_low1  (link_dout_low[1]),

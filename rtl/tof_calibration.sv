@@ -26,6 +26,7 @@ module tof_calibration (
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic [63:0] bist_din,
+  input  logic        bist_capture,
   output logic [63:0] bist_dout0,
   output logic [63:0] bist_dout1,
   output logic [63:0] bist_dout2,
@@ -73,11 +74,12 @@ module tof_calibration (
 
   assign unit_active = ev_valid | tab_req | access_taken | (wait_count != 5'd0) | table_bubble
                      | tab_done | read_stage1 | read_stage2
-                     | (|event_stage1) | (|event_stage2) | (|bank_read_pending);
+                     | (|event_stage1) | (|event_stage2) | (|bank_read_pending) | bist_capture;
 
   tof_clock_gate u_unit_gate (
     .clk       (core_clk),
     .enable    (unit_active),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -147,6 +149,7 @@ module tof_calibration (
     tof_clock_gate u_bank_gate (
       .clk       (unit_clk),
       .enable    (bank_read[b] | bank_write[b]),
+      .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (bank_clk[b])
     );
@@ -169,9 +172,11 @@ module tof_calibration (
       .bist_din  (bist_din)
     );
 
+    // BIST reads are captured here as well, for the engine to compare one edge later
     tof_clock_gate u_capture_gate (
       .clk       (unit_clk),
-      .enable    (bank_read_pending[b]),
+      .enable    (bank_read_pending[b] | bist_capture),
+      .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (capture_clk)
     );
@@ -188,10 +193,10 @@ module tof_calibration (
     assign capture[b] = capture_data;
   end
 
-  assign bist_dout0 = bank_dout[0];
-  assign bist_dout1 = bank_dout[1];
-  assign bist_dout2 = bank_dout[2];
-  assign bist_dout3 = bank_dout[3];
+  assign bist_dout0 = capture[0];
+  assign bist_dout1 = capture[1];
+  assign bist_dout2 = capture[2];
+  assign bist_dout3 = capture[3];
 
   // BANK MUX
   logic [63:0] event_mux;
@@ -211,6 +216,7 @@ module tof_calibration (
   tof_clock_gate u_entry_gate (
     .clk       (unit_clk),
     .enable    (|event_stage2),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (entry_clk)
   );
@@ -226,6 +232,7 @@ module tof_calibration (
   tof_clock_gate u_rdata_gate (
     .clk       (unit_clk),
     .enable    (read_stage2),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (rdata_clk)
   );

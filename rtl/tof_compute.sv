@@ -39,6 +39,7 @@ module tof_compute (
   tof_clock_gate u_unit_gate (
     .clk       (core_clk),
     .enable    (unit_enable),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -54,6 +55,7 @@ module tof_compute (
   tof_clock_gate u_lookup_gate (
     .clk       (unit_clk),
     .enable    (ev_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (lookup_clk)
   );
@@ -61,6 +63,7 @@ module tof_compute (
   tof_clock_gate u_candidate_gate (
     .clk       (unit_clk),
     .enable    (lookup_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (candidate_clk)
   );
@@ -68,6 +71,7 @@ module tof_compute (
   tof_clock_gate u_table_gate (
     .clk       (unit_clk),
     .enable    (candidate_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (table_clk)
   );
@@ -75,6 +79,7 @@ module tof_compute (
   tof_clock_gate u_resolved_gate (
     .clk       (unit_clk),
     .enable    (table_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (resolved_clk)
   );
@@ -82,6 +87,7 @@ module tof_compute (
   tof_clock_gate u_partial_gate (
     .clk       (unit_clk),
     .enable    (resolved_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (partial_clk)
   );
@@ -89,6 +95,7 @@ module tof_compute (
   tof_clock_gate u_scaled_gate (
     .clk       (unit_clk),
     .enable    (partial_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (scaled_clk)
   );
@@ -96,6 +103,7 @@ module tof_compute (
   tof_clock_gate u_output_gate (
     .clk       (unit_clk),
     .enable    (scaled_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );

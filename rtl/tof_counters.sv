@@ -20,6 +20,8 @@ module tof_counters (
   localparam int COUNTERS = 13;
 
   logic [COUNTERS-1:0][3:0]  increment;
+  logic [COUNTERS-1:0][3:0]  pending;     // increments of the previous cycle
+  logic                      stage_clk;
   logic [COUNTERS-1:0][31:0] count;
   logic [2:0]                window_total;
   logic                      unit_enable;
@@ -42,12 +44,32 @@ module tof_counters (
   assign increment[11] = {1'b0, window_total};
   assign increment[12] = {3'b000, marker_lost};
 
+  // INCREMENT STAGE
+  // Increments are registered before the adders, so the window check in the links does not run
+  // into a 32-bit carry chain. Every count therefore lands one core cycle after its event.
+  tof_clock_gate u_stage_gate (
+    .clk       (core_clk),
+    .enable    ((|increment) | (|pending)),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= increment;
+    end
+  end
+
   // UNIT CLOCK GATE
-  assign unit_enable = |increment;
+  assign unit_enable = |pending;
 
   tof_clock_gate u_unit_gate (
     .clk       (core_clk),
     .enable    (unit_enable),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -59,7 +81,8 @@ module tof_counters (
 
     tof_clock_gate u_gate (
       .clk       (unit_clk),
-      .enable    (|increment[index]),
+      .enable    (|pending[index]),
+      .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (counter_clk)
     );
@@ -68,7 +91,7 @@ module tof_counters (
       if (!core_rst_n) begin
         value <= '0;
       end else begin
-        value <= value + {28'd0, increment[index]};
+        value <= value + {28'd0, pending[index]};
       end
     end
 

@@ -15,8 +15,8 @@ module tof_link_ingress #(
   input  logic        test_mode,
   input  logic        bist_hold,
   input  logic        window_valid,
-  input  logic [47:0] window_time,
-  input  logic [5:0]  window_log2,
+  input  logic [47:0] window_base,
+  input  logic [47:0] window_mask,
   output logic        head_valid,
   output logic [63:0] head_data,
   input  logic        head_pop,
@@ -34,6 +34,7 @@ module tof_link_ingress #(
   input  logic        bist_b_men,
   input  logic        bist_b_ren,
   input  logic [8:0]  bist_b_addr,
+  input  logic        bist_capture,
   output logic [31:0] bist_dout_low,
   output logic [31:0] bist_dout_high
 );
@@ -99,6 +100,7 @@ module tof_link_ingress #(
   tof_clock_gate u_input_gate (
     .clk       (link_clk),
     .enable    (link_valid),
+    .rst_n     (link_hold_rst_n),
     .test_mode (test_mode),
     .gated_clk (input_clk)
   );
@@ -106,6 +108,7 @@ module tof_link_ingress #(
   tof_clock_gate u_link_gate (
     .clk       (link_clk),
     .enable    (input_valid | link_overflow),
+    .rst_n     (link_hold_rst_n),
     .test_mode (test_mode),
     .gated_clk (link_unit_clk)
   );
@@ -233,16 +236,17 @@ module tof_link_ingress #(
   logic       read_pending;
   logic       capture_valid;
   logic       credit_refund;
-  logic [2:0] queue_count;
+  logic       front_valid;
   logic       core_active;
   logic       core_unit_clk;
 
   assign buffer_empty = (write_gray_core == read_gray);
-  assign core_active  = ~buffer_empty | read_pending | capture_valid | credit_refund | (queue_count != 3'd0);
+  assign core_active  = ~buffer_empty | read_pending | capture_valid | credit_refund | front_valid | bist_capture;
 
   tof_clock_gate u_core_gate (
     .clk       (core_clk),
     .enable    (core_active),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (core_unit_clk)
   );
@@ -331,9 +335,6 @@ module tof_link_ingress #(
     .bist_b_din  ('0)
   );
 
-  assign bist_dout_low  = read_low;
-  assign bist_dout_high = read_high;
-
   // CAPTURE REGISTER
   logic        capture_clk;
   logic [31:0] capture_low;
@@ -349,9 +350,11 @@ module tof_link_ingress #(
     end
   end
 
+  // BIST reads land here too, so the engine compares flops and not the SRAM outputs
   tof_clock_gate u_capture_gate (
     .clk       (core_unit_clk),
-    .enable    (read_pending),
+    .enable    (read_pending | bist_capture),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (capture_clk)
   );
@@ -367,82 +370,70 @@ module tof_link_ingress #(
     end
   end
 
+  assign bist_dout_low  = capture_low;
+  assign bist_dout_high = capture_high;
+
   // WINDOW CHECK
   logic [63:0] capture_word;
-  logic [47:0] capture_time;
-  logic [47:0] distance;
-  logic [47:0] above_window;
-  logic        high_any;
-  logic        high_all;
-  logic        low_any;
-  logic        outside_window;
+  logic [47:0] offset;
+  logic        inside_window;
   logic        transport_valid;
   logic        queue_write;
 
   assign capture_word = {capture_high, capture_low};
-  assign capture_time = capture_word[47:0];
 
-  // Carry-select subtract in 8-bit blocks, because a 48-bit ripple chain does not fit the cycle
-  logic [8:0] block_sum [6][2];
-  logic [6:0] block_carry;
-
-  assign block_carry[0] = 1'b1;
-
-  for (genvar k = 0; k < 6; k++) begin : gen_block
-    assign block_sum[k][0] = {1'b0, capture_time[8*k +: 8]} + {1'b0, ~window_time[8*k +: 8]};
-    assign block_sum[k][1] = {1'b0, capture_time[8*k +: 8]} + {1'b0, ~window_time[8*k +: 8]} + 9'd1;
-    assign distance[8*k +: 8] = block_carry[k] ? block_sum[k][1][7:0] : block_sum[k][0][7:0];
-    assign block_carry[k+1]   = block_carry[k] ? block_sum[k][1][8] : block_sum[k][0][8];
-  end
-
-  always_comb begin
-    for (int b = 0; b < 48; b++) begin
-      above_window[b] = (6'(b) >= window_log2);
-    end
-  end
-
-  // Outside when 2^k <= (t - p) mod 2^48 <= 2^48 - 2^k
-  assign high_any        = |(distance & above_window);
-  assign high_all        = &(distance | ~above_window);
-  assign low_any         = |(distance & ~above_window);
-  assign outside_window  = window_valid & high_any & ~(high_all & low_any);
+  // Kept when (t - base) mod 2^48 <= 2^(k+1) - 2, which is the two-sided distance rule around the pulse
+  assign offset          = capture_word[47:0] - window_base;
+  assign inside_window   = ~|(offset & ~window_mask) & ~&(offset | ~window_mask);
   assign transport_valid = capture_valid & ~flush;
-  assign queue_write     = transport_valid & ~outside_window;
+  assign queue_write     = transport_valid & (inside_window | ~window_valid);
   assign event_read      = transport_valid;
-  assign window_drop     = transport_valid & outside_window;
+  assign window_drop     = transport_valid & window_valid & ~inside_window;
 
   // HEAD QUEUE
-  logic [63:0]            entry [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] entry_load;
-  logic [63:0]            entry_next [QUEUE_DEPTH];
-  logic                   queue_pop;
-  logic [2:0]             queue_last;
+  // The front entry is a register of its own, so the merge sees flops and a pop only selects its next
+  // value. The four entries behind it form a ring that a pop never rewrites.
+  logic [63:0] front_data;
+  logic        front_clk;
+  logic [63:0] back_entry [4];
+  logic [2:0]  back_read;
+  logic [2:0]  back_write;
+  logic        back_filled;
+  logic        back_store;
+  logic [63:0] refill;
+  logic        pop;
 
-  assign head_valid = (queue_count != 3'd0) & ~flush;
-  assign head_data  = entry[0];
-  assign queue_pop  = head_pop & head_valid;
-  assign queue_last = queue_count - 3'd1;
+  assign pop         = head_pop;
+  assign head_valid  = front_valid & ~flush;
+  assign head_data   = front_data;
+  assign back_filled = back_read != back_write;
+  assign back_store  = queue_write & front_valid;
+  assign refill      = back_filled ? back_entry[back_read[1:0]] : capture_word;
 
-  // Entry 0 is always the front, so the merge sees flops without a read mux
-  always_comb begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_pop) begin
-        entry_load[i] = (3'(i) < queue_last) | (queue_write & (3'(i) == queue_last));
-        entry_next[i] = (3'(i) < queue_last) ? entry[(i+1) % QUEUE_DEPTH] : capture_word;
-      end else begin
-        entry_load[i] = queue_write & (3'(i) == queue_count);
-        entry_next[i] = capture_word;
-      end
+  tof_clock_gate u_front_gate (
+    .clk       (core_unit_clk),
+    .enable    (pop | (queue_write & ~front_valid)),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .gated_clk (front_clk)
+  );
+
+  always_ff @(posedge front_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      front_data <= '0;
+    end else begin
+      front_data <= pop ? refill : capture_word;
     end
   end
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_entry
+  for (genvar i = 0; i < 4; i++) begin : gen_entry
     logic        entry_clk;
     logic [63:0] entry_data;
 
     tof_clock_gate u_entry_gate (
       .clk       (core_unit_clk),
-      .enable    (entry_load[i]),
+      .enable    (back_store & (back_write[1:0] == 2'(i))),
+      .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -451,14 +442,31 @@ module tof_link_ingress #(
       if (!core_rst_n) begin
         entry_data <= '0;
       end else begin
-        entry_data <= entry_next[i];
+        entry_data <= capture_word;
       end
     end
 
-    assign entry[i] = entry_data;
+    assign back_entry[i] = entry_data;
   end
 
-  // CREDITS AND COUNT
+  // POINTERS AND CREDITS
+  // Both outcomes of a pop are formed from flops first, so head_pop drives only the final selects.
+  // An entry stored behind a front that pops with nothing behind it goes to the front instead.
+  logic [2:0] back_read_popped;
+  logic [2:0] back_write_held;
+  logic [2:0] back_write_popped;
+  logic [2:0] credits_held;
+  logic [2:0] credits_popped;
+  logic       front_valid_held;
+  logic       front_valid_popped;
+
+  assign back_read_popped   = back_read + 3'(back_filled);
+  assign back_write_held    = back_write + 3'(back_store);
+  assign back_write_popped  = back_write + 3'(back_store & back_filled);
+  assign front_valid_held   = front_valid | queue_write;
+  assign front_valid_popped = back_filled | queue_write;
+  assign credits_held       = credits - 3'(buffer_read) + 3'(credit_refund);
+  assign credits_popped     = credits_held + 3'd1;
 
   // A window drop returns its credit one edge late to keep the subtract out of the credit path
   always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
@@ -471,14 +479,20 @@ module tof_link_ingress #(
 
   always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      queue_count <= '0;
+      front_valid <= 1'b0;
+      back_read   <= '0;
+      back_write  <= '0;
       credits     <= 3'(QUEUE_DEPTH);
     end else if (flush) begin
-      queue_count <= '0;
+      front_valid <= 1'b0;
+      back_read   <= '0;
+      back_write  <= '0;
       credits     <= 3'(QUEUE_DEPTH);
     end else begin
-      queue_count <= queue_count + 3'(queue_write) - 3'(queue_pop);
-      credits     <= credits - 3'(buffer_read) + 3'(queue_pop) + 3'(credit_refund);
+      front_valid <= pop ? front_valid_popped : front_valid_held;
+      back_read   <= pop ? back_read_popped : back_read;
+      back_write  <= pop ? back_write_popped : back_write_held;
+      credits     <= pop ? credits_popped : credits_held;
     end
   end
 

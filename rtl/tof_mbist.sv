@@ -18,6 +18,7 @@ module tof_mbist (
   output logic        bank_ren,
   output logic [8:0]  bank_addr,
   output logic [63:0] bank_din,
+  output logic        bank_capture,
   input  logic [63:0] bank_dout0,
   input  logic [63:0] bank_dout1,
   input  logic [63:0] bank_dout2,
@@ -31,6 +32,7 @@ module tof_mbist (
   output logic        link_b_men,
   output logic        link_b_ren,
   output logic [8:0]  link_b_addr,
+  output logic        link_capture,
   input  logic [31:0] link_dout_low0,
   input  logic [31:0] link_dout_high0,
   input  logic [31:0] link_dout_low1,
@@ -66,6 +68,7 @@ module tof_mbist (
   tof_clock_gate u_unit_gate (
     .clk       (core_clk),
     .enable    (busy | start),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -74,6 +77,7 @@ module tof_mbist (
   tof_clock_gate u_bist_clock_gate (
     .clk       (core_clk),
     .enable    (busy),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (bist_clk)
   );
@@ -201,7 +205,11 @@ module tof_mbist (
               wait_count <= wait_count + 4'd1;
               if (wait_count == 4'(GUARD_CYCLES - 1)) begin
                 wait_count <= '0;
-                phase      <= (phase == MARCH_BANKS) ? SETTLE_LINKS : SETTLE_RELEASE;
+                if (phase == MARCH_BANKS) begin
+                  phase <= SETTLE_LINKS;
+                end else begin
+                  phase <= SETTLE_RELEASE;
+                end
               end
             end
 
@@ -258,12 +266,15 @@ module tof_mbist (
   assign link_a_din = {32{data_value}};
 
   // COMPARE
-  logic       read_stage1;
-  logic       read_stage2;
-  logic       bank_stage1;
-  logic       bank_stage2;
-  logic       expect_stage1;
-  logic       expect_stage2;
+  // The capture registers beside each SRAM take the read data one edge after the SRAM edge,
+  // and the compare below works on those flops one edge later, so no path spans two cycles.
+  logic        read_stage1;
+  logic        read_stage2;
+  logic        bank_stage1;
+  logic        bank_stage2;
+  logic        link_stage1;
+  logic        expect_stage1;
+  logic        expect_stage2;
   logic [11:0] mismatch;
 
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
@@ -272,6 +283,7 @@ module tof_mbist (
       read_stage2   <= 1'b0;
       bank_stage1   <= 1'b0;
       bank_stage2   <= 1'b0;
+      link_stage1   <= 1'b0;
       expect_stage1 <= 1'b0;
       expect_stage2 <= 1'b0;
     end else begin
@@ -279,12 +291,15 @@ module tof_mbist (
       read_stage2   <= read_stage1;
       bank_stage1   <= bank_ren;
       bank_stage2   <= bank_stage1;
+      link_stage1   <= link_b_ren;
       expect_stage1 <= data_value;
       expect_stage2 <= expect_stage1;
     end
   end
 
-  // Read data is compared two edges after the SRAM edge, so these paths carry a two-cycle exception
+  assign bank_capture = bank_stage1;
+  assign link_capture = link_stage1;
+
   assign mismatch[0]  = bank_dout0 != {64{expect_stage2}};
   assign mismatch[1]  = bank_dout1 != {64{expect_stage2}};
   assign mismatch[2]  = bank_dout2 != {64{expect_stage2}};

@@ -48,6 +48,7 @@ module tof_merge (
   tof_clock_gate u_unit_gate (
     .clk       (core_clk),
     .enable    (unit_enable),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -55,6 +56,7 @@ module tof_merge (
   tof_clock_gate u_port_gate (
     .clk       (unit_clk),
     .enable    (pulse_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (port_clk)
   );
@@ -62,6 +64,7 @@ module tof_merge (
   tof_clock_gate u_event_gate (
     .clk       (unit_clk),
     .enable    (issue),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (event_clk)
   );
@@ -122,6 +125,7 @@ module tof_merge (
     tof_clock_gate u_entry_gate (
       .clk       (unit_clk),
       .enable    (marker_take | fill),
+      .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );

@@ -38,6 +38,7 @@ module tof_output_fifo (
   tof_clock_gate u_unit_gate (
     .clk       (core_clk),
     .enable    (fifo_write | load | (out_valid & out_ready) | credit_pop),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -45,6 +46,7 @@ module tof_output_fifo (
   tof_clock_gate u_port_gate (
     .clk       (unit_clk),
     .enable    (load),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (port_clk)
   );
@@ -57,6 +59,7 @@ module tof_output_fifo (
     tof_clock_gate u_entry_gate (
       .clk       (unit_clk),
       .enable    (store && write_index == 4'(k)),
+      .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );

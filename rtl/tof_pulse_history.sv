@@ -16,7 +16,11 @@ module tof_pulse_history #(
   output logic [47:0] lk_prev,
   output logic        newest_valid,
   output logic [47:0] newest_time,
-  output logic [15:0] newest_id
+  output logic [15:0] newest_id,
+  input  logic [5:0]  window_log2,
+  output logic        window_valid,
+  output logic [47:0] window_base,
+  output logic [47:0] window_mask
 );
 
   // CLOCK GATES
@@ -27,6 +31,7 @@ module tof_pulse_history #(
   tof_clock_gate u_unit_gate (
     .clk       (core_clk),
     .enable    (marker_take | ev_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
@@ -34,6 +39,7 @@ module tof_pulse_history #(
   tof_clock_gate u_lookup_gate (
     .clk       (unit_clk),
     .enable    (ev_valid),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (lookup_clk)
   );
@@ -49,6 +55,7 @@ module tof_pulse_history #(
     tof_clock_gate u_entry_gate (
       .clk       (unit_clk),
       .enable    (marker_take),
+      .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -143,6 +150,55 @@ module tof_pulse_history #(
       lk_pulse      <= next_pulse;
       lk_prev_found <= next_prev_found;
       lk_prev       <= next_prev;
+    end
+  end
+
+  // WINDOW BOUNDS
+  // The bounds follow entry 0 and window_log2 one edge late, which keeps the subtract
+  // out of the transport check in every link.
+  logic        marker_taken;
+  logic [5:0]  bound_log2;
+  logic        bound_update;
+  logic        window_clk;
+  logic [47:0] below_window;               // 2^k - 1
+  logic [47:0] next_mask;                  // 2^(k+1) - 1
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      marker_taken <= 1'b0;
+    end else begin
+      marker_taken <= marker_take;
+    end
+  end
+
+  assign bound_update = marker_taken | (bound_log2 != window_log2);
+
+  always_comb begin
+    for (int b = 0; b < 48; b++) begin
+      below_window[b] = 6'(b) < window_log2;
+      next_mask[b]    = 6'(b) <= window_log2;
+    end
+  end
+
+  tof_clock_gate u_window_gate (
+    .clk       (core_clk),
+    .enable    (bound_update),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bound_log2   <= '0;
+      window_valid <= 1'b0;
+      window_base  <= '0;
+      window_mask  <= '0;
+    end else begin
+      bound_log2   <= window_log2;
+      window_valid <= newest_valid;
+      window_base  <= newest_time - below_window;
+      window_mask  <= next_mask;
     end
   end
 

@@ -172,6 +172,7 @@ module tof_registers (
   tof_clock_gate u_capture_gate (
     .clk       (core_clk),
     .enable    (start),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (capture_clk)
   );
@@ -264,6 +265,7 @@ module tof_registers (
   tof_clock_gate u_config_gate (
     .clk       (core_clk),
     .enable    (state == DECODE || tab_done || bist_start),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (config_clk)
   );
@@ -302,6 +304,7 @@ module tof_registers (
   tof_clock_gate u_wdata_lo_gate (
     .clk       (core_clk),
     .enable    (decode_write && request_address == ADDR_WDATA_LO),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (wdata_lo_clk)
   );
@@ -317,6 +320,7 @@ module tof_registers (
   tof_clock_gate u_wdata_hi_gate (
     .clk       (core_clk),
     .enable    (decode_write && request_address == ADDR_WDATA_HI),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (wdata_hi_clk)
   );
@@ -333,6 +337,7 @@ module tof_registers (
   tof_clock_gate u_rdata_hi_gate (
     .clk       (core_clk),
     .enable    (table_read),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (rdata_hi_clk)
   );
@@ -355,6 +360,7 @@ module tof_registers (
   tof_clock_gate u_answer_gate (
     .clk       (core_clk),
     .enable    (answer_load),
+    .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (answer_clk)
   );

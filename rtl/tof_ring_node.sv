@@ -107,6 +107,7 @@ module tof_ring_node (
   tof_clock_gate u_input_gate (
     .clk       (ring_clk),
     .enable    (ring_in_valid || input_valid),
+    .rst_n     (rst_n_sync),
     .test_mode (test_mode),
     .gated_clk (input_clk)
   );
@@ -165,6 +166,7 @@ module tof_ring_node (
     tof_clock_gate u_gate (
       .clk       (ring_clk),
       .enable    (byte_enable),
+      .rst_n     (rst_n_sync),
       .test_mode (test_mode),
       .gated_clk (byte_clk)
     );
@@ -270,6 +272,7 @@ module tof_ring_node (
   tof_clock_gate u_held_gate (
     .clk       (ring_clk),
     .enable    (move && move_execute),
+    .rst_n     (held_rst_n),
     .test_mode (test_mode),
     .gated_clk (held_clk)
   );
@@ -290,6 +293,7 @@ module tof_ring_node (
   tof_clock_gate u_output_gate (
     .clk       (ring_clk),
     .enable    (move || access_capture || access_complete),
+    .rst_n     (rst_n_sync),
     .test_mode (test_mode),
     .gated_clk (output_clk)
   );
@@ -346,6 +350,7 @@ module tof_ring_node (
   tof_clock_gate u_send_gate (
     .clk       (ring_clk),
     .enable    (output_state == OUTPUT_SEND || ring_out_valid),
+    .rst_n     (rst_n_sync),
     .test_mode (test_mode),
     .gated_clk (send_clk)
   );
