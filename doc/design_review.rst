@@ -137,3 +137,44 @@ Second review
        through a core reset.
      - ``resets`` (table read back after a core reset during traffic and a
        ring write), timing of the reset paths in every mode
+
+Model checking
+==============
+
+The Murphi models of the merge found two failing cases that the reviews did
+not state. They are the counterexamples in Malanga-TOF model checking, section
+Counterexamples. The third counterexample there, a select over all pairs, is
+R4 and is not repeated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The tie form of S1. Link 0 holds A (0) and then E (2), link 1 holds B
+       (2), and M1 (1) and M2 (2) are queued while A is issued. Without the
+       second-marker compare, E wins the tie with B, is issued with M1 alone
+       and is stamped against M1 instead of M2.
+     - High
+     - The fix of S1. A marker equal to the event counts as not after it, so
+       M1 is taken alone, E is held one cycle and is then issued with M2,
+       still ahead of B.
+     - ``backpressure``, with E equal to M2 and held while it ties with an
+       event of another link, as well as the case of S1
+   * - C2
+     - A marker reaches its queue one edge after an event with its time
+       enters a head queue. The merge issues the event at the edge at which
+       the marker is written, and the lookup finds no pulse, or the older
+       pulse when there is one.
+     - Medium
+     - None in the design. The lead rule is exact in core edges, so the plan
+       states it as a queue write no later than the head-queue write (V+3 at
+       the minimum latency) and derives the port bound from it.
+     - ``frames_masks``, with a marker sampled at V+2 against an event at the
+       minimum latency and with the marker's time, which must be stamped
+       against that marker

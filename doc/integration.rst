@@ -43,6 +43,9 @@ At power-up we suggest this order:
 Events that arrive before the first marker are unresolved and counted, so the
 order of the last step only avoids needless drops.
 
+Every clock gate in a domain is open while that domain is in reset, so the
+block draws more clock power in reset than when idle.
+
 Calibration table
 =================
 
@@ -60,14 +63,16 @@ Markers
 =======
 
 The timing receiver sends one marker per source pulse, in time order and at
-least four core cycles apart. A marker may trail the first event stamped after
-its pulse by a short time only. The bound and its derivation are in
-Malanga-TOF plan, section Merge and markers. The marker inputs have an input
-budget of 4.7 ns because the receiver sits across the die.
+least four core cycles apart. A marker may trail the first event stamped at or
+after its pulse time by a short time only. The bound and its derivation are in
+Malanga-TOF plan, section Merge and markers. The bound has no margin in core
+edges, so the receiver must meet it at its slowest. The marker inputs have an
+input budget of 4.7 ns because the receiver sits across the die.
 
 A marker that misses the bound does not corrupt the block, but events
-stamped after its pulse that are issued before it is taken get a TOF measured
-from the previous pulse.
+stamped at or after its pulse time that are issued before it is taken get a
+TOF measured from the previous pulse, or are counted as unresolved when no
+older pulse is held.
 
 Ring master
 ===========
@@ -85,7 +90,7 @@ Ring master
 * To run BIST, write ``CONTROL`` with bit 8 set and the wanted
   ``WINDOW_LOG2``, poll ``STATUS`` until ``BIST_BUSY`` is 0 and ``BIST_DONE``
   is 1, read ``BIST_FAIL``, and reload the table. Events offered during BIST
-  are lost.
+  are lost. The length of a run is in Malanga-TOF plan, section Memory BIST.
 
 Pins and layers
 ===============

@@ -185,9 +185,11 @@ Markers
 =======
 
 A marker is taken at every rising ``core_clk`` edge with ``pulse_valid`` high.
-Markers must come in time order, at least four core cycles apart, and within
-the lead time, which are rules derived in Malanga-TOF plan, section Merge and
-markers. A marker makes no output word. The newest pulse's time and ID are
+Markers must come in time order and at least four core cycles apart. Each
+marker must also be sampled within the lead time after the link edge that
+samples the first event stamped at or after its pulse time. The lead time is
+derived in Malanga-TOF plan, section Merge and markers, and has no margin in
+core edges. A marker makes no output word. The newest pulse's time and ID are
 readable on the ring.
 
 Output
@@ -494,7 +496,8 @@ Queued markers not after an event
 When the two front markers are both not after the chosen event, the front one
 is taken alone and the event waits one cycle. This repeats until one marker
 not after the event remains, which is taken with the event. The event is
-therefore always resolved against the newest marker not after it.
+therefore always resolved against the newest marker not after it, including a
+marker with exactly its time.
 
 Equal timestamps
 ----------------
@@ -504,8 +507,9 @@ Events with equal timestamps on different links leave lowest link first.
 A marker and a full marker queue
 --------------------------------
 
-A marker that reaches the queue while it holds four markers is lost and
-counted in ``MARKER_LOST``, even if a marker is taken at the same edge.
+The queue counts as full before the edge. A marker that reaches the queue
+while it holds four markers is lost and counted in ``MARKER_LOST``, even if
+the front marker is taken at the same edge.
 
 BIST and traffic
 ----------------
@@ -528,8 +532,9 @@ BIST works with any link clock stopped.
 
 When a ``STATUS`` read answers with ``BIST_BUSY`` 0 and ``BIST_DONE`` 1, the
 links have been released, and events offered after that answer are accepted
-on every link whose clock runs.
-The table then holds zeros and must be reloaded before traffic.
+on every link whose clock runs. The table then holds zeros and must be
+reloaded before traffic. The length of a run is derived in Malanga-TOF plan,
+section Memory BIST.
 
 Link reset and transfers in flight
 ----------------------------------

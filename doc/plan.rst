@@ -45,7 +45,8 @@ The units, one module each, are:
      - Marker port register and queue, oldest-head choice, credit counter
    * - ``tof_pulse_history``
      - ``u_history``
-     - ``PULSE_DEPTH`` pulse times and the one-cycle lookup
+     - ``PULSE_DEPTH`` pulse times, the one-cycle lookup and the window
+       bounds
    * - ``tof_calibration``
      - ``u_table``
      - Four table banks, ring access and bubble request
@@ -140,7 +141,8 @@ head at the merge, credit available, no table bubble, empty output FIFO and
      - Capture register beside the SRAM takes ``B_DOUT``. The slow-corner
        clock-to-output of 6.62 ns leaves no room for logic before it.
    * - V+3
-     - Transport register at the merge. Window check, head-queue write.
+     - Window check, head-queue write. The queue front is a register of its
+       own at the merge.
    * - V+4
      - Merge choice registered (``ev_valid``, ``ev_pixel``, ``ev_time``,
        ``ev_link``). A marker taken in this cycle is written into the history
@@ -152,7 +154,7 @@ head at the merge, credit available, no table bubble, empty output FIFO and
    * - V+7
      - Carried to the centre and bank-muxed
    * - V+8
-     - Frame resolved, mask applied, drops decided
+     - Frame resolved, mask applied, drops and their credits registered
    * - V+9
      - Multiply, first stage
    * - V+10
@@ -204,21 +206,47 @@ Core side
 
 * A read is started whenever the buffer is not empty (``wptr_sync != rptr``)
   and a head-queue credit is free.
-* At transport the event is checked against the newest pulse time ``p`` as
-  held after the previous edge. Once a marker has been taken since the core
-  reset, an event with ``min((t - p) mod 2^48, (p - t) mod 2^48) >=
-  2^WINDOW_LOG2`` is dropped, counted in ``WINDOW_COUNT`` and not written into
-  the head queue. ``WINDOW_LOG2`` resets to 30 (about 8.6 s) and is at most 45.
-  This keeps every head at the merge well inside half the timestamp range, so
-  the modular compare there is meaningful.
+* At transport the event is checked against the newest pulse time ``p``.
+  Once a marker has been taken since the core reset, an event with
+  ``min((t - p) mod 2^48, (p - t) mod 2^48) >= 2^WINDOW_LOG2`` is dropped,
+  counted in ``WINDOW_COUNT`` and not written into the head queue.
+  ``WINDOW_LOG2`` resets to 30 (about 8.6 s) and is at most 45. This keeps
+  every head at the merge well inside half the timestamp range, so the modular
+  compare there is meaningful.
 * ``LINK_EVENTS[i]`` counts every event read out at transport, window drops
   included.
-* The head queue holds five entries and its front is seen by the merge.
+* The head queue holds five entries. Its front is a register of its own, so
+  the merge compares flops in the cycle after the write at V+3.
+* A window drop returns its head-queue credit one edge after transport, which
+  keeps the window compare off the credit path.
 
 Five entries keep one link poppable on consecutive cycles. A pop at merge edge
 M returns the credit, the next read is sampled by port B at M+1, captured at
 M+2, transported at M+3 and can be chosen at M+4. That loop holds four events
 in flight, and the fifth entry covers the cycle in which the credit returns.
+
+Window bounds
+-------------
+
+The pulse history registers the window bounds for all four links, so the check
+at transport is a single subtract. With ``k = WINDOW_LOG2`` the bounds are
+``base = p - (2^k - 1)`` and ``mask = 2^(k+1) - 1``, and an event is kept when
+``offset = (t - base) mod 2^48`` has bits 47 to k+1 clear and bits k to 0 not
+all ones. That is ``offset <= 2^(k+1) - 2``, the same rule as the distance
+above, and it holds at k = 0 (only ``t = p`` is kept) and at k = 45.
+
+The bounds are written one edge after a marker take or a change of
+``WINDOW_LOG2``. The check at transport edge X therefore uses ``p``,
+``WINDOW_LOG2`` and whether a marker had been taken, all as held after edge
+X-2.
+
+* A marker taken at edge T applies to events transported from T+2. Before
+  the first marker after a core reset, events transported up to T+1 are not
+  checked.
+* A ``CONTROL`` write executed at edge W applies from transport edge W+2.
+* The window is far wider than a source frame, so the lag changes the
+  outcome only for an event within a frame of a window edge. The testbench
+  must model the lag exactly.
 
 Merge and markers
 =================
@@ -240,11 +268,15 @@ Marker queue
 ------------
 
 ``pulse_valid`` high at a core edge is one marker. It is sampled by the port
-register at that edge (P) and written into a four-entry queue at P+1. Markers
-must arrive in time order and at least four core cycles apart. A marker that
-reaches a full queue is lost and counted in ``MARKER_LOST``, even if a marker
-is taken at the same edge. A marker waits in the queue only while older
-events are issued or markers ahead of it are taken.
+register at that edge (P), written into a four-entry queue at P+1, and can
+first be taken, and so written into the history, at P+2. Markers must arrive
+in time order and at least four core cycles apart. A marker waits in the queue
+only while older events are issued or markers ahead of it are taken.
+
+The queue counts as full before the edge. A marker that reaches a queue
+holding four markers is lost and counted in ``MARKER_LOST``, even if the front
+is taken at the same edge. The model checking leaves marker loss to the
+testbench (Malanga-TOF model checking, section Decisions).
 
 Marker take
 -----------
@@ -259,20 +291,31 @@ Let M1 be the queue front and M2 the entry behind it. In each cycle:
 * If no event would issue (no head, no credit, or a bubble), M1 is taken if
   present.
 
-A marker taken at an edge is in the history from that edge, and the event
-issued at the same edge looks it up one stage later, so it sees the marker.
-With any number of queued markers not after the event, the rule takes them one
-per cycle and issues the event with the last of them. Markers take no event
-slot and produce no output word.
+A marker whose time equals the event's time counts as not after it, so the
+event is stamped against it. A marker taken at an edge is in the history from
+that edge, and the event issued at the same edge looks it up one stage later,
+so it sees the marker. With any number of queued markers not after the event,
+the rule takes them one per cycle and issues the event with the last of them.
+Markers take no event slot and produce no output word.
+
+The model checking found the shortest failure without the compare of M2.
+Two markers queue up behind a backlog event, and the next event has the time
+of M2 and wins a tie with an event of another link. It is issued with M1 and
+stamped against M1 (Malanga-TOF model checking, section Counterexamples).
+With the compare, M1 is taken alone and the event is issued with M2 one cycle
+later, still ahead of the tied event.
 
 Marker lead time
 ----------------
 
 An event stamped at or after a pulse's time must not be issued before that
-pulse's marker is taken, or it is resolved against the older pulse. A marker
-is in time when it is in the queue by the edge before the event's earliest
-issue edge, so the condition is P+1 <= V+3. We derive the time budget from the
-fastest event path.
+pulse's marker is taken, or it is resolved against the older pulse. In core
+edges, the marker must be written into the marker queue no later than the
+edge at which the event is written into its head queue. The same edge is
+safe, and one edge later fails, so the rule has no margin in edges
+(Malanga-TOF model checking, sections Decisions and Counterexamples). At the
+minimum latency the head queue is written at V+3, so the condition is P+1 <=
+V+3, that is P <= V+2. We derive the time budget from the fastest event path.
 
 * L1 follows L0 by one link period, 16.0 ns.
 * V follows L1 by more than one core period, because the first core edge after
@@ -284,8 +327,8 @@ fastest event path.
 The rule for senders is that the marker must be sampled at the pulse port no
 later than 40 ns after the link edge that samples the first event stamped at
 or after its pulse time. The 1.5 ns below the derived bound covers clock
-tolerance. A marker sent before that event always meets the rule.
-Contention at the merge only delays events and never tightens it.
+tolerance. A marker sent before that event always meets the rule. A later
+head-queue write, behind a busy link or a full head queue, only relaxes it.
 
 An event that arrives late, stamped before a pulse already taken, is still
 resolved correctly as long as its pulse is one of the ``PULSE_DEPTH`` newest.
@@ -307,7 +350,8 @@ newest pulse not after the event. An event older than every valid entry is
 unresolved. The core reset clears every valid bit.
 
 The lookup and the merge choice are the two decisions that must stay in one
-cycle, since the next event depends on them.
+cycle, since the next event depends on them. The history also holds the
+window bounds of the links, described under Link ingress.
 
 Calibration table
 =================
@@ -342,15 +386,25 @@ The output register at the port loads from it when it is empty or
 transfer (``out_valid`` and ``out_ready`` high at a core edge).
 
 The merge's credit counter starts at 16, the FIFO depth. An issued event takes
-one credit. One credit returns when a word moves from the FIFO into the output
-register, and one for each event dropped in the pipeline (range, masked,
-unresolved). Up to two credits can return in one cycle. Items between the
-merge and the FIFO plus the FIFO entries never exceed 16, so the FIFO cannot
-overflow and no stage after the merge stalls.
+one credit at its issue edge. Credits come back through two registered pulses,
+which the merge adds at the following edge:
 
-The credit loop is nine cycles long. An event issued at V+4 reaches the output
-register at V+12, and its credit can be used again at V+13. Sixteen credits
-therefore sustain one event per cycle while ``out_ready`` stays high.
+* ``credit_pop``, for each word loaded into the output register, including a
+  word that passes an empty FIFO. It rises with the word at the port, so the
+  credit is counted one edge after the load.
+* ``credit_drop``, for each event dropped in the pipeline (range, masked,
+  unresolved). It is registered at V+8 with the drop pulses and counted at
+  V+9.
+
+Up to two credits can return in one cycle (``credit_return`` is the sum of the
+two pulses). The events between the merge and the FIFO, the FIFO entries and
+a word loaded into the output register at the last edge together never exceed
+16, so the FIFO cannot overflow and no stage after the merge stalls.
+
+The credit loop is ten cycles long. An event issued at V+4 reaches the output
+register at V+12, its credit is counted at V+13, and it can be used for an
+issue at V+14. Sixteen credits therefore sustain one event per cycle while
+``out_ready`` stays high.
 
 Counters
 ========
@@ -384,6 +438,12 @@ words plus ``MASKED_COUNT``, ``RANGE_COUNT``, ``UNRESOLVED_COUNT`` and
 ``WINDOW_COUNT``, less the events that a link reset or BIST flushed from a
 head queue after they were counted at transport.
 
+The increments are registered ahead of the adders, which keeps the window check
+clear of a 32-bit carry chain. Every count therefore lands one core cycle after
+its event. The core edge at which a ring read samples a counter already
+depends on the request synchroniser, so the lag is not visible at the ring,
+and the totals are unchanged.
+
 Memory BIST
 ===========
 
@@ -391,9 +451,10 @@ Memory BIST
 It is started by writing 1 to ``CONTROL`` bit 8 while it is idle. The sequence
 is:
 
-1. Assert ``bist_hold``, which holds every link buffer on both sides. On the
-   link side the hold is asserted asynchronously, so port A is disabled even
-   with a link clock stopped.
+1. At the edge after the write is executed, set ``BIST_BUSY``, clear
+   ``BIST_DONE`` and the fail bits, and assert ``bist_hold``, which holds every
+   link buffer on both sides. On the link side the hold is asserted
+   asynchronously, so port A is disabled even with a link clock stopped.
 2. Wait 8 core cycles, after which every functional enable is low. Raise
    ``BIST_EN`` on the four banks and run March C- on them in parallel.
 3. Drop ``BIST_EN`` and wait 8 cycles. Raise ``BIST_EN`` on the eight link
@@ -403,19 +464,31 @@ is:
    ``BIST_BUSY`` to 0 and ``BIST_DONE`` to 1.
 
 March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0),
-with all-zero and all-one words. A mismatch sets that SRAM's fail bit, which
-stays set until the next start. The table holds zeros after a run. The datasheet
-allows no access in the cycle before or after a ``BIST_EN`` change, and the
-8-cycle waits cover it with margin.
+with all-zero and all-one words. Each operation is an access cycle followed by
+an idle cycle. A mismatch sets that SRAM's fail bit, which stays set until the
+next start. The table holds zeros after a run.
 
-Each pass is 10 operations for each of 512 addresses, so a run takes about
-10,300 core cycles (about 88 us). The figure is to be measured in the bist run.
-Two passes keep the BIST power (about 40 mW a pass) below the full-load case
-that the grid is sized for.
+Read data is not compared at the SRAM outputs. The capture register beside
+each SRAM (beside each bank, and in each link's core side) takes it at the
+edge after the SRAM edge, and the engine compares the captured words one edge
+later. No path from an SRAM output to the engine spans two cycles, so the
+``bist`` mode needs no multicycle exception.
+
+The datasheet allows no access in the cycle before or after a ``BIST_EN``
+change. Every change has at least two cycles without access on each side, and
+``BIST_EN`` falls only once the last read has been compared.
+
+A pass is 8 cycles of wait, 2 idle, 5,120 operations of 2 cycles, 4 to drain
+and 2 idle, 10,256 cycles in all. ``BIST_BUSY`` is therefore high for 2 x
+10,256 + 8 = 20,520 core cycles (174.6 us), which a simulation of
+``tof_mbist`` alone reproduces. The figure at the ports is to be measured in
+the ``bist`` run. Two passes keep the BIST power (about 40 mW a pass) below
+the full-load case that the grid is sized for.
 
 Every SRAM's BIST clock pins get ``core_clk`` through one ``tof_clock_gate``
-that is open only while a pass runs. Events offered during BIST are lost and
-counted nowhere, and the link buffers restart empty.
+that is open while ``BIST_BUSY`` is high, waits included, and during a core
+reset. Events offered during BIST are lost and counted nowhere, and the link
+buffers restart empty.
 
 Clocks and crossings
 ====================
@@ -462,7 +535,8 @@ runs at 40 ns.
    * - Core reset to ring
      - Two-flop ``tof_sync``
    * - Core reset and ``bist_hold`` to the link domains
-     - ``tof_reset_sync``, asynchronous assertion, three-flop release
+     - ``tof_reset_sync``, asynchronous assertion, three-flop release (two
+       flops for the read-pointer synchroniser)
 
 Crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of at
 most 8.51 ns and released from hold with ``set_false_path -hold``. The bound is
@@ -491,9 +565,10 @@ A core reset alone has these effects.
 
 * The pipeline, head queues, marker queue, history, output FIFO and register,
   counters and registers are cleared, and BIST stops.
-* Every link side is held through its hold synchroniser, which clears the
-  write pointer, the drop count and the read-pointer synchroniser. All four
-  buffers restart empty.
+* Every link side is held through its hold synchroniser, which also clears
+  the read-pointer synchroniser. The write pointer and the drop count are
+  cleared through a reset synchroniser of their own that only the core reset
+  drives. All four buffers restart empty.
 * The ring node sees the reset and ends an access in flight with status 0x02.
 * The calibration table keeps its contents, unless BIST was running.
 
@@ -523,7 +598,10 @@ A link reset alone has these effects.
   this link already issued by the merge are delivered.
 
 The first event accepted is the one sampled at the fourth link edge after
-``link<i>_rst_n`` rises. ``core_clk`` must run during a link reset.
+``link<i>_rst_n`` rises. The read-pointer synchroniser is released one link
+edge before the input register, so the first full check after the release
+already sees the flushed read pointer. ``core_clk`` must run during a link
+reset.
 
 Ring reset
 ----------
@@ -606,7 +684,8 @@ Modes
    * - ``bist``
      - as ``func``
      - ``test_mode`` 0, ``scan_en`` 0, SRAM ``BIST_EN`` 1
-     - BIST engine to the SRAM BIST pins at speed
+     - BIST engine to the SRAM BIST pins, and capture registers to the
+       engine, at speed
    * - ``shift``
      - every clock port 40 ns
      - ``test_mode`` 1, ``scan_en`` 1, resets inactive
@@ -614,7 +693,8 @@ Modes
 
 ``test_mode`` opens every clock gate through its ``SCE`` pin, bypasses the
 reset synchronisers (their output follows the reset port) and forces every
-SRAM's ``MEN`` low.
+SRAM's ``MEN`` low. It also keeps ``bist_hold`` out of the link-side resets,
+so that in scan every reset comes from a pin.
 
 Scan
 ====
@@ -653,6 +733,11 @@ flops must change. Wide register groups (pipeline data, head-queue entries,
 FIFO entries, history entries, counters, table staging) have leaf gates behind
 it, enabled by their write enable. Synchronisers and the few flops that compute
 gate enables may stay ungated.
+
+Every gate is open while the reset of the registers behind it is asserted
+(``tof_clock_gate`` has an ``rst_n`` input for it), at the cost of one OR per
+gate. A gated register then sees clock edges during its reset, which a
+two-state simulation needs when the reset is held from time zero.
 
 An SRAM's ``MEN`` is high only in a cycle with ``REN`` or ``WEN``, on every
 port and on the functional and BIST pins alike. The SRAM wrappers assert it.
