@@ -1,7 +1,7 @@
 package tof_model_pkg;
 
   // FORMATS AND LIMITS
-  localparam int          PULSE_DEPTH      = 16;
+  localparam int          PULSE_DEPTH      = 8;
   localparam int          PIXEL_COUNT      = 2048;
   localparam int          WAVELENGTH_SHIFT = 20;
   localparam int          WINDOW_LOG2_MAX  = 45;

@@ -1,6 +1,6 @@
 // Time-of-flight stamper and wavelength converter, top level.
 module malanga_tof #(
-  parameter int PULSE_DEPTH = 16
+  parameter int PULSE_DEPTH = 8
 ) (
   // CORE
   input  logic        core_clk,
