@@ -84,6 +84,7 @@ module malanga_tof_tb;
   localparam real     VISIBLE_NS         = 150.0;  // sample edge to head of queue, with margin
   localparam real     PULSE_PERIOD_TICKS = 1089.0;
   localparam int      WINDOW_LOG2_RESET  = 30;
+  localparam int      BIST_CYCLES        = 20520;  // two passes of 10,256 and the release wait
 
   localparam logic [31:0] ID_VALUE        = 32'h4D54_4601;
   localparam logic [7:0]  REG_ID          = 8'h00;
@@ -371,6 +372,16 @@ module malanga_tof_tb;
     if (record.predicted.kind == OUTCOME_WORD)
       pixel_pending[int'(pixel)].push_back(index);
     return index;
+  endfunction
+
+  function automatic void repredict(int index);
+    outcome_t earlier;
+    earlier = events[index].predicted;
+    events[index].predicted   = tof_reference::predict(events[index].pixel, events[index].stamp, table_model, history,
+                                                       window_log2);
+    events[index].alternative = events[index].predicted;
+    if (events[index].predicted.kind == OUTCOME_WORD && earlier.kind != OUTCOME_WORD)
+      pixel_pending[int'(events[index].pixel)].push_back(index);
   endfunction
 
   function automatic void set_alternative(int index, outcome_t alternative);
@@ -1385,6 +1396,47 @@ module malanga_tof_tb;
     end
   endtask
 
+  // E on link 0 has the time of M2 and ties with B on link 1. Links 2 and 3 keep older heads
+  // until E and B are both at the front, so the merge holds E while it still wins the tie.
+  task automatic tie_behind_markers();
+    logic [15:0] pixel_e;
+    logic [15:0] pixel_b;
+    int          tie_e;
+    int          tie_b;
+    stamp_t      first;
+
+    pixel_e = 16'(pixels[0]);
+    pixel_b = 16'(pixels[1]);
+    table_write_entry(int'(pixel_e), make_entry(24'($urandom()), 24'd0, 16'($urandom()) & 16'hFFFE));
+    table_write_entry(int'(pixel_b), make_entry(24'($urandom()), 24'd0, 16'($urandom()) & 16'hFFFE));
+
+    first = 48'd12000;
+    ready_forced_low = 1'b1;
+    for (int step = 0; step < 20; step++)
+      for (int link = 0; link < 4; link++)
+        void'(push_event(link, random_pixel(), first + stamp_t'(40 * step + 10 * link)));
+    for (int step = 0; step < 4; step++) begin
+      void'(push_event(2, random_pixel(), first + stamp_t'(800 + 40 * step)));
+      void'(push_event(3, random_pixel(), first + stamp_t'(810 + 40 * step)));
+    end
+    wait_links_idle();
+    wait_core(20);
+    ready_forced_low = 1'b0;
+    send_marker(48'd13100);
+    send_marker(48'd14189);
+    tie_e = push_event(0, pixel_e, 48'd14189);
+    tie_b = push_event(1, pixel_b, 48'd14189);
+    drain();
+
+    if (events[tie_e].predicted.tof != 24'd0 || events[tie_b].predicted.tof != 24'd0)
+      fail("model does not stamp the tied events against M2");
+    if (!events[tie_e].consumed || !events[tie_b].consumed)
+      fail("a tied event at the time of M2 did not come out with TOF 0");
+    else if (events[tie_b].out_order != events[tie_e].out_order + 1)
+      fail($sformatf("tie at M2: link 0 word at %0d, link 1 word at %0d", events[tie_e].out_order,
+                     events[tie_b].out_order));
+  endtask
+
   task automatic test_backpressure();
     int          target;
     logic [15:0] pixel;
@@ -1414,6 +1466,8 @@ module malanga_tof_tb;
       fail($sformatf("model gives TOF %0d for E, expected 311", events[target].predicted.tof));
     if (!events[target].consumed)
       fail("event E (11,500) did not come out with TOF 311");
+
+    tie_behind_markers();
 
     // Random stalls against four links
     stamp_base = stamp_base + 48'd8000;
@@ -2067,6 +2121,53 @@ module malanga_tof_tb;
       fail($sformatf("entry written under full traffic reads %016h", entry));
   endtask
 
+  // Bank 0 is read on 13 cycles out of 14 and bank 1 on the other while the links keep every head full.
+  // A table access to bank 0 then never waits 16 cycles, so it must go in at a free cycle and cost no output slot.
+  // The output FIFO stays empty at this rate, so a bubble would show at the port.
+  task automatic bubble_short_waits();
+    localparam int SLOTS  = 1650;
+    localparam int PERIOD = 14;
+    stamp_t      first;
+    int          group_first;
+    int          busy_count;
+    int          drained;
+    longint      idle_before;
+    logic [31:0] value;
+    logic [63:0] expected;
+
+    ring_write(REG_TABLE_ADDR, 32'(pixel_base));
+    expected = table_model.read(pixel_base);
+
+    first       = stamp_now();
+    group_first = events.size();
+    busy_count  = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot % PERIOD == PERIOD - 1)
+        void'(push_event(0, 16'(512 + pixel_base + slot % pixel_count), first + stamp_t'(slot)));
+      else begin
+        void'(push_event(1 + busy_count % 3, 16'(pixel_base + slot % pixel_count), first + stamp_t'(slot)));
+        busy_count++;
+      end
+    end
+    wait_core(120);
+
+    idle_before = idle_edges;
+    for (int access = 0; access < 8; access++) begin
+      ring_read(REG_RDATA_LO, value);
+      if (value != expected[31:0])
+        fail($sformatf("table read against a bank-0 stream returned %08h, expected %08h", value, expected[31:0]));
+    end
+    drained = 0;
+    for (int index = group_first; index < events.size(); index++)
+      if (events[index].consumed)
+        drained++;
+    if (drained > SLOTS - 40)
+      fail($sformatf("the stream had nearly drained (%0d of %0d) before the table reads ended", drained, SLOTS));
+    if (idle_edges != idle_before)
+      fail($sformatf("table reads that never waited 16 cycles cost %0d output slots", idle_edges - idle_before));
+    drain();
+  endtask
+
   task automatic test_ring_table();
     bring_up();
     register_checks();
@@ -2076,6 +2177,7 @@ module malanga_tof_tb;
     prime_markers();
     table_race();
     bubble_checks();
+    bubble_short_waits();
     finish_run();
   endtask
 
@@ -2085,7 +2187,12 @@ module malanga_tof_tb;
     logic [31:0] address_before;
     logic [7:0]  status;
     realtime     start_time;
-    realtime     busy_seen;
+    realtime     start_sent;
+    realtime     start_answer;
+    realtime     busy_sent;
+    realtime     idle_answer;
+    real         shortest;
+    real         longest;
     int          polls;
 
     bring_up();
@@ -2106,6 +2213,8 @@ module malanga_tof_tb;
         accept_uncertain = 1'b1;
         start_time = $realtime;
         ring_write(REG_CONTROL, 32'h100 | 32'(window_log2));
+        start_sent       = ring_sent_time;
+        start_answer     = ring_answer_time;
         bist_hold        = 1'b1;
         accept_uncertain = 1'b0;
         table_model.forget();
@@ -2131,19 +2240,31 @@ module malanga_tof_tb;
 
     // Every event offered so far was offered before this busy answer
     ring_read(REG_STATUS, value);
-    if (value[0] !== 1'b1)
-      fail($sformatf("STATUS %08h while BIST should still run", value));
-    polls = 0;
+    if (value != 32'h1)
+      fail($sformatf("STATUS %08h while BIST should still run, expected busy only", value));
+
+    // BUSY is sampled between a frame's last byte and its answer, which bounds the run from both sides.
+    // Polls are spaced out until shortly before the expected end and then sent back to back.
+    busy_sent   = ring_sent_time;
+    idle_answer = 0.0;
+    polls       = 0;
     do begin
-      busy_seen = $realtime;
-      wait_core(200);
+      if (ring_sent_time - start_answer < real'(BIST_CYCLES - 1000) * core_period)
+        wait_core(200);
       ring_read(REG_STATUS, value);
+      if (value[0] === 1'b1)
+        busy_sent = ring_sent_time;
+      else
+        idle_answer = ring_answer_time;
       polls++;
     end while (value[0] === 1'b1 && polls < 400);
-    note($sformatf("BIST done between %0.1f and %0.1f us after the start", (busy_seen - start_time) / 1000.0,
-                   ($realtime - start_time) / 1000.0));
     if (value != 32'h2)
       fail($sformatf("STATUS %08h after BIST, expected done without fail", value));
+    shortest = (busy_sent - start_answer) / core_period;
+    longest  = (idle_answer - start_sent) / core_period;
+    note($sformatf("BIST_BUSY high for %0.0f to %0.0f core cycles", shortest, longest));
+    if (shortest > real'(BIST_CYCLES + 1) || longest < real'(BIST_CYCLES - 1))
+      fail($sformatf("BIST_BUSY lasted %0.0f to %0.0f core cycles, expected %0d", shortest, longest, BIST_CYCLES));
     expect_register(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
     expect_register(REG_CONTROL, 32'(window_log2), "CONTROL after BIST");
 
@@ -2174,12 +2295,56 @@ module malanga_tof_tb;
   localparam logic [15:0] PIXEL_UPPER = 16'h0215;   // mask bits 15:1 only, min_tof 100
   localparam logic [15:0] PIXEL_ZERO  = 16'h0416;   // min_tof 0
 
+  // One event at the minimum latency with the marker's time, and the marker sampled lead core edges after V.
+  // The link edge is chosen so that the write edge L1 is not within 10 ps of a core edge, which keeps V exact.
+  task automatic marker_lead_case(int link, int lead, stamp_t pulse, output int index);
+    realtime write_edge;
+    realtime core_after;
+    realtime last_core;
+    longint  last_count;
+    longint  visible_edge;
+    marker_t marker;
+    int      ticket;
+
+    wait_links_idle();
+    wait_core(8);
+    forever begin
+      @(posedge link_clk[link]);
+      last_core  = core_edge_time;
+      last_count = core_edges;
+      write_edge = $realtime + 2.0 * link_period[link];
+      core_after = last_core + core_period * $ceil((write_edge - last_core) / core_period);
+      if (core_after - write_edge > 0.01 && core_after - write_edge < core_period - 0.01)
+        break;
+    end
+    index        = push_event(link, PIXEL_ZERO, pulse, 1'b0);
+    visible_edge = last_count + longint'((core_after - last_core) / core_period) + 1;
+
+    marker.time_value     = pulse;
+    marker.id             = 16'($urandom_range(16'hFFFE, 0));
+    marker.expect_taken   = 1'b1;
+    marker.stamp_at_drive = 1'b0;
+    marker_not_before     = visible_edge + lead;
+    marker_tickets++;
+    ticket = marker_tickets;
+    marker_queue.push_back(marker);
+    wait (marker_count >= ticket);
+    if (last_marker_edge != visible_edge + lead)
+      fail($sformatf("lead case marker went out at core edge %0d, wanted %0d", last_marker_edge, visible_edge + lead));
+
+    // Within the rule the event must see the marker, so it is predicted again now that the model holds it
+    if (lead <= 2)
+      repredict(index);
+    drain();
+  endtask
+
   task automatic test_frames_masks();
     stamp_t      t0;
     stamp_t      pulse[8];
     stamp_t      newest;
     int          zero_event;
     int          late_event;
+    int          lead_event;
     int          group_first;
     int          group_last;
     int          first_out;
@@ -2395,6 +2560,43 @@ module malanga_tof_tb;
       wait_links_idle();
       wait_core(20);
     end
+    drain();
+    check_counters();
+
+    // Marker one edge past the lead rule with no older pulse: the event is unresolved
+    core_reset_apply(CORE_RESET_NS);
+    wait_core(40);
+    newest = newest + 48'd20000;
+    marker_lead_case(3, 3, newest, lead_event);
+    if (events[lead_event].predicted.kind != OUTCOME_UNRESOLVED)
+      fail("model does not leave the late-marker event unresolved");
+
+    // At the last edge the rule allows the event is stamped against the marker, one edge later against the one before
+    marker_lead_case(0, 2, newest + 48'd1089, lead_event);
+    if (events[lead_event].predicted.tof != 24'd0 || !events[lead_event].consumed)
+      fail("event at the marker's time with the marker at V+2 was not stamped against it");
+    marker_lead_case(1, 3, newest + 48'd2178, lead_event);
+    if (events[lead_event].predicted.tof != 24'd1089 || !events[lead_event].consumed)
+      fail("event at the marker's time with the marker at V+3 was not stamped against the pulse before");
+    newest = newest + 48'd2178;
+
+    // Small windows at their exact bounds, each around a pulse of its own
+    for (int size_log2 = 4; size_log2 >= 0; size_log2--) begin
+      stamp_t reach;
+      reach  = stamp_t'(1) << size_log2;
+      newest = newest + 48'd1089;
+      ring_write(REG_CONTROL, 32'(size_log2));
+      window_log2 = size_log2;
+      send_marker(newest);
+      wait_core(8);
+      void'(push_event(0, PIXEL_ZERO, newest - reach, 1'b0));
+      void'(push_event(1, PIXEL_ZERO, newest - reach + 48'd1, 1'b0));
+      void'(push_event(2, PIXEL_ZERO, newest + reach - 48'd1, 1'b0));
+      void'(push_event(3, PIXEL_ZERO, newest + reach, 1'b0));
+      drain();
+    end
+    ring_write(REG_CONTROL, 32'(WINDOW_LOG2_RESET));
+    window_log2 = WINDOW_LOG2_RESET;
     finish_run();
   endtask
 
