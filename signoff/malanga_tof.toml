@@ -3,9 +3,12 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/malanga_tof/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/malanga_tof/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/malanga_tof/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/malanga_tof/base/6_final.gds"
+
+[timing]
+max_delay_ns = 8.51
 
 # MODES
 
@@ -20,6 +23,72 @@ sdc = ["constraints/bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+
+# Test modes come first: test_mode bypasses every reset synchroniser, and in shift mode
+# the resets are held inactive, so scan owns the reset pins.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "link*_rst_n", "ring_rst_n"]
+reason = "test_mode routes each reset pin straight to its domain and shift mode holds the resets inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.write_gray", "u_link*.drop_gray"]
+reason = "Gray write pointer and Gray drop count of each link, two-flop synchronisers on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.read_gray"]
+reason = "Gray read pointer, two-flop synchroniser on each link clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["link0_rst_n", "link1_rst_n", "link2_rst_n", "link3_rst_n"]
+to = ["u_link*.u_link_reset_sync.stage*"]
+reason = "a link reset reaches the core side only through a two-flop synchroniser, as a synchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+reason = "core reset pin: assertion and release both synchronised by two plain flops on core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["link0_rst_n", "link1_rst_n", "link2_rst_n", "link3_rst_n", "ring_rst_n", "u_core_reset.stage", "u_mbist.bist_hold"]
+reason = "asynchronous assertion, synchronised release: link hold (link reset, core reset, BIST hold) and core reset into three-flop link-side reset synchronisers, ring reset into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req"]
+reason = "four-phase request, two-flop synchroniser on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.ack", "u_core_reset.stage"]
+to = ["u_ring.u_ack_sync.stage*", "u_ring.u_core_reset_sync.stage*"]
+reason = "four-phase acknowledge and core-in-reset, two-flop synchronisers on ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata"]
+reason = "held by the ring node from before the request rises until the acknowledge is seen; the core reads them only after its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ack_rdata", "u_registers.ack_status"]
+reason = "held by the core from before the acknowledge rises until the request falls; the ring node reads them only after its synchronised acknowledge"
+
+# SCAN
+# Scan is added by the flow after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # MACROS
 

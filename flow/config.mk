@@ -1,0 +1,67 @@
+# DESIGN
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = malanga_tof
+export DESIGN_NICKNAME = malanga_tof
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell jq -r '.files[]' $(PROJECT_DIR)/design.json))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# The SDC files find their shared parts here. SDC_FILE is gone by the later stages,
+# so the hooks that read the constraints again use MALANGA_SDC.
+export MALANGA_CONSTRAINTS = $(PROJECT_DIR)/constraints
+export MALANGA_SDC = $(SDC_FILE)
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB)_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(STDCELL_LIB)_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# SYNTHESIS
+# Yosys maps against the slow corner, where the 8.51 ns period has to close. The area
+# script still maps for delay. With -noabc, Yosys skips its own quick ABC pass, which
+# the mapping run replaces anyway.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_AREA = 1
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# Die 3:1 at 52% of (cells with their scan flops + SRAMs) over the core, from the synthesised area.
+export DIE_AREA = 0 0 3821.76 1273.86
+export CORE_AREA = 4.8 7.56 3816.96 1266.3
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACE_HALO = 20 20
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl

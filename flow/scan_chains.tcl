@@ -1,0 +1,135 @@
+set block [ord::get_db_block]
+set chain_domains [concat [lrepeat 11 core_clk] link0_clk link1_clk link2_clk link3_clk ring_clk]
+set max_length 700
+
+proc clock_of {inst} {
+  set clocks [sta::pin_property [sta::find_pin "[$inst getName]/CLK"] clocks]
+  if {[llength $clocks] != 1} {
+    utl::error FLW 111 "[$inst getName] is clocked by [llength $clocks] clocks"
+  }
+  return [get_name [lindex $clocks 0]]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# FLOPS BY DOMAIN
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    dict set domain $inst [clock_of $inst]
+  }
+}
+
+# A flop whose Q feeds only the D of another flop in its domain (a synchroniser stage, a
+# shift register) keeps that flop as its chain successor. A synchroniser's first stage
+# then feeds nothing but its second stage, and no chain ends on it.
+set successor [dict create]
+set has_predecessor [dict create]
+dict for {inst clock} $domain {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} continue
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {[[$load getMTerm] getName] eq "D" && [dict exists $domain $next] && [dict get $domain $next] eq $clock} {
+    dict set successor $inst $next
+    dict set has_predecessor $next 1
+  }
+}
+
+# Runs of linked flops are placed by their first flop. A closed loop of links has no
+# first flop, so its flops are picked up one by one afterwards.
+set runs [dict create]
+set covered [dict create]
+foreach pass {heads rest} {
+  dict for {inst clock} $domain {
+    if {[dict exists $covered $inst]} continue
+    if {$pass eq "heads" && [dict exists $has_predecessor $inst]} continue
+    set run [list $inst]
+    dict set covered $inst 1
+    while {$pass eq "heads" && [dict exists $successor [lindex $run end]]} {
+      set next [dict get $successor [lindex $run end]]
+      if {[dict exists $covered $next]} break
+      lappend run $next
+      dict set covered $next 1
+    }
+    lassign [[lindex $run 0] getLocation] x y
+    dict lappend runs $clock [list $x $y $run]
+  }
+}
+
+# CHAINS
+# Chains are filled in placement order, west to east, and snake through 50 um columns.
+set stitched 0
+foreach clock [lsort -unique $chain_domains] {
+  set chains [lsearch -all $chain_domains $clock]
+  set ordered [lsort -integer -index 0 [dict get $runs $clock]]
+  set total 0
+  foreach entry $ordered { incr total [llength [lindex $entry 2]] }
+  set share [expr {int(ceil($total / double([llength $chains])))}]
+  if {$share > $max_length} {
+    utl::error FLW 112 "$clock has $total flops, over [llength $chains] chains of $max_length"
+  }
+
+  set groups {}
+  set group {}
+  set count 0
+  foreach entry $ordered {
+    lappend group $entry
+    incr count [llength [lindex $entry 2]]
+    if {$count >= $share && [llength $groups] < [llength $chains] - 1} {
+      lappend groups $group
+      set group {}
+      set count 0
+    }
+  }
+  lappend groups $group
+
+  foreach chain $chains group $groups {
+    set snake {}
+    foreach entry $group {
+      lassign $entry x y run
+      set column [expr {$x / 50000}]
+      lappend snake [list $column [expr {$column % 2 ? -$y : $y}] $run]
+    }
+    set flops {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $snake]] {
+      lappend flops {*}[lindex $entry 2]
+    }
+
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $previous
+    }
+    foreach flop $flops {
+      [$flop findITerm SCD] connect $previous
+      set previous [pin_net $flop Q]
+    }
+
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tie [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] <= 1} {
+      foreach iterm [$tie getITerms] { odb::dbInst_destroy [$iterm getInst] }
+      odb::dbNet_destroy $tie
+    }
+    utl::info FLW 113 "chain $chain on $clock: [llength $flops] flops"
+    incr stitched [llength $flops]
+  }
+}
+utl::info FLW 114 "stitched $stitched of [dict size $domain] scan flops"
+
+# Port buffers and the placer's repair buffers join the supply nets here.
+global_connect
