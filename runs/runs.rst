@@ -1,0 +1,49 @@
+====
+Runs
+====
+
+One row per run of the flow that decided something. Slack is the func mode at
+the slow corner with 5% derates, from the flow's own report after the stage
+reached (estimated parasitics, ideal clocks before the clock tree). Hold is the
+worst of the slow and fast corners. Overflow and DRC count stay empty until a
+run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2, cells and macros)
+   * - R01 first synthesis, depth 16
+     - d299502
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 2,474,120
+   * - R01 first synthesis, depth 8
+     - eb1ab5e
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 2,403,617
+   * - R02 first placement
+     - 39982b6
+     - detailed placement with timing repair
+     - -0.007
+     - -0.007
+     - -0.005 (fast), -0.003 (slow)
+     - not run
+     - not run
+     - 2,508,743 at floorplan (52.0%)

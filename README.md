@@ -1,0 +1,92 @@
+# Malanga-TOF
+
+Malanga-TOF is the time-of-flight stamper and wavelength converter of the Malanga neutron event aggregator. It takes
+64-bit events from four detector links on their own clocks, merges them in time order with the source-pulse markers,
+finds the pulse that each event belongs to, reads the pixel's calibration entry and sends one 64-bit word (pixel,
+TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring on its own clock reaches the
+calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
+twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
+
+![Placed design](doc/placed.png)
+
+The picture shows the placed design of run R02 (generated from its database by `make picture`): hatched boxes are
+the SRAMs (table banks along the north edge, the two buffer rows of the four links along the south), coloured dots
+are the flip-flops of each unit (blue link ingress, red merge and pulse history, green compute and table, orange
+output FIFO and counters, purple ring, registers and BIST) and grey dots all other cells.
+
+**The design is not signed off.** It has been synthesised, placed and checked up to placement. Clock trees,
+routing, GDS and the full sign-off run are still to come.
+
+## Targets and results
+
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, 61b96bf | met (RTL) |
+| Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, 61b96bf | met (RTL) |
+| Testbench, ten runs | all pass | all pass, 53 s in CI | `signoff run --only bench`, 39982b6 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 26 of 30, 17 of 20 | `signoff run --only mutants`, 61b96bf | met |
+| Line and branch coverage | >= 90% | 99.3% lines, 95.8% branches | `signoff run --only coverage`, 61b96bf | met |
+| Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
+| Outline and utilisation | 3:1, 52% | 3,821.76 x 1,273.86 um, 52.0% at floorplan, 52.3% placed | run R02, 39982b6 | met |
+| Placed setup slack, func, slow corner | >= -0.43 ns at placement | -0.007 ns | run R02, 39982b6 | met |
+| Setup and hold slack, every mode and corner | >= 0 | not run | | open |
+| Flops behind clock gates | >= 90% | 95.23% (synthesised netlist) | `make gating`, 39982b6 | met |
+| Scan chains | 16, each <= 700 flops | 11 x 502, 4 x 106, 1 x 216 | scan shift check on the placed netlist, 39982b6 | met |
+| Core clock skew | <= 0.6 ns | not run | | open |
+| Static IR drop at full load | <= 1.6% | not run | | open |
+| Idle standard-cell power | <= 15% of full load | not run | | open |
+| One link at a quarter rate | <= 35% of full load | not run | | open |
+| DRC, LVS, antennas | clean | not run | | open |
+
+Figures marked RTL come from the testbench on the RTL. The run records in `runs/` give the reports behind each
+figure. The SRAM figures rest on the kit's Liberty views.
+
+## What is open
+
+- The clock trees, routing, GDS and the full sign-off run in the modes func, bist and shift.
+- The Metal5 straps over the whole core, which the plan asks for: the grid as built has Metal1 follow-pins, TopMetal1
+  straps and Metal5 macro grids over the SRAMs only, because pdngen stopped with PDN-0178 and PDN-0179 on every
+  core-wide Metal5 variant tried (run R02).
+- The capture registers beside the SRAMs bind setup at placement (run R02) and must be pulled to the SRAM pins.
+- Power of the four workloads, IR drop and clock skew, which need the routed design.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `malanga_tof` |
+| `tb/`, `model/` | top-level testbench, reference model, Murphi models of the merge |
+| `doc/` | plan (the specification), interface, design review, integration notes, model checking |
+| `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`) and the flow's own SDC |
+| `flow/` | OpenROAD-flow-scripts setup and the floorplan, grid, scan, clock and ECO scripts |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, gating share, TopMetal2) |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the sign-off command `signoff`, which judges the design, together with OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog 13, KLayout's Python
+module (`$PYTHON_EXE`), jq, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur
+(`apt-get install rumur`) and a C compiler.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs `signoff run signoff/malanga_tof.toml --only lock,design,bench,coverage,mutants` beside the flow through
+global placement (`make ci-flow`, which fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro, an unconnected supply or a floorplan miss), and then `signoff run --early` on the placed database.
+
+| Command | What it does |
+|---|---|
+| `make timing` | synthesis, floorplan, placement and the timing report of each mode |
+| `make check-floorplan` | the floorplan and scan check on the placed database |
+| `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
+| `make xprop-rtl`, `make xprop-netlist NETLIST=...` | four-state reset simulation in Icarus |
+| `make gating NETLIST=...` | share of flip-flops behind clock gates |
+| `make topmetal2 GDS=...` | checks that the GDS holds no TopMetal2 shape |
+| `make model` | the Murphi models of the merge |
+| `make picture` | `doc/placed.png` from the placed database |
