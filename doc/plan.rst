@@ -338,7 +338,7 @@ Pulse history
 
 The history holds ``PULSE_DEPTH`` entries of ``{valid, time[47:0]}`` as a
 shift register with entry 0 the newest, plus the newest pulse ID for the ring.
-``PULSE_DEPTH`` is 16 by default, and 8 to 32 are allowed. A taken marker
+``PULSE_DEPTH`` is 8 (see Size), and 8 to 32 are allowed. A taken marker
 shifts in at the merge edge.
 
 For the event in the merge register the lookup finds the lowest index *j*
@@ -704,25 +704,38 @@ lockup latches, and no chain ends on the first stage of a synchroniser.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 24 26 20 30
 
    * - ``scan_in`` and ``scan_out`` bits
      - Domain
      - Chains
+     - Flops per chain, as stitched
    * - 0 to 10
      - ``core_clk``
-     - Eleven chains
+     - Eleven
+     - 502
    * - 11 to 14
      - ``link0_clk`` to ``link3_clk``
      - One each
+     - 106
    * - 15
      - ``ring_clk``
      - One
+     - 216
 
-Each chain holds at most 700 flops. The core has about 5,800 flops at a
-``PULSE_DEPTH`` of 16 and about 6,900 at 32, and 6,900 / 11 = 627 leaves room
-on every core chain. In the RTL ``scan_out`` is tied low and ``scan_en`` and
-``scan_in`` are read by nothing until scan insertion.
+Each chain holds at most 700 flops. At a ``PULSE_DEPTH`` of 8 the chains hold
+all 6,162 flops, 5,522 of them on ``core_clk``. Each history entry adds 49
+flops (run R01, first synthesis and pulse depth), so at a depth of 32 the core
+domain would hold 5,522 + 24 x 49 = 6,698 flops, 609 per chain.
+
+The flops are swapped for their scan versions at the floorplan, and their scan
+enables are tied to ``scan_en``. The clock gates keep ``test_mode`` on their
+``SCE`` pins. The chains are stitched after global placement. Each domain's
+flops are shared evenly among its chains in west-to-east order and snake
+through 50 um columns. A flop that drives only the ``D`` pin of another flop of
+its domain (a synchroniser stage or a shift register) is followed by that flop
+in the chain. In the RTL ``scan_out`` is tied low and ``scan_en`` and
+``scan_in`` are read by nothing.
 
 Clock gating
 ============
@@ -748,9 +761,11 @@ Floorplan
 Size and outline
 ----------------
 
-The outline is 3:1, long axis east-west, with a 5 um core inset, at 52%
-utilisation. Utilisation is (standard cells + macros) / core area, as
-OpenROAD's ``report_design_area`` gives it.
+The outline is 3:1 with the long axis east-west, sized for 52% utilisation.
+Utilisation is (standard cells + macros) / core area, as OpenROAD's
+``report_design_area`` gives it. The cell area is the depth-8 synthesis of
+run R01 (first synthesis and pulse depth) with its flops swapped for scan
+flops, as measured in run R02 (first placement).
 
 .. list-table::
    :header-rows: 1
@@ -758,124 +773,303 @@ OpenROAD's ``report_design_area`` gives it.
 
    * - Item
      - Each (um)
-     - Total (mm2)
+     - Total (um2)
    * - 8 x ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - 685.5 x 219.8
-     - 1.205
+     - 685.49 x 219.77
+     - 1,205,201
    * - 4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-     - 784.5 x 191.3
-     - 0.600
-   * - Standard cells (estimate)
+     - 784.48 x 191.34
+     - 600,410
+   * - Standard cells, synthesised
      -
-     - 0.65
+     - 598,003
+   * - Scan flops, added area
+     -
+     - 89,443
    * - Total
      -
-     - 2.456
+     - 2,493,057
 
-At 52% the core needs 2.456 / 0.52 = 4.72 mm2, which at 3:1 is 3,764 x 1,255
-um. We round the die to 3,780 x 1,260 um, a core of 3,770 x 1,250 um (4.713
-mm2) and 52.1% utilisation. The outline is sized again from the cell area of
-the first synthesis and fixed at RTL freeze.
+At 52% the core needs 2,493,057 / 0.52 = 4,794,340 um2. We keep the core on
+the row and site grid and derive the outline from it:
+
+* The core is 333 rows of 3.78 um high (1,258.74 um), the first row count
+  that meets the area at 3:1.
+* The core inset is 7.56 um in y (two rows) and 4.8 um in x (ten sites of
+  0.48 um), so the die is 1,273.86 um high.
+* The die width is three times its height, rounded up to the site grid,
+  3,821.76 um. The core is then 3,812.16 um wide.
+
+The die is 3,821.76 x 1,273.86 um and the core 3,812.16 x 1,258.74 um
+(4,798,518 um2), which puts the sized area at 52.0%. On the floorplan
+database ``report_design_area`` gives 2,508,743 um2 (52.3%), because the
+2,130 tie cells on the SRAMs' constant pins (15,459 um2) come in with the
+netlist. After placement it gives 2,509,054 um2 (52.3%). The outline is fixed
+at RTL freeze.
+
+.. figure:: placed.png
+
+   The placed design of run R02. SRAMs are hatched. Flops are coloured by
+   unit: link ingress blue, merge and history red, compute and table green,
+   output FIFO and counters orange, ring, registers and BIST purple.
 
 Macro rows
 ----------
 
 The two link SRAMs of each link form a column, and both pin rows face the
-link band between them. Coordinates are die coordinates in um.
+link band between them. The table banks lie along the north edge. Coordinates
+are die coordinates in um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 40 20
+   :widths: 16 22 42 20
 
    * - Row
      - y
      - Contents
      - Orientation
    * - Link low
-     - 5.0 to 224.8
-     - ``u_link<i>/u_buffer_low/u_sram``, flush with the south edge
+     - 7.56 to 227.33
+     - ``u_link<i>.u_buffer_low.u_sram``, flush with the south core edge
      - MX (pins north)
    * - Link band
-     - 224.8 to 350.0
-     - Link-domain logic, port B reads, capture registers
+     - 227.33 to 359.10
+     - Link-domain logic. Cell rows 249.48 to 336.42.
      -
    * - Link high
-     - 350.0 to 569.8
-     - ``u_link<i>/u_buffer_high/u_sram``
+     - 359.10 to 578.87
+     - ``u_link<i>.u_buffer_high.u_sram``
      - R0 (pins south)
    * - Core band
-     - 569.8 to 1,063.7
-     - Merge, history, compute and FIFO at the centre. Ring node, marker
-       registers and scan ports at the west end. Table capture registers
-       below their banks.
+     - 578.87 to 1,074.96
+     - Core-domain logic. Cell rows 601.02 to 1,054.62.
      -
    * - Table
-     - 1,063.7 to 1,255.0
-     - ``u_table/u_bank<k>/u_sram``, flush with the north edge
+     - 1,074.96 to 1,266.30
+     - ``u_table.gen_bank[k].u_sram.u_sram``, flush with the north core edge
      - R0 (pins south)
 
-Each link owns a column of 3,770 / 4 = 942.5 um. Its SRAMs take 685.5 um and
-the remaining 257 um is its channel, on the side of the column that faces the
-centre. The channels of links 1 and 2 therefore join into one central channel.
+The link high row sits at the first row boundary at least 130 um above the
+top of the low row, which gives a link band of 131.77 um.
+
+Each macro is placed with its lower-left corner at:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 44 18 18 20
 
-   * - Link SRAMs, both rows
+   * - Instance
      - x
-   * - Link 0
-     - 5.0 to 690.5
-   * - Link 1
-     - 947.5 to 1,633.0
-   * - Link 2
-     - 2,147.0 to 2,832.5
-   * - Link 3
-     - 3,089.5 to 3,775.0
+     - y
+     - Orientation
+   * - ``u_link0.u_buffer_low.u_sram``
+     - 272.16
+     - 7.56
+     - MX
+   * - ``u_link0.u_buffer_high.u_sram``
+     - 272.16
+     - 359.10
+     - R0
+   * - ``u_link1.u_buffer_low.u_sram``
+     - 1,224.96
+     - 7.56
+     - MX
+   * - ``u_link1.u_buffer_high.u_sram``
+     - 1,224.96
+     - 359.10
+     - R0
+   * - ``u_link2.u_buffer_low.u_sram``
+     - 2,178.24
+     - 7.56
+     - MX
+   * - ``u_link2.u_buffer_high.u_sram``
+     - 2,178.24
+     - 359.10
+     - R0
+   * - ``u_link3.u_buffer_low.u_sram``
+     - 3,131.04
+     - 7.56
+     - MX
+   * - ``u_link3.u_buffer_high.u_sram``
+     - 3,131.04
+     - 359.10
+     - R0
+   * - ``u_table.gen_bank[0].u_sram.u_sram``
+     - 4.80
+     - 1,074.96
+     - R0
+   * - ``u_table.gen_bank[1].u_sram.u_sram``
+     - 828.96
+     - 1,074.96
+     - R0
+   * - ``u_table.gen_bank[2].u_sram.u_sram``
+     - 2,208.00
+     - 1,074.96
+     - R0
+   * - ``u_table.gen_bank[3].u_sram.u_sram``
+     - 3,032.16
+     - 1,074.96
+     - R0
 
-Banks 0 and 1 lie from the west edge and banks 2 and 3 from the east edge, 40
-um apart (two halos). Bank 0 spans x 5.0 to 789.5, bank 1 829.5 to 1,614.0,
-bank 2 2,166.0 to 2,950.5 and bank 3 2,990.5 to 3,775.0, which leaves a
-central channel of 552 um for the output bus, ``core_clk`` and
-``core_rst_n``.
+Each link owns a quarter of the core width, 953.04 um. Its SRAMs take 685.49
+um on the east side of the column, and the 267.36 um on the west side is its
+channel. Link 3's SRAMs therefore reach the east core edge, and link 0's
+channel lies along the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Link
+     - Channel x
+     - SRAMs x
+   * - 0
+     - 4.80 to 272.16
+     - 272.16 to 957.65
+   * - 1
+     - 957.84 to 1,224.96
+     - 1,224.96 to 1,910.45
+   * - 2
+     - 1,910.88 to 2,178.24
+     - 2,178.24 to 2,863.73
+   * - 3
+     - 2,863.92 to 3,131.04
+     - 3,131.04 to 3,816.53
+
+Banks 0 and 1 lie from the west core edge and banks 3 and 2 from the east
+core edge, 40 um apart (two halos). Bank 0 spans x 4.80 to 789.28, bank 1
+828.96 to 1,613.44, bank 2 2,208.00 to 2,992.48 and bank 3 3,032.16 to
+3,816.64. That leaves a central channel of 594.56 um for the output bus,
+``core_clk`` and ``core_rst_n``, and its cell rows (x 1,633.44 to 2,187.84)
+run up to the north core edge.
 
 The SRAMs block Metal1 to Metal4, so vertical signals cross a macro row only
 in a channel, and horizontal signals over a macro only on Metal5. A link's
 pins come in through its channel to the link band, and its head data go up the
-same channel to the core band. From the channels of links 0 and 3 to the
-centre the head paths are about 1.4 mm, and from banks 0 and 3 the table paths
-are about 1.5 mm, equal on both sides.
+same channel to the core band. Banks 0 and 3 are each about 1.5 mm from the
+die centre, so the table paths are equal on both sides. The link channels are
+not symmetric about the centre, because each lies on the west side of its
+column. The channel of link 0 is about 1.8 mm west of the centre and that of
+link 3 about 1.1 mm east of it.
 
-Every macro has a 20 um halo. The mouths of the channels get soft placement
-blockages. Macros are R0 or MX only and are never rotated.
+Keep-outs are as follows:
+
+* Every macro has a 20 um halo, and the standard-cell rows stop at least
+  20 um short of every macro.
+* Eight soft placement blockages cover the link channels where they pass the
+  two link macro rows (the channel's x range over each row's y range). They
+  keep the channels free for the link buses and still admit repair buffers.
+* Macros are R0 or MX only, never rotated, and are fixed once placed.
+
+Placement of the units
+----------------------
+
+No unit is bound to a region yet. The plan is to keep the merge, the pulse
+history and the compute stages at the centre of the core band, the ring node
+and the marker registers at the west end, and every capture register beside
+the pin row of its SRAM. In run R02 (first placement) the placer spread the
+core-domain logic between about x 0.65 and 2.85 mm, somewhat west of the die
+centre (1.91 mm), and put the ring node and registers at x 0.65 to 1.5 mm
+rather than at the west end. The table gives the x and y range that holds the
+middle 80% of each unit's flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Unit
+     - Flops
+     - x (um)
+     - y (um)
+   * - ``u_merge``
+     - 394
+     - 851 to 1,751
+     - 718 to 809
+   * - ``u_history``
+     - 610
+     - 1,473 to 2,082
+     - 730 to 900
+   * - ``u_compute``
+     - 507
+     - 1,682 to 2,627
+     - 900 to 987
+   * - ``u_table``
+     - 391
+     - 1,119 to 2,025
+     - 987 to 1,066
+   * - ``u_fifo``
+     - 1,103
+     - 1,764 to 2,838
+     - 968 to 1,228
+   * - ``u_counters``
+     - 443
+     - 957 to 1,443
+     - 835 to 964
+   * - ``u_ring``
+     - 216
+     - 648 to 864
+     - 885 to 987
+   * - ``u_registers``
+     - 206
+     - 715 to 1,504
+     - 937 to 1,032
+   * - ``u_mbist``
+     - 66
+     - 743 to 1,186
+     - 798 to 862
+
+Part of the output FIFO is placed in the central channel between banks 1
+and 2. Each link's flops are
+split between the link band and the core band, and the capture registers of
+link 3 and of bank 3 lie about 1 mm west of their SRAMs (for example the
+capture registers of link 3's low SRAM have a median x of 2,126 um). Their
+read paths are the worst paths of run R02. Pulling the capture registers to
+the pin row of their SRAM is planned and not yet built.
 
 Pins
 ----
 
+Every signal pin is 0.3 x 1.0 um on the die edge. The pins of a group are
+spaced evenly over its range.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 50 38
+   :widths: 10 38 40 12
 
    * - Edge
      - Ports
-     - Place and layers
+     - Place (um)
+     - Layer
    * - South
-     - ``link<i>_*``
-     - In link *i*'s channel (links 1 and 2 each in their half of the central
-       channel). Metal2 and Metal4.
+     - ``link<i>_clk``, ``link<i>_rst_n``, ``link<i>_valid``,
+       ``link<i>_data``, ``link<i>_overflow``
+     - In link *i*'s channel. x 26.40 to 250.56 (link 0), 979.68 to
+       1,203.36 (link 1), 1,932.48 to 2,156.64 (link 2), 2,885.76 to
+       3,109.44 (link 3).
+     - Metal2
    * - North
-     - ``out_*``, ``core_clk``, ``core_rst_n``
-     - Central channel between banks 1 and 2. Metal2 and Metal4.
+     - ``out_data[31:0]``, ``out_valid``, ``core_clk``, ``core_rst_n``,
+       ``out_ready``, ``out_data[63:32]``, in this order from the west
+     - Central channel, x 1,637.76 to 2,184.00. ``core_clk`` is at 1,907.04.
+     - Metal2
    * - West
-     - ``pulse_*``, ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``,
-       ``scan_out``
-     - Along the core band, y 589.8 to 1,043.7. Metal3 and Metal5.
+     - ``pulse_valid``, ``pulse_time``, ``pulse_id``
+     - Along the core band, y 582.54 to 1,051.26
+     - Metal3
+   * - West
+     - ``ring_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Beside the link macro rows, y 32.34 to 553.98
+     - Metal3
 
-Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and
-TopMetal2 belongs to the chip.
+Signals route on Metal2 to Metal5. The grid uses Metal1, Metal5 and
+TopMetal1, and TopMetal2 belongs to the chip. The placed database holds no
+shape on TopMetal2.
 
 Clock tree
 ==========
+
+The clock tree is not built yet. Run R02 (first placement) is timed with
+ideal clocks, and the structure below is the plan.
 
 ``core_clk`` enters at the centre of the north edge. A scripted trunk of
 strong buffers, about one per 0.5 mm and so four each way, runs east and west
@@ -907,41 +1101,58 @@ be 0.6 ns or less, and we split it as follows.
 * Balance, 0.35 ns, between the taps and within the subtrees below them.
 
 Port registers sit on taps near the mean latency. The link and ring clocks
-have small local trees in their link band and at the west end. The SDC limits
+have small local trees beside their own logic. The SDC limits
 clock-path transition, and the project's own script measures it at every clock
 pin.
 
 Power grid
 ==========
 
-* Metal1 follow-pins, joined to the TopMetal1 straps by via stacks where they
-  cross.
-* Metal5 horizontal straps over the whole core, crossing the SRAMs' Metal4
-  supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and every TopMetal1 strap.
-* TopMetal1 vertical straps, which are the block's supply pins.
+The grid as built in run R02 (first placement) contains:
+
+* Metal1 follow-pins, 0.44 um wide, on every standard-cell row. Metal1 and
+  Metal5 both run east-west, so each follow-pin is joined to every TopMetal1
+  strap it crosses by a via stack from Metal1 to TopMetal1.
+* TopMetal1 vertical straps, 4.0 um wide, over the full core height. Each rail
+  has a strap every 75.6 um. The first VSS strap is centred at x 23.7 um and
+  each VDD strap 14 um east of a VSS strap (10 um apart edge to edge), which
+  gives 51 VSS and 50 VDD straps. They are the block's supply pins.
+* A Metal5 grid over each SRAM, of 2.2 um straps every 15.12 um per rail
+  (VDD and VSS alternate every 7.56 um). It crosses the SRAM's Metal4 supply
+  pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and is joined to the TopMetal1
+  straps above.
 * No shape on TopMetal2.
 
-Each rail is fed by the chip at five points, one on a TopMetal1 strap at x =
-378, 1,134, 1,890, 2,646 and 3,402 um (W/10, 3W/10, 5W/10, 7W/10 and 9W/10 of
-the 3,780 um die), at mid-height.
+The plan also has Metal5 horizontal straps over the whole core, crossing every
+TopMetal1 strap and carrying current between the feed points. These are not
+built yet. With them in the core grid pdngen stopped with PDN-0178 and
+PDN-0179, because it could not repair the channels between the SRAM rows, in
+five strap variants (run R02, first placement). This stays open.
+
+Each rail is fed by the chip at five points, on the rail's TopMetal1 strap
+nearest to x = 382.2, 1,146.5, 1,910.9, 2,675.2 and 3,439.6 um (W/10, 3W/10,
+5W/10, 7W/10 and 9W/10 of the 3,821.76 um die), at mid-height.
 
 The static drop must be at most 2% at 1.25 times full-load power. The drop is
 linear in current, so the limit at the full-load workload is 2% / 1.25 = 1.6%
 (19.2 mV at 1.2 V). At about 60 mW a rail carries 50 mA, 10 mA per feed, and
-each feed serves a 756 um stretch of the die. We budget it as follows.
+each feed serves a 764 um stretch of the die. We budget it as follows.
 
-* Metal5 between feeds, under 1 mV.
+* Metal5 between feeds, under 1 mV, on the planned core straps.
 * The fed TopMetal1 strap. Taken alone it carries 5 mA each way from
-  mid-height, falling to zero at the 625 um ends, and drops 5 mA x (0.021 /
-  *w*) x 625 / 2 = 32.8 mV / *w* for a width *w* in um. A strap of 3.5 um keeps
-  this bound at 9.4 mV, half the budget. The Metal5 straps share the current
-  with the neighbouring TopMetal1 straps, so the real drop is lower.
-* Follow-pins, negligible. A 0.44 um Metal1 rail between TopMetal1 straps 100
-  um apart drops well under 0.1 mV at the densest placement.
+  mid-height, falling to zero at the ends 629 um away, and drops 5 mA x
+  (0.021 / *w*) x 629 / 2 = 33.0 mV / *w* for a width *w* in um. The 4.0 um
+  strap as built keeps this bound at 8.3 mV, under half the budget. The
+  Metal5 straps share the current with the neighbouring TopMetal1 straps, so
+  the real drop is lower.
+* Follow-pins, negligible. A 0.44 um Metal1 rail between TopMetal1 straps
+  75.6 um apart drops well under 0.1 mV at the densest placement.
 
+Until the Metal5 core straps are built, the current between feeds crosses on
+the Metal1 follow-pins and the SRAM grids, which this budget does not cover.
 The Metal5 strap pitch is traded against the signal tracks over the SRAM
-rows, where Metal5 is the only horizontal signal layer. The measured drop is
-to be measured on the routed design.
+rows, where Metal5 is the only horizontal signal layer. IR drop has not been
+run on the built grid, and the drop is to be measured on the routed design.
 
 Power workloads
 ===============
@@ -979,43 +1190,59 @@ parasitics. The figures are to be measured.
 Size
 ====
 
+The first synthesis measured the whole design at two pulse-history depths
+(run R01, first synthesis and pulse depth). Logic cells are counted as the
+sign-off counts them, every cell of the synthesised netlist less buffers and
+tie cells, with the 12 macros included.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 25 25 25 25
+
+   * - ``PULSE_DEPTH``
+     - Logic cells
+     - Flip-flops
+     - Clock gates
+   * - 16
+     - 36,147
+     - 6,554
+     - 134
+   * - 8
+     - 32,264
+     - 6,162
+     - 126
+
+``PULSE_DEPTH`` is set to 8. The plan is about 31,000 cells and the accepted
+depths are 8 to 32. Depth 8 lands 4% over the plan and depth 16 lands 17%
+over, and each entry adds about 485 logic cells and 49 flops, so no other
+depth comes nearer.
+
+Synthesis is flat, so the units are not measured separately. Their planned
+sizes remain estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
 
    * - Unit
      - Estimate (cells)
-     - Measured
    * - ``tof_pulse_history``
      - 5,500
-     - to be measured
    * - ``tof_merge`` with the marker queue
      - 2,500
-     - to be measured
    * - ``tof_link_ingress`` (four)
      - 4 x 2,300
-     - to be measured
    * - ``tof_calibration``
      - 1,500
-     - to be measured
    * - ``tof_compute``
      - 4,000
-     - to be measured
    * - ``tof_output_fifo`` and ``tof_counters``
      - 4,000
-     - to be measured
    * - ``tof_ring_node`` and ``tof_registers``
      - 2,000
-     - to be measured
    * - ``tof_mbist``
      - 2,000
-     - to be measured
    * - Wrappers
      - 300
-     - to be measured
    * - Total
      - about 31,000
-     - to be measured
-
-``PULSE_DEPTH`` moves the size most. The measured counts and the
-``PULSE_DEPTH`` setting follow the first synthesis.

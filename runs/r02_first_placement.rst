@@ -59,8 +59,9 @@ Size and outline:
 - Die 3,821.76 x 1,273.86 um (3.000:1), core inset 4.8 um in x and 7.56 um in y.
 - The core was sized from this run's synthesised area plus the scan-flop swap
   (598,003 + 89,443 um2) and the SRAMs (1,805,610 um2), over 0.52.
-  ``report_design_area`` then gave 2,508,743 um2, 52% at the floorplan, and 52.3%
-  after placement.
+  ``report_design_area`` then gave 2,508,743 um2 at the floorplan and 2,509,054
+  um2 after placement, 52.3% in both (the tool prints 52%). Most of the
+  difference from the sizing is the 2,130 tie cells on the SRAM pins.
 - 41,062 placed cells, of which 6,674 buffers, 6,162 scan flops and 2,130 tie
   cells on the SRAMs' constant pins.
 

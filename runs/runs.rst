@@ -46,4 +46,4 @@ run reaches global and detailed routing.
      - -0.005 (fast), -0.003 (slow)
      - not run
      - not run
-     - 2,508,743 at floorplan (52.0%)
+     - 2,508,743 at floorplan (52.3%)

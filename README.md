@@ -27,7 +27,7 @@ routing, GDS and the full sign-off run are still to come.
 | Mutants caught | 26 of 30 all, 14 of 20 control | 26 of 30, 17 of 20 | `signoff run --only mutants`, 61b96bf | met |
 | Line and branch coverage | >= 90% | 99.3% lines, 95.8% branches | `signoff run --only coverage`, 61b96bf | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
-| Outline and utilisation | 3:1, 52% | 3,821.76 x 1,273.86 um, 52.0% at floorplan, 52.3% placed | run R02, 39982b6 | met |
+| Outline and utilisation | 3:1, 52% | 3,821.76 x 1,273.86 um, 52.3% at floorplan and placed (sized at 52.0%) | run R02, 39982b6 | met |
 | Placed setup slack, func, slow corner | >= -0.43 ns at placement | -0.007 ns | run R02, 39982b6 | met |
 | Setup and hold slack, every mode and corner | >= 0 | not run | | open |
 | Flops behind clock gates | >= 90% | 95.23% (synthesised netlist) | `make gating`, 39982b6 | met |
