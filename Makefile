@@ -7,7 +7,9 @@ RESULTS = $(WORK)/results/ihp-sg13g2/malanga_tof/$(VARIANT)
 LOGS = $(WORK)/logs/ihp-sg13g2/malanga_tof/$(VARIANT)
 MODES = func bist shift
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# ORFS's own rules are not safe in parallel (its stage SDC files are side products),
+# so it runs serially even when make ci runs the checks side by side.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place cts timing eco check-floorplan ci-flow ci ci-function ci-early picture clean
