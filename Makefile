@@ -12,7 +12,8 @@ MODES = func bist shift
 ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts timing eco check-floorplan ci-flow ci ci-function ci-early picture clean
+.PHONY: synth floorplan place cts grt route finish timing clock-check eco check-floorplan signoff ci-flow ci ci-function \
+  ci-early picture clean
 
 # STAGES
 synth:
@@ -27,12 +28,28 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# Global routing is judged on its own before detailed routing starts.
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
 # REPORTS
-timing: place
+# Timing of a saved stage in every mode: make timing TIMING_STAGE=4_cts
+TIMING_STAGE ?= 3_place
+timing: $(if $(filter 3_place,$(TIMING_STAGE)),place)
 	for mode in $(MODES); do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=3_7_timing_$$mode \
-	    MALANGA_STAGE=3_place MALANGA_MODE=$$mode || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing_$$mode \
+	    MALANGA_STAGE=$(TIMING_STAGE) MALANGA_MODE=$$mode || exit 1; \
 	done
+
+CLOCK_STAGE ?= 6_final
+clock-check:
+	bash scripts/clock_check $(RESULTS)/$(CLOCK_STAGE).odb
 
 check-floorplan:
 	mkdir -p $(LOGS)
@@ -45,6 +62,24 @@ ECO_FROM ?= 3_place
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco_$(ECO_FROM) \
 	  MALANGA_ECO_FROM=$(ECO_FROM) $(if $(ECO_EDITS),MALANGA_ECO_EDITS=$(abspath $(ECO_EDITS)))
+
+# SIGN-OFF
+# A clean rebuild to GDS, then sign-off and the own checks on the final netlist and GDS.
+# Every check runs even after one has failed, and the target fails if any did.
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_GDS = $(RESULTS)/6_final.gds
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory finish
+	failed=""; \
+	signoff run signoff/malanga_tof.toml --out build/signoff_full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(FINAL_NETLIST) || failed="$$failed xprop-netlist"; \
+	$(MAKE) --no-print-directory gating NETLIST=$(FINAL_NETLIST) || failed="$$failed gating"; \
+	$(MAKE) --no-print-directory topmetal2 GDS=$(FINAL_GDS) || failed="$$failed topmetal2"; \
+	$(MAKE) --no-print-directory clock-check CLOCK_STAGE=6_final || failed="$$failed clock-check"; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PASS"
 
 # CI
 # The flow stops after global placement. It fails on a name that matches nothing, an

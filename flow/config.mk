@@ -57,6 +57,7 @@ export PLACE_DENSITY = 0.60
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/capture.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair.tcl
 
 # CLOCK TREE
@@ -65,3 +66,13 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+
+# ROUTING
+# Diodes at the SRAM edges go in before global routing, so the router sees them.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# FINISHING
+# Decap cells break M1.b in the kit's deck, so only plain fill is placed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -5,7 +5,12 @@ set ::clock_tree_built [string match {[4-6]_*} $::env(MALANGA_STAGE)]
 set mode $::env(MALANGA_MODE)
 read_sdc $::env(MALANGA_CONSTRAINTS)/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[regexp {^(5_[23]|5_route|6_)} $::env(MALANGA_STAGE)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # SUMMARY
 report_design_area

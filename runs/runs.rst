@@ -47,3 +47,12 @@ run reaches global and detailed routing.
      - not run
      - not run
      - 2,508,743 at floorplan (52.3%)
+   * - R04 clock trees and first routing
+     - not committed
+     - global routing (detailed routing stopped)
+     - -1.812 (clock-gating checks)
+     - -118.859
+     - -0.026 (fast), +0.053 (slow)
+     - 0
+     - 14,005 after three of 30 router passes
+     - 2,672,698 after the tree and diodes (56%)
