@@ -14,8 +14,8 @@ the SRAMs (table banks along the north edge, the two buffer rows of the four lin
 are the flip-flops of each unit (blue link ingress, red merge and pulse history, green compute and table, orange
 output FIFO and counters, purple ring, registers and BIST) and grey dots all other cells.
 
-**The design is not signed off.** It has been synthesised, placed and checked up to placement. Clock trees,
-routing, GDS and the full sign-off run are still to come.
+**The design is not signed off.** It has been synthesised, placed, given clock trees and routed globally (run R04).
+Detailed routing has not converged yet, so there is no GDS, and the full sign-off run is still to come.
 
 ## Targets and results
 
@@ -28,11 +28,14 @@ routing, GDS and the full sign-off run are still to come.
 | Line and branch coverage | >= 90% | 99.3% lines, 95.8% branches | `signoff run --only coverage`, 61b96bf | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline and utilisation | 3:1, 52% | 3,821.76 x 1,273.86 um, 52.3% at floorplan and placed (sized at 52.0%) | run R02, 39982b6 | met |
-| Placed setup slack, func, slow corner | >= -0.43 ns at placement | -0.007 ns | run R02, 39982b6 | met |
-| Setup and hold slack, every mode and corner | >= 0 | not run | | open |
+| Placed setup slack, func, slow corner | >= -0.43 ns at placement | -0.007 ns (R02), +0.003 ns (R04) | runs R02 and R04, 39982b6 and b7cd526 | met |
+| Setup slack after the clock tree, func, slow corner | >= 0 | -1.812 ns (clock-gating checks), TNS -33.9 ns | run R04, b7cd526 | open |
+| Hold slack after the clock tree, fast corner | >= 0 | -0.026 ns (link 0 input ports) | run R04, b7cd526 | open |
+| Global routing overflow | 0 | 0 | run R04, b7cd526 | met |
 | Flops behind clock gates | >= 90% | 95.23% (synthesised netlist) | `make gating`, 39982b6 | met |
 | Scan chains | 16, each <= 700 flops | 11 x 502, 4 x 106, 1 x 216 | scan shift check on the placed netlist, 39982b6 | met |
-| Core clock skew | <= 0.6 ns | not run | | open |
+| Core clock skew, slow corner | <= 0.6 ns | 0.931 ns with the stock tree | `make clock-check` on the tree of run R04, b7cd526 | open |
+| Clock-path slew | <= 0.3 ns (SDC) | 0.718 ns worst, at a table bank's BIST clock pin | `make clock-check`, run R04 | open |
 | Static IR drop at full load | <= 1.6% | not run | | open |
 | Idle standard-cell power | <= 15% of full load | not run | | open |
 | One link at a quarter rate | <= 35% of full load | not run | | open |
@@ -43,11 +46,16 @@ figure. The SRAM figures rest on the kit's Liberty views.
 
 ## What is open
 
-- The clock trees, routing, GDS and the full sign-off run in the modes func, bist and shift.
+- Detailed routing (it stopped improving after three passes, with about 14,000 violations, most on Metal2; the
+  global-route layer adjustments never reached the router in run R04), fill, GDS and the full sign-off run in the
+  modes func, bist and shift.
+- The scripted core clock trunk of the plan: the stock tree misses the skew limit, and the head-queue entry gates,
+  which the RTL clocks from each link's branch rather than the merge's, give the clock-gating setup misses of run R04.
+- The BIST write data (`u_mbist.data_value`) reaches all twelve SRAMs from one register and misses setup after global
+  routing; it needs a copy per SRAM or a buffer tree.
 - The Metal5 straps over the whole core, which the plan asks for: the grid as built has Metal1 follow-pins, TopMetal1
   straps and Metal5 macro grids over the SRAMs only, because pdngen stopped with PDN-0178 and PDN-0179 on every
   core-wide Metal5 variant tried (run R02).
-- The capture registers beside the SRAMs bind setup at placement (run R02) and must be pulled to the SRAM pins.
 - Power of the four workloads, IR drop and clock skew, which need the routed design.
 
 ## Layout of the repository
@@ -82,7 +90,10 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 
 | Command | What it does |
 |---|---|
-| `make timing` | synthesis, floorplan, placement and the timing report of each mode |
+| `make timing [TIMING_STAGE=4_cts]` | the flow up to placement and the timing report of each mode for a saved stage |
+| `make cts`, `make grt`, `make route`, `make finish` | the flow up to the clock tree, global routing, detailed routing, GDS |
+| `make clock-check [CLOCK_STAGE=4_cts]` | core clock skew and slew at every clock-tree pin, each mode and corner |
+| `make signoff` | a clean rebuild to GDS, the full sign-off run and every own check |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
 | `make xprop-rtl`, `make xprop-netlist NETLIST=...` | four-state reset simulation in Icarus |
