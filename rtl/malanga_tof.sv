@@ -67,6 +67,8 @@ module malanga_tof #(
   logic [3:0]        head_valid;
   logic [3:0][63:0]  head_data;
   logic [3:0]        head_pop;
+  logic [3:0]        head_busy;
+  logic [3:0]        head_clk;
   logic [3:0]        event_read;
   logic [3:0]        window_drop;
   logic [3:0][3:0]   lost_delta;
@@ -134,7 +136,7 @@ module malanga_tof #(
   logic              bank_wen;
   logic              bank_ren;
   logic [8:0]        bank_addr;
-  logic [63:0]       bank_din;
+  logic              bank_value;
   logic              bank_capture;
   logic              link_capture;
   logic [63:0]       bank_dout0;
@@ -144,7 +146,7 @@ module malanga_tof #(
   logic              link_a_men;
   logic              link_a_wen;
   logic [8:0]        link_a_addr;
-  logic [31:0]       link_a_din;
+  logic              link_a_value;
   logic              link_b_men;
   logic              link_b_ren;
   logic [8:0]        link_b_addr;
@@ -184,6 +186,8 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .head_clk       (head_clk[0]),
+    .head_busy      (head_busy[0]),
     .head_valid     (head_valid[0]),
     .head_data      (head_data[0]),
     .head_pop       (head_pop[0]),
@@ -195,7 +199,7 @@ module malanga_tof #(
     .bist_a_men     (link_a_men),
     .bist_a_wen     (link_a_wen),
     .bist_a_addr    (link_a_addr),
-    .bist_a_din     (link_a_din),
+    .bist_a_value   (link_a_value),
     .bist_b_men     (link_b_men),
     .bist_b_ren     (link_b_ren),
     .bist_b_addr    (link_b_addr),
@@ -219,6 +223,8 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .head_clk       (head_clk[1]),
+    .head_busy      (head_busy[1]),
     .head_valid     (head_valid[1]),
     .head_data      (head_data[1]),
     .head_pop       (head_pop[1]),
@@ -230,7 +236,7 @@ module malanga_tof #(
     .bist_a_men     (link_a_men),
     .bist_a_wen     (link_a_wen),
     .bist_a_addr    (link_a_addr),
-    .bist_a_din     (link_a_din),
+    .bist_a_value   (link_a_value),
     .bist_b_men     (link_b_men),
     .bist_b_ren     (link_b_ren),
     .bist_b_addr    (link_b_addr),
@@ -254,6 +260,8 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .head_clk       (head_clk[2]),
+    .head_busy      (head_busy[2]),
     .head_valid     (head_valid[2]),
     .head_data      (head_data[2]),
     .head_pop       (head_pop[2]),
@@ -265,7 +273,7 @@ module malanga_tof #(
     .bist_a_men     (link_a_men),
     .bist_a_wen     (link_a_wen),
     .bist_a_addr    (link_a_addr),
-    .bist_a_din     (link_a_din),
+    .bist_a_value   (link_a_value),
     .bist_b_men     (link_b_men),
     .bist_b_ren     (link_b_ren),
     .bist_b_addr    (link_b_addr),
@@ -289,6 +297,8 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .head_clk       (head_clk[3]),
+    .head_busy      (head_busy[3]),
     .head_valid     (head_valid[3]),
     .head_data      (head_data[3]),
     .head_pop       (head_pop[3]),
@@ -300,7 +310,7 @@ module malanga_tof #(
     .bist_a_men     (link_a_men),
     .bist_a_wen     (link_a_wen),
     .bist_a_addr    (link_a_addr),
-    .bist_a_din     (link_a_din),
+    .bist_a_value   (link_a_value),
     .bist_b_men     (link_b_men),
     .bist_b_ren     (link_b_ren),
     .bist_b_addr    (link_b_addr),
@@ -321,6 +331,8 @@ module malanga_tof #(
     .pulse_time    (pulse_time),
     .pulse_id      (pulse_id),
     .head_valid    (head_valid),
+    .head_busy     (head_busy),
+    .head_clk      (head_clk),
     .head_data0    (head_data[0]),
     .head_data1    (head_data[1]),
     .head_data2    (head_data[2]),
@@ -383,7 +395,7 @@ module malanga_tof #(
     .bist_wen     (bank_wen),
     .bist_ren     (bank_ren),
     .bist_addr    (bank_addr),
-    .bist_din     (bank_din),
+    .bist_value   (bank_value),
     .bist_capture (bank_capture),
     .bist_dout0   (bank_dout0),
     .bist_dout1   (bank_dout1),
@@ -508,7 +520,7 @@ module malanga_tof #(
     .bank_wen        (bank_wen),
     .bank_ren        (bank_ren),
     .bank_addr       (bank_addr),
-    .bank_din        (bank_din),
+    .bank_value      (bank_value),
     .bank_capture    (bank_capture),
     .bank_dout0      (bank_dout0),
     .bank_dout1      (bank_dout1),
@@ -517,7 +529,7 @@ module malanga_tof #(
     .link_a_men      (link_a_men),
     .link_a_wen      (link_a_wen),
     .link_a_addr     (link_a_addr),
-    .link_a_din      (link_a_din),
+    .link_a_value    (link_a_value),
     .link_b_men      (link_b_men),
     .link_b_ren      (link_b_ren),
     .link_b_addr     (link_b_addr),

@@ -25,7 +25,7 @@ module tof_calibration (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
-  input  logic [63:0] bist_din,
+  input  logic        bist_value,
   input  logic        bist_capture,
   output logic [63:0] bist_dout0,
   output logic [63:0] bist_dout1,
@@ -145,6 +145,42 @@ module tof_calibration (
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     logic        capture_clk;
     logic [63:0] capture_data;
+    logic        bist_port_clk;
+    logic        sram_bist_en;
+    logic        sram_men;
+    logic        sram_wen;
+    logic        sram_ren;
+    logic [8:0]  sram_addr;
+    logic        sram_value;
+
+    // BIST port registers
+    // Each bank loads the engine's outputs one edge before its SRAM pins, from a flop beside the bank.
+    // The gate gives every bank a clock of its own, so synthesis cannot merge the four copies.
+    tof_clock_gate u_bist_port_gate (
+      .clk       (bist_clk),
+      .enable    (bist_en | sram_bist_en),
+      .rst_n     (core_rst_n),
+      .test_mode (test_mode),
+      .gated_clk (bist_port_clk)
+    );
+
+    always_ff @(posedge bist_port_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        sram_bist_en <= 1'b0;
+        sram_men     <= 1'b0;
+        sram_wen     <= 1'b0;
+        sram_ren     <= 1'b0;
+        sram_addr    <= '0;
+        sram_value   <= 1'b0;
+      end else begin
+        sram_bist_en <= bist_en;
+        sram_men     <= bist_men;
+        sram_wen     <= bist_wen;
+        sram_ren     <= bist_ren;
+        sram_addr    <= bist_addr;
+        sram_value   <= bist_value;
+      end
+    end
 
     tof_clock_gate u_bank_gate (
       .clk       (unit_clk),
@@ -163,13 +199,13 @@ module tof_calibration (
       .addr      (bank_addr[b]),
       .din       (tab_wdata),
       .dout      (bank_dout[b]),
-      .bist_en   (bist_en),
+      .bist_en   (sram_bist_en),
       .bist_clk  (bist_clk),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_din)
+      .bist_men  (sram_men),
+      .bist_wen  (sram_wen),
+      .bist_ren  (sram_ren),
+      .bist_addr (sram_addr),
+      .bist_din  ({64{sram_value}})
     );
 
     // BIST reads are captured here as well, for the engine to compare one edge later

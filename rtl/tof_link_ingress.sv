@@ -17,6 +17,8 @@ module tof_link_ingress #(
   input  logic        window_valid,
   input  logic [47:0] window_base,
   input  logic [47:0] window_mask,
+  input  logic        head_clk,    // merge-side branch for the head queue
+  output logic        head_busy,
   output logic        head_valid,
   output logic [63:0] head_data,
   input  logic        head_pop,
@@ -30,7 +32,7 @@ module tof_link_ingress #(
   input  logic        bist_a_men,
   input  logic        bist_a_wen,
   input  logic [8:0]  bist_a_addr,
-  input  logic [31:0] bist_a_din,
+  input  logic        bist_a_value,
   input  logic        bist_b_men,
   input  logic        bist_b_ren,
   input  logic [8:0]  bist_b_addr,
@@ -269,6 +271,50 @@ module tof_link_ingress #(
     end
   end
 
+  // BIST PORT REGISTERS
+  // The engine's outputs are loaded here one edge before they reach the SRAM pins, so that the
+  // long run from the engine ends in a flop beside the pair. The gate keeps its own clock apart
+  // from the other links' copies, which synthesis would otherwise merge into one register.
+  logic       sram_bist_en;
+  logic       sram_a_men;
+  logic       sram_a_wen;
+  logic [8:0] sram_a_addr;
+  logic       sram_a_value;
+  logic       sram_b_men;
+  logic       sram_b_ren;
+  logic [8:0] sram_b_addr;
+  logic       bist_port_clk;
+
+  tof_clock_gate u_bist_port_gate (
+    .clk       (bist_clk),
+    .enable    (bist_en | sram_bist_en),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .gated_clk (bist_port_clk)
+  );
+
+  always_ff @(posedge bist_port_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sram_bist_en <= 1'b0;
+      sram_a_men   <= 1'b0;
+      sram_a_wen   <= 1'b0;
+      sram_a_addr  <= '0;
+      sram_a_value <= 1'b0;
+      sram_b_men   <= 1'b0;
+      sram_b_ren   <= 1'b0;
+      sram_b_addr  <= '0;
+    end else begin
+      sram_bist_en <= bist_en;
+      sram_a_men   <= bist_a_men;
+      sram_a_wen   <= bist_a_wen;
+      sram_a_addr  <= bist_a_addr;
+      sram_a_value <= bist_a_value;
+      sram_b_men   <= bist_b_men;
+      sram_b_ren   <= bist_b_ren;
+      sram_b_addr  <= bist_b_addr;
+    end
+  end
+
   // BUFFER SRAMS
   logic [31:0] read_low;
   logic [31:0] read_high;
@@ -291,17 +337,17 @@ module tof_link_ingress #(
     .b_addr      (read_binary[8:0]),
     .b_din       ('0),
     .b_dout      (read_low),
-    .bist_en     (bist_en),
+    .bist_en     (sram_bist_en),
     .bist_clk    (bist_clk),
-    .bist_a_men  (bist_a_men),
-    .bist_a_wen  (bist_a_wen),
+    .bist_a_men  (sram_a_men),
+    .bist_a_wen  (sram_a_wen),
     .bist_a_ren  (1'b0),
-    .bist_a_addr (bist_a_addr),
-    .bist_a_din  (bist_a_din),
-    .bist_b_men  (bist_b_men),
+    .bist_a_addr (sram_a_addr),
+    .bist_a_din  ({32{sram_a_value}}),
+    .bist_b_men  (sram_b_men),
     .bist_b_wen  (1'b0),
-    .bist_b_ren  (bist_b_ren),
-    .bist_b_addr (bist_b_addr),
+    .bist_b_ren  (sram_b_ren),
+    .bist_b_addr (sram_b_addr),
     .bist_b_din  ('0)
   );
 
@@ -321,17 +367,17 @@ module tof_link_ingress #(
     .b_addr      (read_binary[8:0]),
     .b_din       ('0),
     .b_dout      (read_high),
-    .bist_en     (bist_en),
+    .bist_en     (sram_bist_en),
     .bist_clk    (bist_clk),
-    .bist_a_men  (bist_a_men),
-    .bist_a_wen  (bist_a_wen),
+    .bist_a_men  (sram_a_men),
+    .bist_a_wen  (sram_a_wen),
     .bist_a_ren  (1'b0),
-    .bist_a_addr (bist_a_addr),
-    .bist_a_din  (bist_a_din),
-    .bist_b_men  (bist_b_men),
+    .bist_a_addr (sram_a_addr),
+    .bist_a_din  ({32{sram_a_value}}),
+    .bist_b_men  (sram_b_men),
     .bist_b_wen  (1'b0),
-    .bist_b_ren  (bist_b_ren),
-    .bist_b_addr (bist_b_addr),
+    .bist_b_ren  (sram_b_ren),
+    .bist_b_addr (sram_b_addr),
     .bist_b_din  ('0)
   );
 
@@ -393,6 +439,8 @@ module tof_link_ingress #(
   // HEAD QUEUE
   // The front entry is a register of its own, so the merge sees flops and a pop only selects its next
   // value. The four entries behind it form a ring that a pop never rewrites.
+  // The data registers and their gates run on head_clk from the merge. Its gate is open whenever the
+  // front is full or a capture is due, which covers every pop and every write into the queue.
   logic [63:0] front_data;
   logic        front_clk;
   logic [63:0] back_entry [4];
@@ -404,6 +452,7 @@ module tof_link_ingress #(
   logic        pop;
 
   assign pop         = head_pop;
+  assign head_busy   = front_valid | capture_valid;
   assign head_valid  = front_valid & ~flush;
   assign head_data   = front_data;
   assign back_filled = back_read != back_write;
@@ -411,7 +460,7 @@ module tof_link_ingress #(
   assign refill      = back_filled ? back_entry[back_read[1:0]] : capture_word;
 
   tof_clock_gate u_front_gate (
-    .clk       (core_unit_clk),
+    .clk       (head_clk),
     .enable    (pop | (queue_write & ~front_valid)),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
@@ -431,7 +480,7 @@ module tof_link_ingress #(
     logic [63:0] entry_data;
 
     tof_clock_gate u_entry_gate (
-      .clk       (core_unit_clk),
+      .clk       (head_clk),
       .enable    (back_store & (back_write[1:0] == 2'(i))),
       .rst_n     (core_rst_n),
       .test_mode (test_mode),

@@ -17,7 +17,7 @@ module tof_mbist (
   output logic        bank_wen,
   output logic        bank_ren,
   output logic [8:0]  bank_addr,
-  output logic [63:0] bank_din,
+  output logic        bank_value,    // solid write data, widened beside each bank
   output logic        bank_capture,
   input  logic [63:0] bank_dout0,
   input  logic [63:0] bank_dout1,
@@ -28,7 +28,7 @@ module tof_mbist (
   output logic        link_a_men,
   output logic        link_a_wen,
   output logic [8:0]  link_a_addr,
-  output logic [31:0] link_a_din,
+  output logic        link_a_value,  // solid write data, widened beside each pair
   output logic        link_b_men,
   output logic        link_b_ren,
   output logic [8:0]  link_b_addr,
@@ -262,64 +262,77 @@ module tof_mbist (
     end
   end
 
-  assign bank_din   = {64{data_value}};
-  assign link_a_din = {32{data_value}};
+  assign bank_value   = data_value;
+  assign link_a_value = data_value;
 
   // COMPARE
-  // The capture registers beside each SRAM take the read data one edge after the SRAM edge,
-  // and the compare below works on those flops one edge later, so no path spans two cycles.
+  // The port registers beside each SRAM add one edge before the SRAM pins. The capture registers
+  // then take the read data one edge after the SRAM edge, and the compare below works on those
+  // flops one edge later, so no path spans two cycles. The drain wait still ends after this compare.
   logic        read_stage1;
   logic        read_stage2;
+  logic        read_stage3;
   logic        bank_stage1;
   logic        bank_stage2;
+  logic        bank_stage3;
   logic        link_stage1;
+  logic        link_stage2;
   logic        expect_stage1;
   logic        expect_stage2;
+  logic        expect_stage3;
   logic [11:0] mismatch;
 
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_stage1   <= 1'b0;
       read_stage2   <= 1'b0;
+      read_stage3   <= 1'b0;
       bank_stage1   <= 1'b0;
       bank_stage2   <= 1'b0;
+      bank_stage3   <= 1'b0;
       link_stage1   <= 1'b0;
+      link_stage2   <= 1'b0;
       expect_stage1 <= 1'b0;
       expect_stage2 <= 1'b0;
+      expect_stage3 <= 1'b0;
     end else begin
       read_stage1   <= bank_ren | link_b_ren;
       read_stage2   <= read_stage1;
+      read_stage3   <= read_stage2;
       bank_stage1   <= bank_ren;
       bank_stage2   <= bank_stage1;
+      bank_stage3   <= bank_stage2;
       link_stage1   <= link_b_ren;
+      link_stage2   <= link_stage1;
       expect_stage1 <= data_value;
       expect_stage2 <= expect_stage1;
+      expect_stage3 <= expect_stage2;
     end
   end
 
-  assign bank_capture = bank_stage1;
-  assign link_capture = link_stage1;
+  assign bank_capture = bank_stage2;
+  assign link_capture = link_stage2;
 
-  assign mismatch[0]  = bank_dout0 != {64{expect_stage2}};
-  assign mismatch[1]  = bank_dout1 != {64{expect_stage2}};
-  assign mismatch[2]  = bank_dout2 != {64{expect_stage2}};
-  assign mismatch[3]  = bank_dout3 != {64{expect_stage2}};
-  assign mismatch[4]  = link_dout_low0 != {32{expect_stage2}};
-  assign mismatch[5]  = link_dout_high0 != {32{expect_stage2}};
-  assign mismatch[6]  = link_dout_low1 != {32{expect_stage2}};
-  assign mismatch[7]  = link_dout_high1 != {32{expect_stage2}};
-  assign mismatch[8]  = link_dout_low2 != {32{expect_stage2}};
-  assign mismatch[9]  = link_dout_high2 != {32{expect_stage2}};
-  assign mismatch[10] = link_dout_low3 != {32{expect_stage2}};
-  assign mismatch[11] = link_dout_high3 != {32{expect_stage2}};
+  assign mismatch[0]  = bank_dout0 != {64{expect_stage3}};
+  assign mismatch[1]  = bank_dout1 != {64{expect_stage3}};
+  assign mismatch[2]  = bank_dout2 != {64{expect_stage3}};
+  assign mismatch[3]  = bank_dout3 != {64{expect_stage3}};
+  assign mismatch[4]  = link_dout_low0 != {32{expect_stage3}};
+  assign mismatch[5]  = link_dout_high0 != {32{expect_stage3}};
+  assign mismatch[6]  = link_dout_low1 != {32{expect_stage3}};
+  assign mismatch[7]  = link_dout_high1 != {32{expect_stage3}};
+  assign mismatch[8]  = link_dout_low2 != {32{expect_stage3}};
+  assign mismatch[9]  = link_dout_high2 != {32{expect_stage3}};
+  assign mismatch[10] = link_dout_low3 != {32{expect_stage3}};
+  assign mismatch[11] = link_dout_high3 != {32{expect_stage3}};
 
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fail <= '0;
     end else if (start && !busy) begin
       fail <= '0;
-    end else if (read_stage2) begin
-      fail <= fail | (mismatch & (bank_stage2 ? 12'h00F : 12'hFF0));
+    end else if (read_stage3) begin
+      fail <= fail | (mismatch & (bank_stage3 ? 12'h00F : 12'hFF0));
     end
   end
 

@@ -7,6 +7,8 @@ module tof_merge (
   input  logic [47:0] pulse_time,
   input  logic [15:0] pulse_id,
   input  logic [3:0]  head_valid,
+  input  logic [3:0]  head_busy,
+  output logic [3:0]  head_clk,
   input  logic [63:0] head_data0,
   input  logic [63:0] head_data1,
   input  logic [63:0] head_data2,
@@ -52,6 +54,18 @@ module tof_merge (
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
+
+  // The link head queues hang off these gates so that their leaf gates sit on the merge's branch
+  // of the tree, with the registers that read them, and not on the link's own core subtree.
+  for (genvar i = 0; i < 4; i++) begin : gen_head
+    tof_clock_gate u_head_gate (
+      .clk       (core_clk),
+      .enable    (head_busy[i]),
+      .rst_n     (core_rst_n),
+      .test_mode (test_mode),
+      .gated_clk (head_clk[i])
+    );
+  end
 
   tof_clock_gate u_port_gate (
     .clk       (unit_clk),
