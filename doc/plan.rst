@@ -485,9 +485,21 @@ and 2 idle, 10,256 cycles in all. ``BIST_BUSY`` is therefore high for 2 x
 the ``bist`` run. Two passes keep the BIST power (about 40 mW a pass) below
 the full-load case that the grid is sized for.
 
+The engine's outputs do not drive the SRAMs directly. Each table bank and
+each link's SRAM pair has its own copy of the BIST port registers (``BIST_EN``,
+``MEN``, ``WEN``, ``REN``, the address and the write data), loaded from the
+engine one cycle earlier and placed beside its SRAMs, so that no single
+register drives twelve SRAMs across the die (run R04 showed the write data
+missing setup by 1.75 ns through a chain of buffers). The SRAM pins therefore
+see the March sequence one core cycle after the engine's own registers, and the
+capture and compare stages are one edge later to match. ``BIST_BUSY`` stays at
+20,520 cycles, and the idle cycles around each ``BIST_EN`` change are kept. The
+copies clear with the core reset, so ``BIST_EN`` falls as a reset starts.
+
 Every SRAM's BIST clock pins get ``core_clk`` through one ``tof_clock_gate``
 that is open while ``BIST_BUSY`` is high, waits included, and during a core
-reset. Events offered during BIST are lost and counted nowhere, and the link
+reset. Below it, each bank and each link pair has a leaf gate for its BIST port
+registers. Events offered during BIST are lost and counted nowhere, and the link
 buffers restart empty.
 
 Clocks and crossings
@@ -746,6 +758,14 @@ flops must change. Wide register groups (pipeline data, head-queue entries,
 FIFO entries, history entries, counters, table staging) have leaf gates behind
 it, enabled by their write enable. Synchronisers and the few flops that compute
 gate enables may stay ungated.
+
+The head queue of each link sits at the merge, so its data registers (the front
+register and the four entries, with their leaf gates) run on a gate of the
+merge's (``u_merge.gen_head[i].u_head_gate``), not on the link's core-side
+gate, whose subtree lies in the link band. Its enable is the link's
+``head_busy`` (a front entry is held or a capture is on its way), which covers
+every pop and write. The queue's pointers, credits and valid flags stay on the
+link's gate.
 
 Every gate is open while the reset of the registers behind it is asserted
 (``tof_clock_gate`` has an ``rst_n`` input for it), at the cost of one OR per
@@ -1068,8 +1088,10 @@ shape on TopMetal2.
 Clock tree
 ==========
 
-The clock tree is not built yet. Run R02 (first placement) is timed with
-ideal clocks, and the structure below is the plan.
+Run R04 (clock trees and first routing) built the trees with the stock
+builder: the core clock's insertion delay was 3.4 to 3.9 ns at the slow corner
+and its skew 0.931 ns, over the limit below, so the scripted trunk described
+here is still the plan.
 
 ``core_clk`` enters at the centre of the north edge. A scripted trunk of
 strong buffers, about one per 0.5 mm and so four each way, runs east and west
