@@ -49,10 +49,11 @@ figure. The SRAM figures rest on the kit's Liberty views.
 - Detailed routing (it stopped improving after three passes, with about 14,000 violations, most on Metal2; the
   global-route layer adjustments never reached the router in run R04), fill, GDS and the full sign-off run in the
   modes func, bist and shift.
-- The scripted core clock trunk of the plan: the stock tree misses the skew limit, and the head-queue entry gates,
-  which the RTL clocks from each link's branch rather than the merge's, give the clock-gating setup misses of run R04.
-- The BIST write data (`u_mbist.data_value`) reaches all twelve SRAMs from one register and misses setup after global
-  routing; it needs a copy per SRAM or a buffer tree.
+- The scripted core clock trunk of the plan, since the stock tree misses the skew limit (run R04).
+- A new flow run on the RTL of commit c5b750c, which clocks the head queues from the merge's branch and gives each
+  SRAM group its own BIST port registers. Those were the causes of run R04's worst misses (clock-gating checks at
+  -1.81 ns, BIST write data at -1.75 ns after global routing). The testbench and mutants pass on it, and its timing
+  has not been run yet.
 - The Metal5 straps over the whole core, which the plan asks for: the grid as built has Metal1 follow-pins, TopMetal1
   straps and Metal5 macro grids over the SRAMs only, because pdngen stopped with PDN-0178 and PDN-0179 on every
   core-wide Metal5 variant tried (run R02).
