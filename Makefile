@@ -78,6 +78,10 @@ signoff:
 	$(MAKE) --no-print-directory gating NETLIST=$(FINAL_NETLIST) || failed="$$failed gating"; \
 	$(MAKE) --no-print-directory topmetal2 GDS=$(FINAL_GDS) || failed="$$failed topmetal2"; \
 	$(MAKE) --no-print-directory clock-check CLOCK_STAGE=6_final || failed="$$failed clock-check"; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
+	spef=""; [ -f $(RESULTS)/6_final.spef ] && spef="SPEF=$(RESULTS)/6_final.spef"; \
+	$(MAKE) --no-print-directory power-workloads NETLIST=$(FINAL_NETLIST) ODB=$(RESULTS)/6_final.odb $$spef \
+	  || failed="$$failed power-workloads"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF PASS"
 
@@ -105,6 +109,7 @@ ci-early: ci-flow
 # OWN CHECKS AND MODELS
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/power.mk
 include model/murphi/model.mk
 
 clean:

@@ -1,0 +1,16 @@
+// CLOCK GATE
+// read_liberty leaves out sg13g2_slgcp_1, because its latch is a statetable.
+module sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK);
+  input  CLK;
+  input  GATE;
+  input  SCE;
+  output GCLK;
+
+  reg enable_latched;
+
+  always @(*)
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule

@@ -37,8 +37,8 @@ Detailed routing has not converged yet, so there is no GDS, and the full sign-of
 | Core clock skew, slow corner | <= 0.6 ns | 0.931 ns with the stock tree | `make clock-check` on the tree of run R04, b7cd526 | open |
 | Clock-path slew | <= 0.3 ns (SDC) | 0.718 ns worst, at a table bank's BIST clock pin | `make clock-check`, run R04 | open |
 | Static IR drop at full load | <= 1.6% | not run | | open |
-| Idle standard-cell power | <= 15% of full load | not run | | open |
-| One link at a quarter rate | <= 35% of full load | not run | | open |
+| Idle standard-cell power | <= 15% of full load | 14.79% placed, 20.31% with the stock clock tree (estimates) | run R05 | open |
+| One link at a quarter rate | <= 35% of full load | 32.55% placed, 39.33% with the stock clock tree (estimates) | run R05 | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
 Figures marked RTL come from the testbench on the RTL. The run records in `runs/` give the reports behind each
@@ -57,7 +57,9 @@ figure. The SRAM figures rest on the kit's Liberty views.
 - The Metal5 straps over the whole core, which the plan asks for: the grid as built has Metal1 follow-pins, TopMetal1
   straps and Metal5 macro grids over the SRAMs only, because pdngen stopped with PDN-0178 and PDN-0179 on every
   core-wide Metal5 variant tried (run R02).
-- Power of the four workloads, IR drop and clock skew, which need the routed design.
+- Power of the four workloads on the routed design with extracted parasitics. The estimates of run R05 pass both
+  ratios on the placed design and fail both once the stock clock tree is in, which is mostly clock power.
+- IR drop, which needs the routed design.
 
 ## Layout of the repository
 
@@ -94,6 +96,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make timing [TIMING_STAGE=4_cts]` | the flow up to placement and the timing report of each mode for a saved stage |
 | `make cts`, `make grt`, `make route`, `make finish` | the flow up to the clock tree, global routing, detailed routing, GDS |
 | `make clock-check [CLOCK_STAGE=4_cts]` | core clock skew and slew at every clock-tree pin, each mode and corner |
+| `make power-workloads NETLIST=... ODB=... [SPEF=...]` | power of the four workloads and their ratios |
 | `make signoff` | a clean rebuild to GDS, the full sign-off run and every own check |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
