@@ -102,3 +102,25 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [power]
 workload = "test=workload"
+
+# FAULTS FOR THE OWN CHECKS
+
+[[fault]]
+name = "rotated_bank"
+build = "openroad -no_init -no_splash -exit tests/faults/rotate_bank.tcl"
+command = "make check-floorplan"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/flow/results/ihp-sg13g2/malanga_tof/base/3_3_place_gp.odb"]
+
+[[fault]]
+name = "ungated_fifo"
+build = "bash tests/faults/ungate_fifo.sh"
+command = "bash scripts/gating_share.sh build/flow/results/ihp-sg13g2/malanga_tof/base/1_2_yosys.v"
+says = "GATING FAIL"
+needs = ["build/flow/results/ihp-sg13g2/malanga_tof/base/1_2_yosys.v"]
+
+[[fault]]
+name = "out_valid_reset"
+build = "bash tests/faults/drop_fifo_reset.sh"
+command = "bash scripts/xprop_check.sh"
+says = "XPROP FAIL"
