@@ -43,3 +43,9 @@ scratch folders under ``build/`` and are not kept.
 
 Not yet run: the TopMetal2 check on the design's own GDS (no GDS yet), and
 the four-state simulation and gating share on the final netlist.
+
+Three of these damaged inputs are now planted by the sign-off command itself
+(``[[fault]]`` entries ``rotated_bank``, ``ungated_fifo`` and
+``out_valid_reset``, built by the scripts in ``tests/faults/``).
+``signoff run --only faults`` passed all three: each check passed on a clean
+copy and failed with its FAIL line on the damaged one.
