@@ -178,3 +178,45 @@ R4 and is not repeated.
      - ``frames_masks``, with a marker sampled at V+2 against an event at the
        minimum latency and with the marker's time, which must be stamped
        against that marker
+
+Found in implementation
+=======================
+
+These faults were found by the first flow runs. Each is a departure of the
+implementation from the plan, or a load that the plan did not count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - I1
+     - The head-queue registers sat at the merge but were clocked from each
+       link's core-side gate, whose subtree lies in the link band. After the
+       clock tree the entry gates' enables missed setup by 1.81 ns, because
+       the gate clocks ran about 1.2 mm from the link branch.
+     - High
+     - The head queues run on gates of the merge's branch, as the plan has
+       it. The queue's pointers and flags stay on the link's gate.
+     - run R04 found it; the next flow run on the changed RTL, and the
+       testbench (unchanged results)
+   * - I2
+     - One register of the BIST engine drove the write data of all twelve
+       SRAMs across the die. After global routing it missed setup by 1.75 ns
+       through a chain of about 25 buffers.
+     - Medium
+     - Each bank and each link's SRAM pair has its own copy of the BIST port
+       registers, loaded a cycle earlier. The capture and compare follow one
+       edge later, and ``BIST_BUSY`` keeps its 20,520 cycles.
+     - run R04 found it; the ``bist`` run (BIST length and fail bits), the
+       next flow run
+   * - I3
+     - The capture registers beside the SRAMs were placed away from the read
+       data pins, and the reads missed setup by 0.007 ns at placement.
+     - Medium
+     - The flow moves each capture flop to the SRAM's pin edge before repair.
+     - run R04 (worst capture path +1.003 ns)
