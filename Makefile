@@ -164,12 +164,14 @@ eco:
 	  MALANGA_ECO_FROM=$(ECO_FROM) $(if $(ECO_EDITS),MALANGA_ECO_EDITS=$(abspath $(ECO_EDITS)))
 
 # SIGN-OFF
-# A clean rebuild to GDS, then sign-off and the own checks on the final netlist and GDS.
-# Every check runs even after one has failed, and the target fails if any did.
+# A clean rebuild to GDS with the ECO stage on the routed database, then sign-off and the
+# own checks on the final netlist and GDS. Every check runs even after one has failed, and
+# the target fails if any did.
 FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_GDS = $(RESULTS)/6_final.gds
 signoff:
 	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory eco-route
 	$(MAKE) --no-print-directory finish
 	failed=""; \
 	signoff run signoff/malanga_tof.toml -D variant=$(VARIANT) --record --out build/signoff_full || failed="$$failed signoff"; \

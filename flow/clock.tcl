@@ -2,6 +2,8 @@
 set ::clock_tree_built 1
 read_sdc $::env(MALANGA_SDC)
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] clock_pins.tcl]
+reconnect_floating_gate_clocks
 
 # DELAY BUFFERS BEHIND THE GATES
 if {[env_var_equals CLOCK_DELAYS_BEHIND_GATES 1]} {

@@ -5,20 +5,8 @@
 # select from the merge. Logic that feeds only a core-band register moves up to that register,
 # so that only register outputs cross the row.
 set block [ord::get_db_block]
-set link_sram RM_IHPSG13_2P_512x32_c2_bm_bist
-
-set band_bottom 0
-set row_bottom 0
-set halo 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $link_sram} continue
-  set box [$inst getBBox]
-  if {[$box yMax] > $band_bottom} {
-    set band_bottom [$box yMax]
-    set row_bottom [$box yMin]
-    set halo [[$inst getHalo] yMax]
-  }
-}
+source [file join [file dirname [info script]] bands.tcl]
+lassign [link_sram_row $block] row_bottom band_bottom halo
 
 # HEAD QUEUES
 # The head queues belong in the core band with the merge that reads them. The placer put

@@ -58,6 +58,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 # The layer RC of sign-off's extraction replaces the platform's before each repair.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rc.tcl
+# MERGE_REGION=1 moves the merge's one-cycle loop together after global placement.
+export MERGE_REGION ?= 0
+export MERGE_REGION_DENSITY ?= 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 # HEAD_QUEUE_LIFT=1 moves head-queue registers out of the link band after global placement
 # (run R12: global routing then did not converge).

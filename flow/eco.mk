@@ -1,6 +1,6 @@
 # ECO AFTER ROUTING
 # The routed and filled database is repaired against extracted parasitics, and every signal
-# net is routed again from its kept guide. That takes as long as the detailed route itself,
+# net is routed again, globally and in detail. That takes as long as the detailed route itself,
 # so the stage is not part of make finish. The result takes the place of 5_route.odb, which
 # the finishing stages read, so they rerun while routing does not. 5_3_fillcell.odb stays
 # as routed.

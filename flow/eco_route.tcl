@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] extract.tcl]
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+
+# A clock-gate input that the tree builder left unconnected joins the ungated tree again
+# (clock_pins.tcl); every signal net is routed again below, this one with them.
+source [file join [file dirname [info script]] clock_pins.tcl]
+reconnect_floating_gate_clocks
 set parasitics $::env(RESULTS_DIR)/5_4_eco
 
 # TIMING AS ROUTED
@@ -48,7 +53,6 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -start_incremental
 est::set_parasitics_src placement
 rename design_is_routed routed_design_check
 proc design_is_routed {args} {
@@ -115,7 +119,7 @@ set removed [expr {[dict size $cells_before] + $added - [llength [$block getInst
 utl::info FLW 145 "ECO cells: $added added, $changed resized or moved, $removed removed."
 
 # TOUCHED NETS
-# Every signal net loses its wires and keeps its guide, so the router works as on a fresh
+# Every signal net loses its wires and is routed again, globally and in detail, as on a fresh
 # route. Wires kept from the database count as initial routing, which the first three
 # passes leave in place while they route the other nets: in run R13 the first pass ended at
 # 522,446 violations. Kept wires with an extended end also stop the router (DRT-1010).
@@ -144,7 +148,9 @@ foreach net [$block getNets] {
 utl::info FLW 146 "ECO nets: $touched changed, all signal wires to route again."
 
 # ROUTING
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Incremental global routing stopped during the repair on run R15's database (GRT-0703, no
+# segment at a moved pin), so every net gets a new global route after the repair.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args

@@ -94,16 +94,8 @@ dict for {inst clock} $domain {
 # first flop, so its flops are picked up one by one afterwards.
 # The link SRAMs' upper row splits the core band from the link band. Flops are ordered band by
 # band, so that a chain crosses that row at most once and its hops need no detour.
-set row_bottom 0
-set row_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
-  set box [$inst getBBox]
-  if {[$box yMax] > $row_top} {
-    set row_top [$box yMax]
-    set row_bottom [$box yMin]
-  }
-}
+source [file join [file dirname [info script]] bands.tcl]
+lassign [link_sram_row $block] row_bottom row_top
 
 set runs [dict create]
 set covered [dict create]
