@@ -54,8 +54,8 @@ reason = "core reset pin: assertion and release both synchronised by two plain f
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]
-from = ["link0_rst_n", "link1_rst_n", "link2_rst_n", "link3_rst_n", "ring_rst_n", "u_core_reset.stage", "u_mbist.busy"]
-reason = "asynchronous assertion, synchronised release: link hold (link reset, core reset, BIST hold) and core reset into three-flop link-side reset synchronisers, ring reset and the core's reset state into two-flop synchronisers on ring_clk; the BIST hold is set and cleared with busy, and synthesis keeps busy for both"
+from = ["link0_rst_n", "link1_rst_n", "link2_rst_n", "link3_rst_n", "ring_rst_n", "u_core_reset.stage", "u_mbist.bist_hold"]
+reason = "asynchronous assertion, synchronised release: link hold (link reset, core reset, BIST hold) and core reset into three-flop link-side reset synchronisers, ring reset and the core's reset state into two-flop synchronisers on ring_clk; the BIST hold is set and cleared with busy, and since the single-level gating (busy also enables the BIST clock gates) synthesis keeps a register of its own for it"
 
 [[crossing]]
 scheme = "synchroniser"
