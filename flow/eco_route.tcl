@@ -5,10 +5,6 @@ read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# A clock-gate input that the tree builder left unconnected joins the ungated tree again
-# (clock_pins.tcl); every signal net is routed again below, this one with them.
-source [file join [file dirname [info script]] clock_pins.tcl]
-reconnect_floating_gate_clocks
 set parasitics $::env(RESULTS_DIR)/5_4_eco
 
 # TIMING AS ROUTED
@@ -53,6 +49,7 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
 est::set_parasitics_src placement
 rename design_is_routed routed_design_check
 proc design_is_routed {args} {
@@ -75,8 +72,19 @@ foreach inst [$block getInsts] {
 
 # A setup iteration takes over a second against extracted parasitics. On R08's database
 # the worst slack stopped improving after about 260, so the round is held to 300.
+# A clock-gate input that the tree builder left unconnected joins the ungated tree again
+# (clock_pins.tcl), and is routed with the other changed nets.
+source [file join [file dirname [info script]] clock_pins.tcl]
+reconnect_floating_gate_clocks
+
+# Setup repair is left out unless ECO_SETUP is 1. On run R15's database it stopped at
+# -1.787 ns where the extracted figure had been -2.097 ns, but in its own view the total
+# had gone from -83 to -1,157 ns: it estimates the nets that it touches from placement, and
+# incremental global routing stopped in it (GRT-0703, no segment at a moved pin).
 repair_design_helper
-repair_timing_helper -setup -max_iterations 300
+if {[env_var_equals ECO_SETUP 1]} {
+  repair_timing_helper -setup -max_iterations 300
+}
 repair_timing_helper -hold -hold_margin 0.03
 report_closure repaired func
 
@@ -119,10 +127,13 @@ set removed [expr {[dict size $cells_before] + $added - [llength [$block getInst
 utl::info FLW 145 "ECO cells: $added added, $changed resized or moved, $removed removed."
 
 # TOUCHED NETS
-# Every signal net loses its wires and is routed again, globally and in detail, as on a fresh
-# route. Wires kept from the database count as initial routing, which the first three
-# passes leave in place while they route the other nets: in run R13 the first pass ended at
-# 522,446 violations. Kept wires with an extended end also stop the router (DRT-1010).
+# Every signal net loses its wires and keeps its guide; the changed nets get new guides from
+# incremental global routing. Kept wires failed twice: as initial routing the router's
+# first passes leave them in place (run R13: 522,446 violations after the first pass; run
+# R20's first try, with only the changed and the SRAM and block-pin nets cleared: 611,484
+# and then 603,707), and kept wires to off-grid SRAM and block pins read back bent and stop
+# it (DRT-1010). New global routes for every net (run R18) moved the clock tree's wires and
+# lost 1 ns of setup and 0.45 ns of hold.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -145,12 +156,10 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 146 "ECO nets: $touched changed, all signal wires to route again."
+utl::info FLW 146 "ECO nets: $touched changed, all signal wires to route again from their guides."
 
 # ROUTING
-# Incremental global routing stopped during the repair on run R15's database (GRT-0703, no
-# segment at a moved pin), so every net gets a new global route after the repair.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args

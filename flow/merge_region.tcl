@@ -42,7 +42,17 @@ proc merge_region_driver {iterm} {
   return NULL
 }
 
-set frontier [dict keys $members]
+# The head registers' own next-value logic stays out: in run R17 it came along (6,222 cells
+# with the rest), brought the queue entries' and capture words' 1,280 data wires from the
+# four links into the window, and global routing overflowed beside it (7.79 m of wire
+# against 5.58 m in R15, 10,292 overflows after 30 iterations). Logic joins only from the
+# other members, so the pop select still starts in the window.
+set frontier {}
+foreach inst [dict keys $members] {
+  if {![regexp {^u_link[0-3]\.head_data} [$inst getName]]} {
+    lappend frontier $inst
+  }
+}
 set rounds 0
 while {[llength $frontier] > 0 && $rounds < 40} {
   incr rounds

@@ -155,3 +155,30 @@ run reaches global and detailed routing.
      - not run
      - 0 after four passes
      - not measured
+   * - R17 the merge's loop in one window, from R15's synthesis
+     - 7e966ca
+     - global routing (stopped, no convergence)
+     - -0.877 (after the tree, placement parasitics; -0.291 after placement, ideal clocks)
+     - not measured
+     - +0.045 (after the tree)
+     - 10,292 after 30 extra iterations (7.79 m)
+     - not run
+     - not measured
+   * - R18 R15 routed and signed off as routed; ECO with a full reroute
+     - eec662c (flow), 7e966ca (ECO)
+     - sign-off (SIGNOFF FAIL); ECO variant routed
+     - -2.097 (sign-off, func slow); -3.146 after the full-reroute ECO
+     - -82.99; -2,295.5 after the ECO
+     - -0.065 (sign-off, fast); -0.454 after the ECO
+     - converged after 23 extra iterations
+     - 0 (sign-off routing, DRC and LVS pass)
+     - 901,193 (sign-off's cell area)
+   * - R19 merge window without the head queues' muxes
+     - this commit
+     - global routing (stopped, no convergence)
+     - -0.651 (after the tree, placement parasitics)
+     - not measured
+     - +0.034 (after the tree)
+     - 1,708 after 30 extra iterations (6.95 m)
+     - not run
+     - not measured
