@@ -175,6 +175,9 @@ check_placement
 global_connect
 
 # TIMING AFTER THE ECO
+# The database is written first: extraction drops the router's minimum-area patches, and
+# run R20's database, written after it, failed sign-off's routing check on 7,916 Metal2,
+# 1,261 Metal3 and 584 Metal4 minimum-area markers.
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
 extract_corners ${parasitics}_final
 report_closure eco func
-write_db $::env(RESULTS_DIR)/5_4_eco.odb

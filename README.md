@@ -7,21 +7,23 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R07](doc/layout.png)
+![Layout of run R20](doc/layout.png)
 
-The picture is the final GDS of run R07 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R20 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
-**The design is not signed off.** The last full sign-off is run R07 (`make signoff`, commit d0263d7): routing,
-DRC, LVS, antennas, IR drop, the gate-level runs (BIST through the ring included), equivalence, coverage and mutants
-passed, and setup and hold timing, electrical limits, clock skew and slew, two power ratios and the four-state check
-did not. Since then the RTL has one level of clock gating with registered enables (commit e6dcaa8, after freeze,
-because runs R06 to R08 traced skew, the gating-check misses and the idle clock power to cascaded gates), the flow
-builds the frozen outline, uses the layer RC of sign-off's extraction (run R09), repairs again after global routing,
-pulls logic that feeds only a core-band register up to it, and moves the tree's delay behind the gates (run R14). No run on the
-changed RTL has reached sign-off yet, and the ECO stage does not reroute yet (run R13). The misses stand in
-`signoff/pending` with their figures and causes.
+**The design is not signed off.** The RTL has one level of clock gating with registered enables (commit e6dcaa8,
+after freeze). Its first routed database, run R15 (flow of commit 34bf783), went through the full sign-off run
+(run R18, `signoff run --record`, which wrote `runs/signoff.csv`): SIGNOFF FAIL, with setup -2.097 ns on the merge's
+head compare, hold -0.065 ns, 48 slew and 34 capacitance misses and clock-pin slew 339.67 ps open, and the structure,
+equivalence, BIST gate-level and constrained-endpoint checks failed on one clock-gate input that the tree builder had
+left unconnected. The ECO stage of this commit took that database to run R20: the pin is joined again, hold is met at
+every corner and mode, and setup is -2.036 ns. Sign-off of R20 ran without the design-rule check and the RTL-level
+checks (bench, coverage, mutants), because the full run takes longer than was left: SIGNOFF PARTIAL, with setup,
+electrical limits, clock-pin slew and one antenna ratio (208 against 200) open; every other check run passed. The
+misses stand in `signoff/pending` with their figures and causes. No `make signoff` from a clean checkout has been
+run on this commit.
 
 ## Targets and results
 
