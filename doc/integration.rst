@@ -9,11 +9,13 @@ the chip needs to place, feed, time and run it. The ports and registers are
 specified in Malanga-TOF interface, and the behaviour and derivations in
 Malanga-TOF plan.
 
-Every figure here names the run that measured it. The figures are those of
-run R07, the first full pass to GDS, and will be replaced by those of the
-final run. Run R07 was built on a die of 3,821.76 x 1,273.86 um. The next run
-uses the frozen outline of 3,833.28 x 1,277.64 um, so every position below
-moves slightly, and the pin table is regenerated from the new LEF.
+Every figure here names the run that measured it. The views, pins, clock
+arrivals and port checks are those of run R20 (run R15's routed database on
+the frozen outline, 3,833.28 x 1,277.64 um, after the ECO stage); run R20's
+GDS lacks the router's minimum-area patches (see Open items), so a later run
+replaces it. Figures of run R07, the first full pass to GDS on an earlier
+die of 3,821.76 x 1,273.86 um, are named as such where no later run has
+measured them.
 
 Clocks
 ======
@@ -51,7 +53,7 @@ high and every reset inactive. ``test_mode`` and ``scan_en`` are low in
 function and BIST.
 
 Each clock has its own tree inside the block. The table gives each clock's
-mean arrival at the block's registers in run R07, measured by ``make
+mean arrival at the block's registers in run R20, measured by ``make
 views-read`` in the functional mode with the extracted parasitics. It is the
 mean over the registers of the clock, with early and late arrival averaged,
 SRAMs and clock gates left out, and counts from the clock edge at the
@@ -68,29 +70,29 @@ budgets below count from them.
      - typ (ns)
      - fast (ns)
    * - ``core_clk``
-     - 2.809
-     - 1.795
-     - 1.235
+     - 2.324
+     - 1.489
+     - 1.017
    * - ``link0_clk``
-     - 1.146
-     - 0.736
-     - 0.511
+     - 1.186
+     - 0.757
+     - 0.518
    * - ``link1_clk``
-     - 1.057
-     - 0.677
-     - 0.464
+     - 1.112
+     - 0.712
+     - 0.488
    * - ``link2_clk``
-     - 1.206
-     - 0.773
-     - 0.534
+     - 1.301
+     - 0.832
+     - 0.570
    * - ``link3_clk``
-     - 1.053
-     - 0.671
-     - 0.459
+     - 1.010
+     - 0.641
+     - 0.434
    * - ``ring_clk``
-     - 1.403
-     - 0.894
-     - 0.612
+     - 1.439
+     - 0.918
+     - 0.630
 
 Port budgets
 ============
@@ -261,11 +263,11 @@ Pins and layers
 Every signal pin is 0.3 x 1.0 um and touches the die edge. Signals route on
 Metal2 to Metal5 (Metal1 inside the cells). The block's grid uses Metal1,
 Metal5 and TopMetal1, and the block draws nothing on TopMetal2, which belongs
-to the chip. The LEF abstract of run R07 obstructs Metal1 to Metal5 and
-TopMetal1 from x = 0 to 3,817.59 um over the full height, the extent of the
+to the chip. The LEF abstract of run R20 obstructs Metal1 to Metal5 and
+TopMetal1 from x = 0 to 3,829.11 um over the full height, the extent of the
 block's own shapes, so the last 4.17 um at the east edge are free.
 
-The table is generated from the LEF abstract of run R07 by ``make
+The table is generated from the LEF abstract of run R20 by ``make
 views-read`` and ``make views-table``, and must not be edited by hand.
 Positions are pin centres in um from the die's lower left corner, x along
 the south and north edges and y along the west edge. Bus pins run in bit
@@ -301,117 +303,117 @@ order from the first position to the last.
      - ``link0_data[0:63]``
      - input
      - Metal2
-     - x 36.48 to 247.20, mean pitch 3.34
+     - x 36.48 to 250.08, mean pitch 3.39
    * - South
      - ``link0_overflow``
      - output
      - Metal2
-     - x 250.56
+     - x 253.44
    * - South
      - ``link1_clk``
      - input
      - Metal2
-     - x 979.68
+     - x 982.56
    * - South
      - ``link1_rst_n``
      - input
      - Metal2
-     - x 983.04
+     - x 985.92
    * - South
      - ``link1_valid``
      - input
      - Metal2
-     - x 986.40
+     - x 989.28
    * - South
      - ``link1_data[0:63]``
      - input
      - Metal2
-     - x 989.76 to 1,200.00, mean pitch 3.34
+     - x 992.64 to 1,205.76, mean pitch 3.38
    * - South
      - ``link1_overflow``
      - output
      - Metal2
-     - x 1,203.36
+     - x 1,209.12
    * - South
      - ``link2_clk``
      - input
      - Metal2
-     - x 1,932.48
+     - x 1,938.24
    * - South
      - ``link2_rst_n``
      - input
      - Metal2
-     - x 1,935.84
+     - x 1,941.60
    * - South
      - ``link2_valid``
      - input
      - Metal2
-     - x 1,939.20
+     - x 1,944.96
    * - South
      - ``link2_data[0:63]``
      - input
      - Metal2
-     - x 1,942.56 to 2,153.28, mean pitch 3.34
+     - x 1,948.32 to 2,161.92, mean pitch 3.39
    * - South
      - ``link2_overflow``
      - output
      - Metal2
-     - x 2,156.64
+     - x 2,165.28
    * - South
      - ``link3_clk``
      - input
      - Metal2
-     - x 2,885.76
+     - x 2,894.40
    * - South
      - ``link3_rst_n``
      - input
      - Metal2
-     - x 2,889.12
+     - x 2,897.76
    * - South
      - ``link3_valid``
      - input
      - Metal2
-     - x 2,892.48
+     - x 2,901.12
    * - South
      - ``link3_data[0:63]``
      - input
      - Metal2
-     - x 2,895.84 to 3,106.08, mean pitch 3.34
+     - x 2,904.48 to 3,117.60, mean pitch 3.38
    * - South
      - ``link3_overflow``
      - output
      - Metal2
-     - x 3,109.44
+     - x 3,120.96
    * - North
      - ``out_data[0:31]``
      - output
      - Metal2
-     - x 1,637.76 to 1,890.72, pitch 8.16
+     - x 1,637.76 to 1,896.00, mean pitch 8.33
    * - North
      - ``out_valid``
      - output
      - Metal2
-     - x 1,898.88
+     - x 1,904.16
    * - North
      - ``core_clk``
      - input
      - Metal2
-     - x 1,907.04
+     - x 1,912.32
    * - North
      - ``core_rst_n``
      - input
      - Metal2
-     - x 1,914.72
+     - x 1,920.96
    * - North
      - ``out_ready``
      - input
      - Metal2
-     - x 1,922.88
+     - x 1,929.12
    * - North
      - ``out_data[32:63]``
      - output
      - Metal2
-     - x 1,931.04 to 2,184.00, pitch 8.16
+     - x 1,937.28 to 2,195.52, mean pitch 8.33
    * - West
      - ``ring_clk``
      - input
@@ -466,17 +468,17 @@ order from the first position to the last.
      - ``pulse_id[0:15]``
      - input
      - Metal3
-     - y 582.54 to 692.58, mean pitch 7.34
+     - y 582.54 to 693.42, mean pitch 7.39
    * - West
      - ``pulse_time[0:47]``
      - input
      - Metal3
-     - y 699.72 to 1,044.12, mean pitch 7.33
+     - y 700.56 to 1,047.48, mean pitch 7.38
    * - West
      - ``pulse_valid``
      - input
      - Metal3
-     - y 1,051.26
+     - y 1,055.04
 
 .. pin table end
 
@@ -484,7 +486,7 @@ Supply
 ======
 
 The block's supply pins are its TopMetal1 straps, 4 um wide and over the
-full core height, 49 for ``VDD`` and 50 for ``VSS`` in run R07. The chip
+full core height, 49 for ``VDD`` and 50 for ``VSS`` in run R20. The chip
 feeds each rail from its TopMetal2 grid at five points along the long axis,
 at mid-height, each on the nearest TopMetal1 strap of its net.
 
@@ -496,32 +498,33 @@ at mid-height, each on the nearest TopMetal1 strap of its net.
      - ``VDD`` x (um)
      - ``VSS`` x (um)
    * - 1
-     - 389.08
-     - 375.08
+     - 390.33
+     - 376.33
    * - 2
-     - 1,153.48
-     - 1,139.48
+     - 1,156.98
+     - 1,142.98
    * - 3
-     - 1,917.88
-     - 1,903.88
+     - 1,923.63
+     - 1,909.63
    * - 4
-     - 2,682.28
-     - 2,668.28
+     - 2,690.28
+     - 2,676.28
    * - 5
-     - 3,446.68
-     - 3,432.68
+     - 3,456.93
+     - 3,442.93
 
-Every feed point is at y = 636.93 um, on the R07 outline. The feeds sit at
-1/10, 3/10, 5/10, 7/10 and 9/10 of the die width and will move with the new
-outline.
+Every feed point is at y = 638.82 um, on the frozen outline. The feeds sit on
+the TopMetal1 straps nearest 1/10, 3/10, 5/10, 7/10 and 9/10 of the die
+width.
 
 The static drop must be at most 2% at 1.25 times full-load power, counted
 from the chip's supply to the cells, so the block and the chip share it.
-Run R07 measured 0.35% on ``VDD`` and 0.36% on ``VSS`` at the full-load
-workload (49.18 mW) with the ten feed points as ideal sources. The drop is
-linear in current, so the block takes 0.45% at 1.25 times full load, and the
-chip's grid may drop at most 1.55% (18.6 mV at 1.2 V) from its supply to the
-feed points at 1.25 times the block's full-load current.
+Run R20 measured 0.35% on ``VDD`` and 0.38% on ``VSS`` at the full-load
+workload (53.9 mW, sign-off's ``ir`` check) with the ten feed points as ideal
+sources. The drop is linear in current, so the block takes 0.48% at 1.25
+times full load, and the chip's grid may drop at most 1.52% (18.3 mV at
+1.2 V) from its supply to the feed points at 1.25 times the block's
+full-load current.
 
 TopMetal2 and fill
 ==================
@@ -530,10 +533,10 @@ The chip may route over the block on TopMetal2 only. Its lines over the
 block, power straps included, must keep the kit's rule TM2.bR: where a
 TopMetal2 line is wider than 5 um and runs beside another for more than
 50 um, the two must be at least 5 um apart. The block itself has no
-TopMetal2 shape (run R07, checked in the final GDS).
+TopMetal2 shape (runs R18 and R20, ``make topmetal2`` on the final GDS).
 
-The block contains no density fill, and run R07's GDS has no shape on a
-filler datatype. Density was not checked in run R07, so the chip's fill must
+The flow places no density fill, and run R07's GDS had no shape on a filler
+datatype. Density was not checked in any run, so the chip's fill must
 cover the block together with the rest of the die, on every layer, those
 under the block's obstructions included.
 
@@ -623,7 +626,7 @@ arcs (clock to output and the clock tree) the chip's own derates restore
 them, but the chip does not derate a setup or hold arc. We therefore shift
 each input's setup and hold arcs by the difference between the block's own
 slack at that port and the model's, both timed with the functional
-constraints at that corner. The shifts measured on run R07 are listed
+constraints at that corner. The shifts measured on run R20 are listed
 below (a positive shift means the unshifted model was optimistic). The chip
 must time the model with the same 5% derates on cell and net delays.
 
@@ -635,15 +638,14 @@ must time the model with the same 5% derates on cell and net delays.
      - Largest setup shift (ns)
      - Largest hold shift (ns)
    * - slow
-     - +0.206 (``scan_in[10]``), +0.175 on the markers, -0.109
-       (``scan_in[14]``)
-     - +0.249 (``scan_in[9]``), +0.201 on the markers
+     - +0.216 (``pulse_id[7]``)
+     - +0.279 (``scan_in[14]``)
    * - typ
-     - +0.131 (``out_ready``)
-     - +0.169 (``scan_in[9]``)
+     - +0.133 (``pulse_id[7]``)
+     - +0.180 (``scan_in[10]``)
    * - fast
-     - +0.089 (``out_ready``)
-     - +0.111 (``scan_in[9]``)
+     - +0.085 (``pulse_id[7]``)
+     - +0.121 (``scan_in[10]``)
 
 The scan and BIST modes have no model, so the chip times them from the
 netlist, the SPEF and the mode's SDC. The reset inputs have model arcs, but
@@ -671,16 +673,15 @@ of these checks.
   mode's SDC. Every net with a load must be fully annotated, and the worst
   setup and hold slack are reported.
 
-On run R07's views every check passed. The inputs agree to 0.001 ns, since
+On run R20's views every check passed. The inputs agree to 0.001 ns, since
 their arcs were shifted to the block's own slack (see Views). The outputs,
-which are not shifted, agree within 0.035 ns at the slow corner, 0.023 ns at
-the typical corner and 0.019 ns at the fast corner. All 45,542 nets of the
-netlist were read. The 440 drivers without parasitics drive no load (the 184
-dummy loads of the clock trees and the 256 unused port A read outputs of the
-link SRAMs), and no net is partly annotated. At the slow corner the
-functional mode gave the worst slacks that sign-off reported for run R07
-(setup -4.996 ns, hold -0.216 ns), the BIST mode the same, and shift
-+5.872 ns setup and -0.216 ns hold.
+which are not shifted, agree within 0.045 ns at the slow corner, 0.018 ns at
+the typical corner and 0.016 ns at the fast corner. All 49,167 nets of the
+netlist were read. The 480 drivers without parasitics drive no load, and no
+net is partly annotated. At the slow corner the functional mode gave the
+worst slacks that sign-off reported for run R20 (setup -2.036 ns, hold
++0.022 ns), the BIST mode the same, and shift +6.274 ns setup and
++0.111 ns hold.
 
 These are not read back: the power figures of the workloads, the SDC views
 at the typical and fast corners (only the slow SPEF is read with them), and
@@ -690,26 +691,25 @@ in sign-off.
 Open items
 ==========
 
-The block is not signed off. These items were open after run R07 and are
-listed with their figures in the sign-off pending list.
+The block is not signed off. These items were open after run R20 and are
+listed with their figures in the sign-off pending list or the README.
 
-* Setup at the slow corner misses by up to 4.996 ns (a clock-gating check in
-  link 1, and the head compare across links at -3.6 ns). Hold misses by up
-  to 0.216 ns at the slow corner and 0.101 ns at the fast corner. These
-  paths are inside the block, so the models do not show them.
-* At the ports, in the functional mode, ``out_ready`` misses its 4.7 ns
-  input budget by 0.926 ns at the slow corner, and ``scan_in[0]`` misses
-  hold by 0.022 ns at the fast corner (run R07, measured by ``make
-  views-read``). The models carry both misses.
-* Electrical limits are exceeded at the slow corner: 480 slew misses (up to
-  5.63 ns on the test-mode net), 135 capacitance misses and 25 fanout
-  misses.
-* Clock-pin slew at the typical corner reaches 321.5 ps against 150 ps at
-  106 pins, and core clock skew is 0.716 ns against 0.6 ns.
-* Idle power is 20.84% of full load against 15%, and one link at a quarter
-  rate is 39.02% against 35%.
-* ``scan_out[3]`` is unknown after reset in a four-state simulation of the
-  final netlist, because chain 3 ends on a register without reset.
+* Setup at the slow corner misses by up to 2.036 ns on the merge's head
+  compare, inside the block (161 endpoints); the models do not show it. Hold
+  is met at every corner and mode.
+* Electrical limits are exceeded at the slow corner: 33 slew misses (up to
+  0.894 ns at link 3's SRAM address pins) and 27 capacitance misses (BIST
+  read-back registers, up to 355 fF); no fanout miss.
+* Clock-pin slew at the typical corner reaches 386.78 ps against 150 ps at 26
+  pins, and core clock skew and clock-path slew exceed their limits (README,
+  targets table).
+* Idle power is 20.41% of full load against 15%; one link at a quarter rate
+  is 33.19%, under its 35%.
+* Run R20's GDS lacks the router's minimum-area patches (sign-off's routing
+  check: 7,916 Metal2, 1,261 Metal3 and 584 Metal4 minimum-area markers) and
+  has one antenna ratio of 208.24 against 200; the design-rule check was not
+  run on it. The flow now writes the database before extraction; these views
+  are to be rebuilt from the next routed run.
 * Density fill and decoupling are left to the chip, and the cause of the
   M1.b violation with decap cells is not known (see above).
 * The reset inputs' model arcs are not shifted for the derates, and the SDC

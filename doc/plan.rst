@@ -1542,10 +1542,11 @@ the bench prints for it.
      - One pass at a time, about 40 mW each
      - Below full load
 
-Run R07 measured them on its routed netlist and SPEF (the RTL before the
-single-level gating), with every pin annotated from the simulation. The
-SRAM figures rest on the kit's Liberty views. Cells are the standard cells
-outside the clock network.
+Run R20 measured them on its routed netlist (the single-level gating, after
+the ECO stage) with the SPEF of ``make finish``, at the typical corner, with
+every pin annotated from the simulation (``make power-workloads``). The SRAM
+figures rest on the kit's Liberty views. Cells are the standard cells outside
+the clock network.
 
 .. list-table::
    :header-rows: 1
@@ -1558,39 +1559,43 @@ outside the clock network.
      - Clock (mW)
    * - Full load
      - 54,087 to 88,127
-     - 49.385
-     - 14.756
+     - 54.169
+     - 17.696
      - 14.066
-     - 20.564
+     - 22.408
    * - Idle
      - 49,303 to 83,340
-     - 7.365
-     - 2.113
+     - 8.189
+     - 1.945
      - 0.004
-     - 5.248
+     - 6.239
    * - One link
      - 49,487 to 84,681
-     - 19.271
-     - 5.986
-     - 3.269
-     - 10.017
+     - 17.978
+     - 6.045
+     - 2.318
+     - 9.616
    * - BIST, bank pass
      - 41,535 to 128,728
-     - 24.236
-     - 4.409
+     - 24.743
+     - 4.350
      - 10.259
-     - 9.568
+     - 10.134
    * - BIST, link pass
      - 128,813 to 216,007
-     - 20.784
-     - 4.579
-     - 6.151
-     - 10.055
+     - 20.853
+     - 4.384
+     - 6.075
+     - 10.394
 
-Idle standard-cell power is 20.84% of full load's (limit 15%) and one link
-39.02% (limit 35%). In idle, 5.18 mW of the clock network toggles above the
-gates: the tree builder's delay buffers ahead of gated subtrees, and the
-trees of the 294 ungated registers (synchronisers and reset synchronisers).
+Idle standard-cell power is 20.41% of full load's (limit 15%; run R07 on the
+earlier RTL 20.84%) and one link 33.19% (limit 35%; R07 39.02%). In idle the
+clock network takes 6.24 mW, nearly all above the gates, among it the ungated tree's
+buffers that feed the gates (2.02 mW) and the registers (1.98 mW), the 294
+ungated registers' clock pins (1.11 mW; synchronisers and reset
+synchronisers) and the tree builder's delay buffers ahead of ungated
+registers (0.48 mW). The trees below the gates take 0.02 mW in idle and the
+143 gate cells 0.23 mW.
 
 Size
 ====

@@ -182,3 +182,12 @@ run reaches global and detailed routing.
      - 1,708 after 30 extra iterations (6.95 m)
      - not run
      - not measured
+   * - R20 ECO on R15's routed database: limits, hold, the BIST clock gate input
+     - 8acf57d
+     - finish; sign-off without DRC and RTL checks (SIGNOFF FAIL)
+     - -2.036 (sign-off, func slow)
+     - -69.29
+     - met (sign-off, every mode and corner)
+     - not rerun globally (changed nets only)
+     - routing check: 9,761 minimum-area markers (patches dropped by extraction)
+     - not measured

@@ -29,31 +29,31 @@ run on this commit.
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R07 (d0263d7) | met |
-| Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R07 (d0263d7) | met |
-| Testbench on RTL and both netlists | all runs pass | 10 of 10 on RTL; 10 of 10 from 4 starts on each netlist | `signoff` bench and gatesim, R07 | met |
-| BIST on the final netlist, through the ring | passes | passes from 4 starts | `signoff` gatesim, R07 | met |
+| Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R18 (`signoff` bench) | met |
+| Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R18 | met |
+| Testbench on RTL and both netlists | all runs pass | R18: bench 18 of 18 items; gate-level 19 of 20 (the BIST run failed on the unconnected bank-0 BIST clock gate). R20: gate-level 20 of 20 | `signoff` bench and gatesim, R18; `signoff --only` gatesim, R20 | met on R20 |
+| BIST on the final netlist, through the ring | passes | passes from 4 starts on R20; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R20 and R18 | met on R20 |
 | Mutants caught | 26 of 30 all, 14 of 20 control | 27 of 30, 18 of 20 control | `signoff --only mutants`, commit 2f81cd9 | met |
 | Line and branch coverage | >= 90% | 99.33% lines, 95.94% branches | `signoff --only coverage`, commit 2f81cd9 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2), 53% after placement | runs R10 to R12 (15510c9 on) | built |
-| Setup slack, every mode, slow corner | >= 0 | -4.996 ns (gating check, link 1 front gate), 646 of 14,136 endpoints in func | `signoff` slack, R07 | open |
-| Hold slack, every mode | >= 0 | -0.216 ns slow, -0.101 ns fast (reset synchronisers, output FIFO) | `signoff` slack, R07 | open |
-| Slew, capacitance, fanout | library limits | 480 slew, 135 capacitance, 25 fanout misses (func, slow) | `signoff` electrical, R07 | open |
-| Core clock skew, slow corner | <= 0.6 ns | 1.166 ns with R08's extracted SPEF; 0.638 ns after the tree and its repair with the delays behind the gates (placement estimate) | `make clock-check`, R08 and R15 (83c8f73) | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | 321.5 ps, 106 of 6,274 pins | `signoff` clocks, R07 | open |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R08 extracted: 0.588 ns; R15: worst 0.221 ns, none over (placement estimate) | `make clock-check`, R08 and R15 | open |
-| Flops behind clock gates | >= 90% | 95.31% (5,980 of 6,274), 136 gates, none below another | `make gating` on the synthesised netlist of e6dcaa8 | met |
-| Scan chains | 16, each <= 700 flops, shift through all | 11 core chains of 504 to 513, 4 link chains of 106, 1 ring chain of 216; all shift | `make scan-shift` on the final netlist, R07 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.35% VDD, 0.36% VSS | `signoff` ir, R07 | met |
-| Idle standard-cell power | <= 15% of full load | 20.84% (7.36 of 35.32 mW) with SPEF; 17.94% estimated after the tree | `make power-workloads`, R07 and R15 | open |
-| One link at a quarter rate | <= 35% of full load | 39.02% (19.27 of 49.39 mW) with SPEF; 31.38% estimated after the tree, not yet on a routed netlist | `make power-workloads`, R07 and R15 | open |
-| BIST power, each pass | below full load | 24.24 mW (banks), 20.78 mW (links) | `make power-workloads` with SPEF, R07 | met |
-| Routing | no violation | 0 after 14 passes; no open, short or antenna | `signoff` routing and antenna, R07 | met |
-| DRC, LVS | clean | DRC 0 markers (main and extra rules; density not checked); LVS clean, SRAMs as black boxes | `signoff` drc and lvs, R07 | met |
-| No TopMetal2 | none | no shape | `make topmetal2`, R07 | met |
-| Four-state reset simulation, final netlist | no control output unknown | `scan_out[15]` unknown (chain 15 ended on the ring node's held data); chains end on a reset flop since 15510c9, not yet on a final netlist | `make xprop-netlist`, R07 | open |
-| Crossings | every crossing listed and proved | R07: 5 of 14 items failed on names (two merged registers, three stale entries); with the corrected configuration every crossing item passes on R08's database | `signoff --only crossings`, R08 (33f55fc) | met |
+| Setup slack, every mode, slow corner | >= 0 | -2.036 ns on the merge's head compare (`u_link3.head_data[4]` to `u_link2.head_data[10]`), 161 of 14,144 endpoints, TNS -69.29 ns; R18 (R15 as routed) -2.097 ns; R07 -4.996 ns | `signoff --only` slack, R20 (flow of 8acf57d); `signoff` slack, R18 | open |
+| Hold slack, every mode | >= 0 | met in every mode and corner (ECO: +0.022 ns slow, +0.010 ns fast); R18 -0.065 ns fast | `signoff --only` slack, R20; R18 | met on R20 |
+| Slew, capacitance, fanout | library limits | 33 slew (worst 0.894 ns at link 3's SRAM address pins, limit 0.595), 27 capacitance (BIST read-back registers, up to 355 fF), 0 fanout misses (func, slow); R18 48/34/0; R07 480/135/25 | `signoff --only` electrical, R20; R18 | open |
+| Core clock skew, slow corner | <= 0.6 ns | R20: 1.433 ns, the earliest pin being bank 0's SRAM BIST clock, which the ECO joined to a leaf net of the ungated tree without balancing (typical 0.987, fast 0.736 ns); R18, with that pin unconnected: 0.947 ns | `make clock-check` with sign-off's SPEF, R20 and R18 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | 386.78 ps at `u_link2.link_overflow`, 26 of 6,274 pins; R18 339.67 ps | `signoff --only` clocks, R20; R18 | open |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R20: worst 0.462 ns at `u_link2.link_overflow`, 35 of 12,332 pins over (func, slow); R18 0.409 ns, 31 over | `make clock-check` with sign-off's SPEF, R20 and R18 | open |
+| Flops behind clock gates | >= 90% | 95.31% (5,980 of 6,274), 143 gate cells, none below another | `make gating` on the final netlist of R20 | met |
+| Scan chains | 16, each <= 700 flops, shift through all | 11 core chains of 504 to 513, 4 link chains of 106, 1 ring chain of 216; all shift | `make scan-shift` on the final netlists of R18 and R20 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.35% VDD, 0.38% VSS at 53.9 mW | `signoff --only` ir, R20 | met |
+| Idle standard-cell power | <= 15% of full load | 20.41% (8.184 of 40.104 mW) with SPEF; R18 20.28%; R07 20.84% | `make power-workloads`, R20 | open |
+| One link at a quarter rate | <= 35% of full load | 33.19% (17.978 of 54.169 mW) with SPEF; R18 33.11%; R07 39.02% | `make power-workloads`, R20 | met |
+| BIST power, each pass | below full load | 24.743 mW (banks), 20.853 mW (links) | `make power-workloads` with SPEF, R20 | met |
+| Routing | no violation | R18: 0 violations, no open, short or antenna. R20: 0 after the ECO's reroute, but its database was written after extraction, which drops the minimum-area patches: 7,916 Metal2, 1,261 Metal3 and 584 Metal4 min-area, 9 Metal2 spacing and 1 notch markers; one antenna ratio 208.24 against 200 | `signoff` routing and antenna, R18; `signoff --only`, R20 | open on R20 |
+| DRC, LVS | clean | R18: DRC 0 markers (main and extra rules; density not checked), LVS clean with SRAMs as black boxes. R20: LVS clean (SRAMs as black boxes); DRC not run | `signoff` drc and lvs, R18; `signoff --only` lvs, R20 | met on R18 |
+| No TopMetal2 | none | no shape | `make topmetal2`, R18 and R20 | met |
+| Four-state reset simulation, final netlist | no control output unknown | 18,001 samples, 0 unknown (chains end on a reset flop since 15510c9) | `make xprop-netlist`, R18 and R20 | met |
+| Crossings | every crossing listed and proved | every item passes (the BIST hold entry renamed in cc2c16f) | `signoff --only` crossings, R15's and R20's databases | met |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -61,38 +61,35 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- Timing at sign-off. Run R09 found that the flow read R08's routed database 3.5 ns better than sign-off: the
-  platform's layer RC has a third of the extracted capacitance on Metal5 and a tenth of the via resistance, and wires
-  between the link band and the core band detour round the link SRAM row through the channels (up to 1.5 mm for a
-  300 um span). The flow now uses the fitted RC and repairs after global routing, but run R11 still stalled at
-  -1.71 ns after global routing on the head compare, with link 1's head-queue entries in the link band. Lifting them
-  into the core band after global placement (run R12) packed them so tightly that global routing did not converge;
-  the lift has to be done with placement around it. No run on the changed RTL has been routed and signed off.
-- The ECO stage on the routed database (`make eco-route`, outside `make finish`) repairs setup and hold against
-  extracted parasitics (R08: setup -3.73 to -1.95 ns, hold -0.226 to -0.012 ns before rerouting). Kept wires made its
-  first reroute fail (run R13); with every signal net routed again from its guide it converged to 0 violations in
-  four passes (run R16), and its timing after rerouting is not yet measured.
-- Clock skew (0.638 ns after the tree of run R15, placement estimate, against 0.6 ns) and the idle power ratio
-  (17.94% estimated against 15%). The trees and clock pins of the 294 ungated registers take about 3.6 mW in idle.
-  Run R15 (the flow as committed, on R11's placement) reached -1.533 ns after the repair on global routes, on the
-  head compare again, and was not routed.
-- Electrical limits at sign-off (detoured nets, BIST read-back loads) and hold, which the ECO stage is to fix.
-- The four-state check, the clock check with extracted parasitics and the power workloads on a routed netlist of
-  the changed RTL, `runs/signoff.csv` (written by `make signoff`), and the release.
+- Setup on the merge's head compare: -2.036 ns (R20) at the slow corner. The one-cycle loop (four 48-bit time
+  compares, the choice, the marker check and the pop into every head register) has about 20 logic levels, and the
+  rest of the 8.51 ns goes on wire between the four links' head registers, 950 um apart. Three placements of the loop
+  did not route: the head queues lifted after global placement (R12), and the loop held in a window while the rest was
+  placed around it, with its logic (R17) and without the head queues' muxes (R19). The next step is in the logic: a
+  compare one cycle less deep, or the next heads' order prepared a cycle ahead.
+- Electrical limits (R20: 33 slew, 27 capacitance misses; BIST read-back registers and link 3's SRAM address pins),
+  clock-pin slew (386.78 ps at the typical corner against 150 ps, 26 pins, mostly on link 2's tree), core clock skew
+  and clock-path slew (see the table), and the idle power ratio (20.41% against 15%; the ungated trees and register
+  clock pins above the gates take about 6.2 mW in idle).
+- R20's database lost the router's minimum-area patches, because the ECO stage wrote it after extraction (fixed in
+  1552b6e, not yet rerun to sign-off), and keeps one antenna ratio of 208.24 against 200. Its views, built and read
+  by `make views` and `make views-read`, carry that GDS.
+- The full `make signoff` from a clean checkout (clean rebuild, the ECO stage, sign-off with DRC, own checks) has not
+  been run on this commit, and release 1.0 is not made.
 
 ## Power by workload
 
-Run R07's routed netlist (RTL before the single-level gating) with its extracted SPEF at the typical corner, with the
-activity of the testbench run named, over its measured window. Every pin took its activity from the simulation. SRAM
-figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
+Run R20's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+named, over its measured window. Every pin took its activity from the simulation. SRAM figures rest on the kit's
+Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 49.385 | 14.756 | 14.066 | 20.564 |
-| Idle | `idle` | 49,303 to 83,340 | 7.365 | 2.113 | 0.004 | 5.248 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 19.271 | 5.986 | 3.269 | 10.017 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.236 | 4.409 | 10.259 | 9.568 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 20.784 | 4.579 | 6.151 | 10.055 |
+| Full load | `workload` | 54,087 to 88,127 | 54.169 | 17.696 | 14.066 | 22.408 |
+| Idle | `idle` | 49,303 to 83,340 | 8.189 | 1.945 | 0.004 | 6.239 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 17.978 | 6.045 | 2.318 | 9.616 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.743 | 4.350 | 10.259 | 10.134 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 20.853 | 4.384 | 6.075 | 10.394 |
 
 ## Layout of the repository
 
@@ -130,8 +127,8 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make cts`, `make grt`, `make route`, `make finish` | the flow up to the clock tree, global routing, detailed routing, GDS |
 | `make clock-check [CLOCK_STAGE=4_cts] [CLOCK_SPEF=folder]` | core clock skew and slew at every clock-tree pin, each mode and corner, with a routed stage read from its extracted SPEF |
 | `make power-workloads NETLIST=... ODB=... [SPEF=...]` | power of the four workloads with their bench window and annotation, their ratios, and the clock power by cell class (`power_table.txt` in the run's folder under `build/power`) |
-| `make signoff` | a clean rebuild to GDS, the full sign-off run (its figures written to `runs/signoff.csv`) and every own check |
-| `make eco-route` | repair of the routed database against extracted parasitics and a reroute of every signal net from its guide |
+| `make signoff` | a clean rebuild to GDS with the ECO stage, the full sign-off run (its figures written to `runs/signoff.csv`) and every own check |
+| `make eco-route` | repair of the routed database against extracted parasitics (electrical limits and hold; setup with `ECO_SETUP=1`), the floating clock-gate inputs joined, and a detailed reroute of every signal net from its guide |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
 | `make xprop-rtl`, `make xprop-netlist NETLIST=...` | four-state reset simulation in Icarus |
