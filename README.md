@@ -18,12 +18,14 @@ after freeze). Its first routed database, run R15 (flow of commit 34bf783), went
 (run R18, `signoff run --record`, which wrote `runs/signoff.csv`): SIGNOFF FAIL, with setup -2.097 ns on the merge's
 head compare, hold -0.065 ns, 48 slew and 34 capacitance misses and clock-pin slew 339.67 ps open, and the structure,
 equivalence, BIST gate-level and constrained-endpoint checks failed on one clock-gate input that the tree builder had
-left unconnected. The ECO stage of this commit took that database to run R20: the pin is joined again, hold is met at
-every corner and mode, and setup is -2.036 ns. Sign-off of R20 ran without the design-rule check and the RTL-level
-checks (bench, coverage, mutants), because the full run takes longer than was left: SIGNOFF PARTIAL, with setup,
-electrical limits, clock-pin slew and one antenna ratio (208 against 200) open; every other check run passed. The
-misses stand in `signoff/pending` with their figures and causes. No `make signoff` from a clean checkout has been
-run on this commit.
+left unconnected, and crossings on an entry that named a register synthesis no longer keeps (fixed in cc2c16f). The ECO stage (commit 8acf57d) took that database to run R20: the pin is joined again, hold is
+met at every corner and mode, and setup is -2.036 ns. Sign-off of R20 ran without the design-rule check and the
+RTL-level checks (bench, coverage, mutants), because the full run takes longer than was left. Its verdict was SIGNOFF
+FAIL: routing failed on 9,761 minimum-area and 10 spacing markers (the ECO stage wrote the database after extraction,
+which drops the router's patches; fixed in 1552b6e, not yet rerun), antenna on one ratio of 208.24 against 200, and
+goals because the bench figures were not measured; setup, electrical limits and clock-pin slew stayed open; every
+other check run passed, LVS and IR drop among them. The misses stand in `signoff/pending` with their figures and
+causes. No `make signoff` from a clean checkout has been run on this commit.
 
 ## Targets and results
 
@@ -68,7 +70,7 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   placed around it, with its logic (R17) and without the head queues' muxes (R19). The next step is in the logic: a
   compare one cycle less deep, or the next heads' order prepared a cycle ahead.
 - Electrical limits (R20: 33 slew, 27 capacitance misses; BIST read-back registers and link 3's SRAM address pins),
-  clock-pin slew (386.78 ps at the typical corner against 150 ps, 26 pins, mostly on link 2's tree), core clock skew
+  clock-pin slew (386.78 ps at the typical corner against 150 ps, 26 pins), core clock skew
   and clock-path slew (see the table), and the idle power ratio (20.41% against 15%; the ungated trees and register
   clock pins above the gates take about 6.2 mW in idle).
 - R20's database lost the router's minimum-area patches, because the ECO stage wrote it after extraction (fixed in
