@@ -58,7 +58,8 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 # The layer RC of sign-off's extraction replaces the platform's before each repair.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/rc.tcl
-# MERGE_REGION=1 moves the merge's one-cycle loop together after global placement.
+# MERGE_REGION=1 moves the merge's one-cycle loop together after global placement (runs R17
+# and R19: global routing then overflowed beside the window, so it is off).
 export MERGE_REGION ?= 0
 export MERGE_REGION_DENSITY ?= 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
