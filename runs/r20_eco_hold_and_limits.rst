@@ -54,7 +54,7 @@ Sign-off and own checks on R20
 
 Sign-off ran on R20's database without the design-rule check and the RTL-level
 checks (bench, coverage, mutants), because the full run (92 minutes on R15)
-would not have ended in this session (``signoff run --only ... --out
+would not have ended in the time left before this record (``signoff run --only ... --out
 build/signoff_r20``):
 
 ::
