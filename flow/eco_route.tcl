@@ -81,7 +81,17 @@ reconnect_floating_gate_clocks
 # -1.787 ns where the extracted figure had been -2.097 ns, but in its own view the total
 # had gone from -83 to -1,157 ns: it estimates the nets that it touches from placement, and
 # incremental global routing stopped in it (GRT-0703, no segment at a moved pin).
+# Data nets are repaired to a transition of ECO_DATA_SLEW (0.8 ns, about a tenth of the core
+# clock's period) rather than the standard cells' own limit of 2.507 ns at the slow corner.
+# On run R20 each of the five worst setup paths (-2.036 to -1.114 ns) ran through a
+# sg13g2_nand3_1 of the head-load mux driving up to 185 fF at 1.03 to 2.50 ns of transition,
+# just inside the cell's limit, so that repair_design had left it. The limit holds for this
+# session's repair only: sign-off judges the constraints' limits, and the report after the
+# ECO counts against the cells' own limit again.
+set data_slew [expr {[info exists ::env(ECO_DATA_SLEW)] ? $::env(ECO_DATA_SLEW) : 0.8}]
+set_max_transition $data_slew [current_design]
 repair_design_helper
+set_max_transition 100 [current_design]
 if {[env_var_equals ECO_SETUP 1]} {
   repair_timing_helper -setup -max_iterations 300
 }
