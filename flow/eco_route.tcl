@@ -57,17 +57,91 @@ proc design_is_routed {args} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# A net with an antenna diode beside an SRAM is kept whole, or repair could part the diode
-# from the pin that it guards. The timer counts the diodes as loads.
-set guarded {}
+# ANTENNA DIODES
+# Repair may buffer a net that carries an antenna diode and leave the diode on the other side
+# of a new buffer from the pin that it guards. Each diode's guarded pin is the nearest other
+# input on its net (the SRAM input beside which the diode was placed, or the gate that an
+# SRAM drives); after repair the diode joins that pin's net again. Run R20 kept such nets
+# whole instead, and repair then left their slew and capacitance misses (33 and 27 at the
+# slow corner, SRAM inputs driven by sg13g2_buf_1 and sg13g2_o21ai_1 among them).
+proc eco_iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set diode_guards {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-    set net [[$inst findITerm A] getNet]
-    if {$net ne "NULL" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend guarded $net
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+    continue
+  }
+  set diode_pin [$inst findITerm A]
+  set net [$diode_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [eco_iterm_center $diode_pin] diode_x diode_y
+  set guard NULL
+  set guard_distance 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [eco_iterm_center $iterm] x y
+    set distance [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+    if {$guard eq "NULL" || $distance < $guard_distance} {
+      set guard $iterm
+      set guard_distance $distance
     }
   }
+  if {$guard ne "NULL"} {
+    lappend diode_guards [list $diode_pin $guard]
+  }
+}
+
+# Each diode whose guarded pin is now on another net joins that net. A buffer that repair
+# added and that is left driving nothing goes, and so on up its input.
+proc eco_rejoin_diodes {block diode_guards} {
+  set rejoined 0
+  set left {}
+  foreach guard $diode_guards {
+    lassign $guard diode_pin pin
+    set net [$pin getNet]
+    set old [$diode_pin getNet]
+    if {$net ne "NULL" && $old ne $net} {
+      $diode_pin disconnect
+      $diode_pin connect $net
+      incr rejoined
+      lappend left [$old getName]
+    }
+  }
+  set removed 0
+  while {[llength $left] > 0} {
+    set name [lindex $left 0]
+    set left [lrange $left 1 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend left [$input getName]
+    }
+  }
+  utl::info FLW 149 "Antenna diodes joined to their guarded pin's new net: $rejoined; buffers left without loads and removed: $removed."
 }
 
 # A setup iteration takes over a second against extracted parasitics. On R08's database
@@ -96,13 +170,11 @@ if {[env_var_equals ECO_SETUP 1]} {
   repair_timing_helper -setup -max_iterations 300
 }
 repair_timing_helper -hold -hold_margin 0.03
+eco_rejoin_diodes $block $diode_guards
 report_closure repaired func
 
 rename design_is_routed {}
 rename routed_design_check design_is_routed
-foreach net $guarded {
-  $net setDoNotTouch 0
-}
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every other cell is locked, so that only the repaired cells move.
