@@ -89,6 +89,20 @@ proc clock_pins_enable_clock {gate} {
   return ""
 }
 
+# The instance that drives a net (NULL if none) and the number of its input pins.
+proc net_driver_and_loads {net} {
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  list $driver $loads
+}
+
 proc reconnect_floating_gate_clocks {} {
   set block [ord::get_db_block]
   set floating {}
@@ -116,15 +130,7 @@ proc reconnect_floating_gate_clocks {} {
     set best NULL
     set best_distance 0
     foreach net $::clock_pins_nets($clock) {
-      set loads 0
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        } elseif {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
+      lassign [net_driver_and_loads $net] driver loads
       if {$driver eq "NULL" || $loads >= 8} {
         continue
       }

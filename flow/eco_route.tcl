@@ -98,7 +98,8 @@ foreach inst [$block getInsts] {
 }
 
 # Each diode whose guarded pin is now on another net joins that net. A buffer that repair
-# added and that is left driving nothing goes, and so on up its input.
+# added and that is left driving nothing goes, and so on up its input (net_driver_and_loads
+# is in clock_pins.tcl, sourced below).
 proc eco_rejoin_diodes {block diode_guards} {
   set rejoined 0
   set left {}
@@ -121,15 +122,7 @@ proc eco_rejoin_diodes {block diode_guards} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set loads 0
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      } elseif {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    lassign [net_driver_and_loads $net] driver loads
     if {$loads > 0 || $driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       continue
     }
