@@ -4,6 +4,7 @@ read_sdc $::env(MALANGA_SDC)
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] clock_pins.tcl]
 reconnect_floating_gate_clocks
+balance_joined_gates sg13g2_buf_4
 
 # DELAY BUFFERS BEHIND THE GATES
 if {[env_var_equals CLOCK_DELAYS_BEHIND_GATES 1]} {

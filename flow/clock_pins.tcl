@@ -117,6 +117,7 @@ proc reconnect_floating_gate_clocks {} {
   }
 
   array unset ::clock_pins_nets
+  set ::clock_pins_joined {}
   foreach gate $floating {
     set clock [clock_pins_enable_clock $gate]
     if {$clock eq "" || [$block findBTerm $clock] eq "NULL"} {
@@ -145,8 +146,224 @@ proc reconnect_floating_gate_clocks {} {
       utl::error FLW 148 "Floating clock-gate input [$gate getName]/CLK: no ungated net of $clock with a free load."
     }
     [$gate findITerm CLK] connect $best
+    lappend ::clock_pins_joined $gate
     utl::info FLW 147 [format "Floating clock-gate input %s/CLK joined to %s (%s), driver %.1f um away." \
       [$gate getName] [$best getName] $clock [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
   return [llength $floating]
+}
+
+# LONG CLOCK LEAVES
+# The tree builder clusters a gated branch's registers by count, and some leaf nets spread
+# their eight loads over 350 to 680 um: on run R20 these gave every clock-pin slew above the
+# limit (387 ps at typical at u_link2.link_overflow, the leaf
+# clknet_2_0__leaf_u_link2.link_unit_clk_regs, 683 um of half-perimeter). Each clock net
+# whose worst load slew (slow corner, extracted parasitics) exceeds the limit is split in
+# two by location, and the far group gets a copy of the net's driver, fed from the driver's
+# own input and placed at the group's centre. The copy adds one load to the net above, so a
+# net whose parent already has eight loads is left as it is and counted.
+proc clock_split_groups {loads} {
+  # Two groups by location: seeded with the two loads farthest apart, then five rounds of
+  # moving each load to the nearer centre.
+  set points {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set seed_a [lindex $points 0]
+  set seed_b [lindex $points 1]
+  set widest -1
+  foreach a $points {
+    foreach b $points {
+      set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$d > $widest} {
+        set widest $d
+        set seed_a $a
+        set seed_b $b
+      }
+    }
+  }
+  set centres [list [lrange $seed_a 1 2] [lrange $seed_b 1 2]]
+  for {set round 0} {$round < 5} {incr round} {
+    set groups [list {} {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_distance 0
+      foreach index {0 1} {
+        lassign [lindex $centres $index] cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$index == 0 || $d < $best_distance} {
+          set best $index
+          set best_distance $d
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+      return {}
+    }
+    set centres {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+  list $groups $centres
+}
+
+proc split_slow_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    lassign [net_driver_and_loads $net] driver count
+    if {$driver eq "NULL" || $count < 2 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set worst 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] == 1} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $limit} {
+      lappend candidates [list $net $driver $loads $worst]
+    }
+  }
+
+  set split 0
+  set skipped 0
+  foreach candidate $candidates {
+    lassign $candidate net driver loads worst
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [lindex [net_driver_and_loads $input] 1] >= 8} {
+      incr skipped
+      utl::info FLW 150 [format "Clock net %s: worst load slew %.3f ns, not split (the net above has eight loads)." \
+        [$net getName] $worst]
+      continue
+    }
+    set result [clock_split_groups $loads]
+    if {$result eq ""} {
+      incr skipped
+      continue
+    }
+    lassign $result groups centres
+    # The group nearer the driver stays on it.
+    lassign [$driver getLocation] dx dy
+    set far 1
+    lassign [lindex $centres 0] c0x c0y
+    lassign [lindex $centres 1] c1x c1y
+    if {abs($c0x - $dx) + abs($c0y - $dy) > abs($c1x - $dx) + abs($c1y - $dy)} {
+      set far 0
+    }
+    set name clock_split_[incr ::clock_split_count]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block $name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    foreach point [lindex $groups $far] {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [lindex $centres $far] cx cy
+    $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $copy setPlacementStatus PLACED
+    incr split
+    utl::info FLW 150 [format "Clock net %s: worst load slew %.3f ns, %d of %d loads moved to %s." \
+      [$net getName] $worst [llength [lindex $groups $far]] [llength $loads] $name]
+  }
+  utl::info FLW 151 "Long clock leaves: $split split, $skipped left (limit $limit ns)."
+  return $split
+}
+
+# BALANCE OF A JOINED GATE
+# A gate joined to a tree net after the tree was built is not balanced: run R20's bank 0 BIST
+# clock gate, joined 330 um from a leaf driver, clocked its SRAM's A_BIST_CLK at 1.52 ns at
+# the slow corner, where banks 1 to 3 had 2.39 to 2.57 ns, and so set the core clock's skew
+# (1.433 ns). Where a joined gate's chain of single-load buffers ends on one instance pin that
+# other instances of the same cell also have, buffers are added one at a time next to the load
+# until its arrival reaches the mean of the others' less half a buffer's delay (at most
+# sixteen). The buffers sit below the gate, so they stop when it closes.
+proc balance_joined_gates {cell} {
+  set block [ord::get_db_block]
+  if {![info exists ::clock_pins_joined]} {
+    return 0
+  }
+  set added 0
+  foreach gate $::clock_pins_joined {
+    # The load at the end of the gate's chain of single-load buffers
+    set net [[$gate findITerm GCLK] getNet]
+    set load NULL
+    while {$net ne "NULL"} {
+      lassign [net_driver_and_loads $net] driver count
+      if {$count != 1} {
+        break
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load $iterm
+        }
+      }
+      set net NULL
+      if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        set net [[[$load getInst] findITerm X] getNet]
+        set load NULL
+      }
+    }
+    if {$load eq "NULL"} {
+      utl::info FLW 152 "Joined gate [$gate getName]: not a chain to one load, not balanced."
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    set terminal [[$load getMTerm] getName]
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $master || $inst eq [$load getInst]} {
+        continue
+      }
+      set other [$inst findITerm $terminal]
+      if {[$other getNet] ne "NULL"} {
+        lappend arrivals [get_property [get_pins [$inst getName]/$terminal] arrival_max_rise]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      utl::info FLW 152 "Joined gate [$gate getName]: no other [$master getName]/$terminal, not balanced."
+      continue
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set pin [get_pins [[$load getInst] getName]/$terminal]
+    set start [get_property $pin arrival_max_rise]
+    set step 0
+    set arrival $start
+    for {set buffers 0} {$buffers < 16} {incr buffers} {
+      if {$arrival + $step / 2.0 >= $target} {
+        break
+      }
+      set name clock_balance_[incr ::clock_balance_count]
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name
+      set previous $arrival
+      set arrival [get_property $pin arrival_max_rise]
+      set step [expr {$arrival - $previous}]
+      incr added
+    }
+    utl::info FLW 152 [format "Joined gate %s: %s from %.3f to %.3f ns with %d buffers, the other %d pins' mean %.3f ns." \
+      [$gate getName] [$load getName] $start $arrival $buffers [llength $arrivals] $target]
+  }
+  return $added
 }

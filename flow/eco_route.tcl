@@ -139,10 +139,14 @@ proc eco_rejoin_diodes {block diode_guards} {
 
 # A setup iteration takes over a second against extracted parasitics. On R08's database
 # the worst slack stopped improving after about 260, so the round is held to 300.
-# A clock-gate input that the tree builder left unconnected joins the ungated tree again
-# (clock_pins.tcl), and is routed with the other changed nets.
+# A clock-gate input that the tree builder left unconnected joins the ungated tree again,
+# with buffers behind the gate to the arrival of its siblings, and clock nets whose loads see
+# more than the SDC's clock-path slew (ECO_CLOCK_SLEW, 0.24 ns at the slow corner) are split
+# (clock_pins.tcl). The new nets are routed with the other changed nets.
 source [file join [file dirname [info script]] clock_pins.tcl]
 reconnect_floating_gate_clocks
+balance_joined_gates sg13g2_buf_4
+split_slow_clock_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.24}]
 
 # Setup repair is left out unless ECO_SETUP is 1. On run R15's database it stopped at
 # -1.787 ns where the extracted figure had been -2.097 ns, but in its own view the total
@@ -234,12 +238,58 @@ foreach net [$block getNets] {
 utl::info FLW 146 "ECO nets: $touched changed, all signal wires to route again from their guides."
 
 # ROUTING
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# With about 3,000 changed nets (the repair to ECO_DATA_SLEW), the incremental global route
+# with its default 50 congestion rounds was still in maze routing after 50 minutes on R15's
+# database (the full global route of the flow takes under 5). The rounds are held to
+# ECO_GRT_ITERATIONS (5), and what overflow is left goes to the detailed router, which
+# reroutes every net anyway.
+set grt_rounds [expr {[info exists ::env(ECO_GRT_ITERATIONS)] ? $::env(ECO_GRT_ITERATIONS) : 5}]
+global_route -end_incremental -congestion_iterations $grt_rounds -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Each antenna round routes the nets with new diodes again globally, without the allowance
+# above, and marks their guides congested where overflow is left; the detailed router then
+# refuses every guide (DRT-0352, run R21's first try after the first antenna round). The
+# allowance is set again for those rounds, and any guide still marked is written again
+# unmarked, with its layers, box and flags, before each detailed route.
+grt::set_allow_congestion 1
+proc eco_clear_congested_guides {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    set congested 0
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        set congested 1
+        break
+      }
+    }
+    if {!$congested} {
+      continue
+    }
+    set copies {}
+    foreach guide [$net getGuides] {
+      lappend copies [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    foreach copy $copies {
+      lassign $copy layer via_layer box to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
+    incr cleared
+  }
+  utl::info FLW 153 "Guides marked congested written again unmarked on $cleared nets."
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+eco_clear_congested_guides $block
 detailed_route {*}$route_args
 set rounds 0
 while {[incr rounds] <= 3 && [repair_antennas]} {
+  eco_clear_congested_guides $block
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
