@@ -160,8 +160,13 @@ proc reconnect_floating_gate_clocks {} {
 # clknet_2_0__leaf_u_link2.link_unit_clk_regs, 683 um of half-perimeter). Each clock net
 # whose worst load slew (slow corner, extracted parasitics) exceeds the limit is split in
 # two by location, and the far group gets a copy of the net's driver, fed from the driver's
-# own input and placed at the group's centre. The copy adds one load to the net above, so a
-# net whose parent already has eight loads is left as it is and counted.
+# own input and placed at the group's centre. The copy adds one load and a longer wire to the
+# net above, so a net whose parent already has eight loads, or is not driven by a buffer, is
+# left as it is and counted. In run R21's first full try the split of u_link2.link_unit_clk
+# loaded a clock gate's own output (sg13g2_slgcp_1, 1.35 ns at 294 fF) and the splits of
+# two-load nets moved half their registers' clock: hold fell to -1.325 ns at the slow corner,
+# which the ECO's hold repair, timing the new nets from placement, did not see. The split
+# therefore runs only with ECO_CLOCK_SPLIT=1.
 proc clock_split_groups {loads} {
   # Two groups by location: seeded with the two loads farthest apart, then five rounds of
   # moving each load to the nearer centre.
@@ -250,9 +255,13 @@ proc split_slow_clock_leaves {limit} {
   foreach candidate $candidates {
     lassign $candidate net driver loads worst
     set input [[$driver findITerm A] getNet]
-    if {$input eq "NULL" || [lindex [net_driver_and_loads $input] 1] >= 8} {
+    set parent NULL
+    if {$input ne "NULL"} {
+      lassign [net_driver_and_loads $input] parent parent_loads
+    }
+    if {$parent eq "NULL" || $parent_loads >= 8 || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
       incr skipped
-      utl::info FLW 150 [format "Clock net %s: worst load slew %.3f ns, not split (the net above has eight loads)." \
+      utl::info FLW 150 [format "Clock net %s: worst load slew %.3f ns, not split (the net above has eight loads or no buffer driving it)." \
         [$net getName] $worst]
       continue
     }

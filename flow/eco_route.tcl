@@ -140,13 +140,15 @@ proc eco_rejoin_diodes {block diode_guards} {
 # A setup iteration takes over a second against extracted parasitics. On R08's database
 # the worst slack stopped improving after about 260, so the round is held to 300.
 # A clock-gate input that the tree builder left unconnected joins the ungated tree again,
-# with buffers behind the gate to the arrival of its siblings, and clock nets whose loads see
-# more than the SDC's clock-path slew (ECO_CLOCK_SLEW, 0.24 ns at the slow corner) are split
-# (clock_pins.tcl). The new nets are routed with the other changed nets.
+# with buffers behind the gate to the arrival of its siblings; with ECO_CLOCK_SPLIT=1, clock
+# nets whose loads see more than the SDC's clock-path slew (ECO_CLOCK_SLEW, 0.24 ns at the
+# slow corner) are split (clock_pins.tcl). The new nets are routed with the other changed nets.
 source [file join [file dirname [info script]] clock_pins.tcl]
 reconnect_floating_gate_clocks
 balance_joined_gates sg13g2_buf_4
-split_slow_clock_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.24}]
+if {[env_var_equals ECO_CLOCK_SPLIT 1]} {
+  split_slow_clock_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.24}]
+}
 
 # Setup repair is left out unless ECO_SETUP is 1. On run R15's database it stopped at
 # -1.787 ns where the extracted figure had been -2.097 ns, but in its own view the total
