@@ -289,8 +289,22 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 eco_clear_congested_guides $block
 detailed_route {*}$route_args
+# Run R21's second routed try stopped inside the first antenna round on the same allowance
+# (GRT-0232, routing congestion too high, after its diodes were placed): the allowance is
+# set again before each round, and a round that still stops ends the rounds; the router then
+# routes once more from the guides it has, and check_antennas reports what is left.
 set rounds 0
-while {[incr rounds] <= 3 && [repair_antennas]} {
+while {[incr rounds] <= 3} {
+  grt::set_allow_congestion 1
+  if {[catch {repair_antennas} found]} {
+    utl::warn FLW 154 "Antenna round $rounds stopped: $found"
+    eco_clear_congested_guides $block
+    detailed_route {*}$route_args
+    break
+  }
+  if {!$found} {
+    break
+  }
   eco_clear_congested_guides $block
   detailed_route {*}$route_args
 }
