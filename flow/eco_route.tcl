@@ -292,7 +292,8 @@ detailed_route {*}$route_args
 # Run R21's second routed try stopped inside the first antenna round on the same allowance
 # (GRT-0232, routing congestion too high, after its diodes were placed): the allowance is
 # set again before each round, and a round that still stops ends the rounds; the router then
-# routes once more from the guides it has, and check_antennas reports what is left.
+# routes once more from the guides it has. In variant r27 that left the stopped round's 117
+# nets without guides and so without wires (the check below); this is not solved yet.
 set rounds 0
 while {[incr rounds] <= 3} {
   grt::set_allow_congestion 1
@@ -309,6 +310,31 @@ while {[incr rounds] <= 3} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# A stopped antenna round can leave the nets that it touched without guides, and the router
+# then leaves them without wires: run R21 (variant r27) wrote 117 such nets, which sign-off's
+# parasitics check found open. The stage fails on any signal net with loads and no wire.
+proc eco_unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set pins 0
+    foreach iterm [$net getITerms] {
+      incr pins
+    }
+    incr pins [llength [$net getBTerms]]
+    if {$pins > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unrouted [eco_unrouted_nets $block]
+if {[llength $unrouted] > 0} {
+  utl::error FLW 155 "[llength $unrouted] signal nets without wires after the ECO's routing: [lrange $unrouted 0 9]"
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -191,3 +191,12 @@ run reaches global and detailed routing.
      - not rerun globally (changed nets only)
      - routing check: 9,761 minimum-area markers (patches dropped by extraction)
      - not measured
+   * - R21 ECO on R15's routed database: data slew, diode nets, BIST clock balance
+     - 7483c76
+     - finish; sign-off without DRC and RTL checks (routing failed: 117 open nets)
+     - -1.172 (sign-off, func slow)
+     - -70.6
+     - -0.231 (sign-off, slow), -0.123 (fast)
+     - 295 left after 5 rounds of the incremental route (allowed)
+     - routing check: 117 open nets (a stopped antenna round)
+     - not measured

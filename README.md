@@ -25,7 +25,11 @@ FAIL: routing failed on 9,761 minimum-area and 10 spacing markers (the ECO stage
 which drops the router's patches; fixed in 1552b6e, not yet rerun), antenna on one ratio of 208.24 against 200, and
 goals because the bench figures were not measured; setup, electrical limits and clock-pin slew stayed open; every
 other check run passed, LVS and IR drop among them. The misses stand in `signoff/pending` with their figures and
-causes. No `make signoff` from a clean checkout has been run on this commit.
+causes. Run R21 took R15's database through a stronger ECO stage (data nets repaired to 0.8 ns of transition, nets
+with antenna diodes repaired too, bank 0's BIST clock gate balanced behind the gate): setup -1.172 ns, 20 slew and 1
+capacitance misses, core clock skew 0.959 ns, antenna clean, but hold -0.231 ns and 117 nets left without wires by an
+antenna round that stopped on routing congestion, so its database is not a valid layout and R20 stays the latest
+complete one. No `make signoff` from a clean checkout has been run on this commit.
 
 ## Targets and results
 
@@ -39,10 +43,10 @@ causes. No `make signoff` from a clean checkout has been run on this commit.
 | Line and branch coverage | >= 90% | 99.33% lines, 95.94% branches | `signoff --only coverage`, commit 2f81cd9 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2), 53% after placement | runs R10 to R12 (15510c9 on) | built |
-| Setup slack, every mode, slow corner | >= 0 | -2.036 ns on the merge's head compare (`u_link3.head_data[4]` to `u_link2.head_data[10]`), 161 of 14,144 endpoints, TNS -69.29 ns; R18 (R15 as routed) -2.097 ns; R07 -4.996 ns | `signoff --only` slack, R20 (flow of 8acf57d); `signoff` slack, R18 | open |
+| Setup slack, every mode, slow corner | >= 0 | -2.036 ns on the merge's head compare (`u_link3.head_data[4]` to `u_link2.head_data[10]`), 161 of 14,144 endpoints, TNS -69.29 ns; R18 (R15 as routed) -2.097 ns; R07 -4.996 ns; R21 (117 open nets, not a valid layout): -1.172 ns, 158 endpoints | `signoff --only` slack, R20 (flow of 8acf57d); `signoff` slack, R18; `signoff --only`, R21 (7483c76) | open |
 | Hold slack, every mode | >= 0 | met in every mode and corner (ECO: +0.022 ns slow, +0.010 ns fast); R18 -0.065 ns fast | `signoff --only` slack, R20; R18 | met on R20 |
-| Slew, capacitance, fanout | library limits | 33 slew (worst 0.894 ns at link 3's SRAM address pins, limit 0.595), 27 capacitance (BIST read-back registers, up to 355 fF), 0 fanout misses (func, slow); R18 48/34/0; R07 480/135/25 | `signoff --only` electrical, R20; R18 | open |
-| Core clock skew, slow corner | <= 0.6 ns | R20: 1.433 ns, the earliest pin being bank 0's SRAM BIST clock, which the ECO joined to a leaf net of the ungated tree without balancing (typical 0.987, fast 0.736 ns); R18, with that pin unconnected: 0.947 ns | `make clock-check` with sign-off's SPEF, R20 and R18 | open |
+| Slew, capacitance, fanout | library limits | 33 slew (worst 0.894 ns at link 3's SRAM address pins, limit 0.595), 27 capacitance (BIST read-back registers, up to 355 fF), 0 fanout misses (func, slow); R18 48/34/0; R07 480/135/25; R21 (not a valid layout): 20 / 1 / 0 | `signoff --only` electrical, R20; R18; `signoff --only`, R21 (7483c76) | open |
+| Core clock skew, slow corner | <= 0.6 ns | R20: 1.433 ns, the earliest pin being bank 0's SRAM BIST clock, which the ECO joined to a leaf net of the ungated tree without balancing (typical 0.987, fast 0.736 ns); R18, with that pin unconnected: 0.947 ns; R21 (BIST gate balanced, not a valid layout): 0.959 ns | `make clock-check` with sign-off's SPEF, R20 and R18; `make clock-check`, R21 | open |
 | Clock-pin slew, sign-off | <= 150 ps at the typical corner | 386.78 ps at `u_link2.link_overflow`, 26 of 6,274 pins; R18 339.67 ps | `signoff --only` clocks, R20; R18 | open |
 | Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R20: worst 0.462 ns at `u_link2.link_overflow`, 35 of 12,332 pins over (func, slow); R18 0.409 ns, 31 over | `make clock-check` with sign-off's SPEF, R20 and R18 | open |
 | Flops behind clock gates | >= 90% | 95.31% (5,980 of 6,274), 143 gate cells, none below another | `make gating` on the final netlist of R20 | met |
@@ -73,11 +77,22 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   clock-pin slew (386.78 ps at the typical corner against 150 ps, 26 pins), core clock skew
   and clock-path slew (see the table), and the idle power ratio (20.41% against 15%; the ungated trees and register
   clock pins above the gates take about 6.2 mW in idle).
+- The ECO stage with the data-slew repair (about 3,000 changed nets) does not yet route: the incremental global
+  route did not converge in its default 50 rounds (stopped after 53 minutes), and with 5 rounds and the overflow
+  allowed, the antenna rounds stop on congestion (GRT-0232) and leave their nets without wires (run R21, 117 nets;
+  the stage now fails on such nets). R21's figures (setup -1.172 ns, electrical 20/1, skew 0.959 ns) show what the
+  repair gives once it routes.
 - R20's database lost the router's minimum-area patches, because the ECO stage wrote it after extraction (fixed in
   1552b6e, not yet rerun to sign-off), and keeps one antenna ratio of 208.24 against 200. Its views, built and read
   by `make views` and `make views-read`, carry that GDS.
 - The full `make signoff` from a clean checkout (clean rebuild, the ECO stage, sign-off with DRC, own checks) has not
-  been run on this commit, and release 1.0 is not made.
+  been run on this commit, and release 1.0 is not made. One such run (commit 4c775a4) was stopped in global routing
+  when the ECO stage was seen not to end in the time left; the whole run takes about 5 hours (flow 2 h, ECO stage
+  about 50 minutes, finishing 6 minutes, sign-off 92 minutes, own checks about 35 minutes).
+- Idle power: the core clock's cells above the gates are 146 `sg13g2_buf_16` of 156 and take 5.03 mW (typical,
+  vectorless, R20). Sizing 134 of them down to `sg13g2_buf_8` or `sg13g2_buf_4` (every load under 0.2 ns at the slow
+  corner) gave 3.21 mW in the same session, which by arithmetic on R20's figures would put the idle share near 16.6%, but it moved the latest
+  register clock from 2.84 to 3.79 ns: the tree has to be built with the smaller buffers, not resized afterwards.
 
 ## Power by workload
 
@@ -130,7 +145,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make clock-check [CLOCK_STAGE=4_cts] [CLOCK_SPEF=folder]` | core clock skew and slew at every clock-tree pin, each mode and corner, with a routed stage read from its extracted SPEF |
 | `make power-workloads NETLIST=... ODB=... [SPEF=...]` | power of the four workloads with their bench window and annotation, their ratios, and the clock power by cell class (`power_table.txt` in the run's folder under `build/power`) |
 | `make signoff` | a clean rebuild to GDS with the ECO stage, the full sign-off run (its figures written to `runs/signoff.csv`) and every own check |
-| `make eco-route` | repair of the routed database against extracted parasitics (electrical limits and hold; setup with `ECO_SETUP=1`), the floating clock-gate inputs joined, and a detailed reroute of every signal net from its guide |
+| `make eco-route` | repair of the routed database against extracted parasitics (data nets to 0.8 ns transition, `ECO_DATA_SLEW`; nets with antenna diodes included, each diode joined again to its pin; hold; setup with `ECO_SETUP=1`), floating clock-gate inputs joined and balanced to their siblings, long clock leaves split with `ECO_CLOCK_SPLIT=1`, a bounded incremental global route and a detailed reroute of every signal net from its guide, with antenna rounds |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
 | `make xprop-rtl`, `make xprop-netlist NETLIST=...` | four-state reset simulation in Icarus |
