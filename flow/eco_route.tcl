@@ -154,14 +154,17 @@ if {[env_var_equals ECO_CLOCK_SPLIT 1]} {
 # -1.787 ns where the extracted figure had been -2.097 ns, but in its own view the total
 # had gone from -83 to -1,157 ns: it estimates the nets that it touches from placement, and
 # incremental global routing stopped in it (GRT-0703, no segment at a moved pin).
-# Data nets are repaired to a transition of ECO_DATA_SLEW (0.8 ns, about a tenth of the core
+# Data nets are repaired to a transition of ECO_DATA_SLEW (1.0 ns, about an eighth of the core
 # clock's period) rather than the standard cells' own limit of 2.507 ns at the slow corner.
+# At 0.8 ns (run R21) about 3,000 nets changed and the incremental global route did not
+# converge; at 1.0 ns 2,070 nets changed, it converged with no overflow in its 50 rounds,
+# and the repair's estimate of setup was the same (-1.039 ns).
 # On run R20 each of the five worst setup paths (-2.036 to -1.114 ns) ran through a
 # sg13g2_nand3_1 of the head-load mux driving up to 185 fF at 1.03 to 2.50 ns of transition,
 # just inside the cell's limit, so that repair_design had left it. The limit holds for this
 # session's repair only: sign-off judges the constraints' limits, and the report after the
 # ECO counts against the cells' own limit again.
-set data_slew [expr {[info exists ::env(ECO_DATA_SLEW)] ? $::env(ECO_DATA_SLEW) : 0.8}]
+set data_slew [expr {[info exists ::env(ECO_DATA_SLEW)] ? $::env(ECO_DATA_SLEW) : 1.0}]
 set_max_transition $data_slew [current_design]
 repair_design_helper
 set_max_transition 100 [current_design]
@@ -240,12 +243,13 @@ foreach net [$block getNets] {
 utl::info FLW 146 "ECO nets: $touched changed, all signal wires to route again from their guides."
 
 # ROUTING
-# With about 3,000 changed nets (the repair to ECO_DATA_SLEW), the incremental global route
-# with its default 50 congestion rounds was still in maze routing after 50 minutes on R15's
-# database (the full global route of the flow takes under 5). The rounds are held to
-# ECO_GRT_ITERATIONS (5), and what overflow is left goes to the detailed router, which
-# reroutes every net anyway.
-set grt_rounds [expr {[info exists ::env(ECO_GRT_ITERATIONS)] ? $::env(ECO_GRT_ITERATIONS) : 5}]
+# With about 3,000 changed nets (ECO_DATA_SLEW 0.8), the incremental global route with its
+# default 50 congestion rounds was still in maze routing after 53 minutes on R15's database;
+# held to 5 rounds with the overflow allowed (R21), it left 295 overflows, and the antenna
+# rounds then stopped on congestion. With 2,070 changed nets (1.0 ns) the 50 rounds ended
+# with no overflow in about ten minutes. ECO_GRT_ITERATIONS (50) sets the rounds; overflow is
+# still allowed, and the check of unrouted nets after routing stops the stage if any is left.
+set grt_rounds [expr {[info exists ::env(ECO_GRT_ITERATIONS)] ? $::env(ECO_GRT_ITERATIONS) : 50}]
 global_route -end_incremental -congestion_iterations $grt_rounds -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

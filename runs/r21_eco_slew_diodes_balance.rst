@@ -175,3 +175,37 @@ What it decided
   (r25). R20, with 165 changed nets, remains the latest complete database.
 - The clock-leaf split stays off: it loaded a clock gate's output and moved
   registers' clocks that hold repair did not see (try r25).
+
+After R21: the size of the repair set
+=====================================
+
+Two more copies of R15's database went through the ECO stage of 4265d2a with
+the incremental global route's default 50 rounds, only as far as global
+routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ECO_DATA_SLEW`` (variant)
+     - Repair
+     - Changed nets
+     - Setup estimate after repair
+     - Incremental global route
+   * - 0.8 ns (R21)
+     - 978 slew violations; 706 buffers, 648 resized
+     - 3,010
+     - -1.039 ns
+     - not converged after 53 minutes (try r23)
+   * - 1.0 ns (r29)
+     - 639 slew violations; 421 buffers, 407 resized
+     - 2,070
+     - -1.039 ns, 9 slew misses
+     - 0 overflow, about ten minutes
+   * - 1.5 ns (r28)
+     - 212 slew violations; 105 buffers, 102 resized
+     - 738
+     - -1.264 ns, 13 slew misses
+     - 0 overflow (stopped after it)
+
+The stage's defaults became 1.0 ns and 50 rounds. Variant r29 went on into
+detailed routing; see the runs table for whether it reached an end.

@@ -81,7 +81,9 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   route did not converge in its default 50 rounds (stopped after 53 minutes), and with 5 rounds and the overflow
   allowed, the antenna rounds stop on congestion (GRT-0232) and leave their nets without wires (run R21, 117 nets;
   the stage now fails on such nets). R21's figures (setup -1.172 ns, electrical 20/1, skew 0.959 ns) show what the
-  repair gives once it routes.
+  repair gives once it routes. Repairing to 1.0 ns instead changed 2,070 nets, and the incremental global route then
+  ended with no overflow in about ten minutes (variant r29, the repair's setup estimate unchanged at -1.039 ns); the
+  stage's default is now 1.0 ns, and no run of it has reached sign-off yet.
 - R20's database lost the router's minimum-area patches, because the ECO stage wrote it after extraction (fixed in
   1552b6e, not yet rerun to sign-off), and keeps one antenna ratio of 208.24 against 200. Its views, built and read
   by `make views` and `make views-read`, carry that GDS.
@@ -145,7 +147,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make clock-check [CLOCK_STAGE=4_cts] [CLOCK_SPEF=folder]` | core clock skew and slew at every clock-tree pin, each mode and corner, with a routed stage read from its extracted SPEF |
 | `make power-workloads NETLIST=... ODB=... [SPEF=...]` | power of the four workloads with their bench window and annotation, their ratios, and the clock power by cell class (`power_table.txt` in the run's folder under `build/power`) |
 | `make signoff` | a clean rebuild to GDS with the ECO stage, the full sign-off run (its figures written to `runs/signoff.csv`) and every own check |
-| `make eco-route` | repair of the routed database against extracted parasitics (data nets to 0.8 ns transition, `ECO_DATA_SLEW`; nets with antenna diodes included, each diode joined again to its pin; hold; setup with `ECO_SETUP=1`), floating clock-gate inputs joined and balanced to their siblings, long clock leaves split with `ECO_CLOCK_SPLIT=1`, a bounded incremental global route and a detailed reroute of every signal net from its guide, with antenna rounds |
+| `make eco-route` | repair of the routed database against extracted parasitics (data nets to 1.0 ns transition, `ECO_DATA_SLEW`; nets with antenna diodes included, each diode joined again to its pin; hold; setup with `ECO_SETUP=1`), floating clock-gate inputs joined and balanced to their siblings, long clock leaves split with `ECO_CLOCK_SPLIT=1`, a bounded incremental global route and a detailed reroute of every signal net from its guide, with antenna rounds |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
 | `make xprop-rtl`, `make xprop-netlist NETLIST=...` | four-state reset simulation in Icarus |
