@@ -207,5 +207,9 @@ routing:
      - -1.264 ns, 13 slew misses
      - 0 overflow (stopped after it)
 
-The stage's defaults became 1.0 ns and 50 rounds. Variant r29 went on into
-detailed routing; see the runs table for whether it reached an end.
+The stage's defaults became 1.0 ns and 50 rounds (799f9ff). Variant r29 went
+on into detailed routing and reached 0 violations (16,804 after the first
+pass; 22.5 minutes at 7 threads). It then stopped before its antenna rounds
+with a Tcl error (STA-0341, incomplete command at end of file): the stage's
+script had been edited for 799f9ff while the run was reading it. It was not
+run again, so the 1.0 ns setting has no routed result yet.

@@ -83,7 +83,8 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   the stage now fails on such nets). R21's figures (setup -1.172 ns, electrical 20/1, skew 0.959 ns) show what the
   repair gives once it routes. Repairing to 1.0 ns instead changed 2,070 nets, and the incremental global route then
   ended with no overflow in about ten minutes (variant r29, the repair's setup estimate unchanged at -1.039 ns); the
-  stage's default is now 1.0 ns, and no run of it has reached sign-off yet.
+  stage's default is now 1.0 ns. That run's detailed route reached 0 violations, but it stopped before its antenna
+  rounds (its script was edited while it ran), so no run at 1.0 ns has reached sign-off yet.
 - R20's database lost the router's minimum-area patches, because the ECO stage wrote it after extraction (fixed in
   1552b6e, not yet rerun to sign-off), and keeps one antenna ratio of 208.24 against 200. Its views, built and read
   by `make views` and `make views-read`, carry that GDS.
