@@ -165,26 +165,41 @@ eco:
 
 # SIGN-OFF
 # A clean rebuild to GDS with the ECO stage on the routed database, then sign-off and the
-# own checks on the final netlist and GDS. Every check runs even after one has failed, and
-# the target fails if any did.
+# own checks on the final netlist and GDS. The own checks run beside sign-off, except the
+# clock check, which reads sign-off's parasitics. Every check runs even after one has
+# failed, and the target fails if any did or if either group did not reach its end.
 FINAL_NETLIST = $(RESULTS)/6_final.v
 FINAL_GDS = $(RESULTS)/6_final.gds
+CHECKS = build/signoff_checks
+.PHONY: signoff-run signoff-own
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory eco-route
 	$(MAKE) --no-print-directory finish
-	failed=""; \
-	signoff run signoff/malanga_tof.toml -D variant=$(VARIANT) --record --out build/signoff_full || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(FINAL_NETLIST) || failed="$$failed xprop-netlist"; \
-	$(MAKE) --no-print-directory gating NETLIST=$(FINAL_NETLIST) || failed="$$failed gating"; \
-	$(MAKE) --no-print-directory topmetal2 GDS=$(FINAL_GDS) || failed="$$failed topmetal2"; \
-	$(MAKE) --no-print-directory clock-check CLOCK_STAGE=6_final CLOCK_SPEF=build/signoff_full/parasitics || failed="$$failed clock-check"; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory power-workloads NETLIST=$(FINAL_NETLIST) ODB=$(RESULTS)/6_final.odb \
-	  SPEF=$(RESULTS)/6_final.spef || failed="$$failed power-workloads"; \
+	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory -k -j2 signoff-run signoff-own || true
+	failed="$$(cat $(CHECKS)/failed 2>/dev/null)"; \
+	for group in run own; do [ -f $(CHECKS)/$$group.done ] || failed="$$failed $$group-unfinished"; done; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAIL:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF PASS"
+
+signoff-run:
+	signoff run signoff/malanga_tof.toml -D variant=$(VARIANT) --record --out build/signoff_full \
+	  || echo -n " signoff" >> $(CHECKS)/failed
+	$(MAKE) --no-print-directory clock-check CLOCK_STAGE=6_final CLOCK_SPEF=build/signoff_full/parasitics \
+	  || echo -n " clock-check" >> $(CHECKS)/failed
+	touch $(CHECKS)/run.done
+
+signoff-own:
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || echo -n " scan-shift" >> $(CHECKS)/failed
+	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(FINAL_NETLIST) || echo -n " xprop-netlist" >> $(CHECKS)/failed
+	$(MAKE) --no-print-directory gating NETLIST=$(FINAL_NETLIST) || echo -n " gating" >> $(CHECKS)/failed
+	$(MAKE) --no-print-directory topmetal2 GDS=$(FINAL_GDS) || echo -n " topmetal2" >> $(CHECKS)/failed
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb \
+	  || echo -n " check-floorplan" >> $(CHECKS)/failed
+	$(MAKE) --no-print-directory power-workloads NETLIST=$(FINAL_NETLIST) ODB=$(RESULTS)/6_final.odb \
+	  SPEF=$(RESULTS)/6_final.spef || echo -n " power-workloads" >> $(CHECKS)/failed
+	touch $(CHECKS)/own.done
 
 # CI
 # The flow stops after global placement. It fails on a name that matches nothing, an

@@ -88,6 +88,7 @@ export CLOCK_DELAY_CELL ?= sg13g2_buf_2
 # Layer adjustments and the diodes at the SRAM edges go in just before global routing. Repair
 # runs again on the global routes, which see the detours around the SRAM rows.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_end.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # FINISHING

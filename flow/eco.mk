@@ -10,6 +10,6 @@ ECO_ROUTE = $(RESULTS)/5_4_eco.odb
 .PHONY: eco-route
 eco-route: route $(ECO_ROUTE)
 
-$(ECO_ROUTE): $(RESULTS)/5_3_fillcell.odb flow/eco_route.tcl flow/extract.tcl
+$(ECO_ROUTE): $(RESULTS)/5_3_fillcell.odb flow/eco_route.tcl flow/extract.tcl flow/guides.tcl flow/clock_pins.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

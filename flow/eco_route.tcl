@@ -259,39 +259,11 @@ global_route -end_incremental -congestion_iterations $grt_rounds -allow_congesti
 # allowance is set again for those rounds, and any guide still marked is written again
 # unmarked, with its layers, box and flags, before each detailed route.
 grt::set_allow_congestion 1
-proc eco_clear_congested_guides {block} {
-  set cleared 0
-  foreach net [$block getNets] {
-    set congested 0
-    foreach guide [$net getGuides] {
-      if {[$guide isCongested]} {
-        set congested 1
-        break
-      }
-    }
-    if {!$congested} {
-      continue
-    }
-    set copies {}
-    foreach guide [$net getGuides] {
-      lappend copies [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    foreach copy $copies {
-      lassign $copy layer via_layer box to_term jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
-      $guide setIsConnectedToTerm $to_term
-      $guide setIsJumper $jumper
-    }
-    incr cleared
-  }
-  utl::info FLW 153 "Guides marked congested written again unmarked on $cleared nets."
-}
+source [file join [file dirname [info script]] guides.tcl]
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-eco_clear_congested_guides $block
+clear_congested_guides $block
 detailed_route {*}$route_args
 # Run R21's second routed try stopped inside the first antenna round on the same allowance
 # (GRT-0232, routing congestion too high, after its diodes were placed): the allowance is
@@ -303,14 +275,14 @@ while {[incr rounds] <= 3} {
   grt::set_allow_congestion 1
   if {[catch {repair_antennas} found]} {
     utl::warn FLW 154 "Antenna round $rounds stopped: $found"
-    eco_clear_congested_guides $block
+    clear_congested_guides $block
     detailed_route {*}$route_args
     break
   }
   if {!$found} {
     break
   }
-  eco_clear_congested_guides $block
+  clear_congested_guides $block
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
