@@ -19,15 +19,18 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 source [file join [file dirname [info script]] antenna.tcl]
 
 # INCREMENTAL ROUTES
-# The repair after global routing ends each of its incremental routes without the stage's
-# arguments, so without an overflow allowance. In the clean run of 7804c95 the first one,
-# after 262 buffers and the legalizer's moves, stopped the stage (GRT-0232), where the
-# full route before it had ended with no overflow. Incremental routes keep what overflow
+# The repair after global routing routes the nets that it changes incrementally, inside
+# repair_design and in the incremental routes that follow, and none of these takes the
+# stage's arguments. In the clean run of 7804c95, repair_design's own incremental route
+# stopped the stage (GRT-0232) after 262 buffers, where the full route before it had ended
+# with no overflow. The full route stays strict; every route after it keeps what overflow
 # is left, and the detailed router clears it from unmarked guides.
-rename ::global_route ::global_route_without_allowance
+rename ::global_route ::global_route_strict
 proc ::global_route {args} {
   if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
     lappend args -allow_congestion
   }
-  ::global_route_without_allowance {*}$args
+  set result [::global_route_strict {*}$args]
+  grt::set_allow_congestion 1
+  return $result
 }
