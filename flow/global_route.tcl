@@ -19,18 +19,15 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 source [file join [file dirname [info script]] antenna.tcl]
 
 # INCREMENTAL ROUTES
-# The repair after global routing routes the nets that it changes incrementally, inside
-# repair_design and in the incremental routes that follow, and none of these takes the
-# stage's arguments. In the clean run of 7804c95, repair_design's own incremental route
-# stopped the stage (GRT-0232) after 262 buffers, where the full route before it had ended
-# with no overflow. The full route stays strict; every route after it keeps what overflow
-# is left, and the detailed router clears it from unmarked guides.
-rename ::global_route ::global_route_strict
+# Repair after global routing is off (SKIP_INCREMENTAL_REPAIR in the flow settings), so the
+# incremental routes left are the antenna repair's. They get 100 congestion rounds rather
+# than the 30 of the last full route.
+rename ::global_route ::global_route_rounds
 proc ::global_route {args} {
-  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-    lappend args -allow_congestion
+  if {"-end_incremental" in $args && "-congestion_iterations" ni $args} {
+    lappend args -congestion_iterations 100
   }
-  set result [::global_route_strict {*}$args]
-  grt::set_allow_congestion 1
+  set result [::global_route_rounds {*}$args]
+  grt::set_congestion_iterations 100
   return $result
 }
