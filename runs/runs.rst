@@ -200,3 +200,21 @@ run reaches global and detailed routing.
      - 295 left after 5 rounds of the incremental route (allowed)
      - routing check: 117 open nets (a stopped antenna round)
      - not measured
+   * - R22 ECO at 1.0 ns on R15's routed database
+     - 7804c95
+     - finish; full sign-off with ``--record`` (SIGNOFF FAIL)
+     - -2.371 (sign-off, func slow; one ECO buffer, then -1.265 on the head compare)
+     - -190.4
+     - -0.026 (sign-off, fast, one endpoint)
+     - 0 (incremental route of 2,070 changed nets)
+     - 0 (sign-off routing and antenna pass)
+     - not measured
+   * - R23 clock tree of buf_4 and buf_8 on R15's placement (trial)
+     - 7804c95
+     - clock tree
+     - -0.540 (after the tree; R15 -0.655)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
