@@ -59,9 +59,15 @@ was -3.956 ns against -1.039 ns; the cause was not read.
 Sign-off
 ========
 
-``signoff run signoff/malanga_tof.toml -D variant=r30 --record``; the
-design-rule check was still running when this record was written and is
-reported in the README's status once it ends.
+``signoff run signoff/malanga_tof.toml -D variant=r30 --record`` (2 h 12 min,
+the design-rule check being the last to end):
+
+::
+
+   PASS  drc          3 of 3 items passed, 7890 s
+   SIGNOFF OPEN malanga_tof (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, record
+
+"Open" means that every miss is a row of ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +95,8 @@ reported in the README's status once it ends.
    * - routing, antenna, parasitics
      - routing failed (patches dropped), one antenna ratio over
      - pass
-   * - LVS (SRAMs as black boxes), gate-level runs (20 of 20), bench,
+   * - DRC (main and extra rules), LVS (SRAMs as black boxes), gate-level
+       runs (20 of 20), bench,
        coverage, mutants, power, IR, equivalence, crossings, structure
      - pass where run
      - pass

@@ -202,7 +202,7 @@ run reaches global and detailed routing.
      - not measured
    * - R22 ECO at 1.0 ns on R15's routed database
      - 7804c95
-     - finish; full sign-off with ``--record`` (SIGNOFF FAIL)
+     - finish; full sign-off with ``--record`` (SIGNOFF OPEN: slack, clocks, electrical)
      - -2.371 (sign-off, func slow; one ECO buffer, then -1.265 on the head compare)
      - -190.4
      - -0.026 (sign-off, fast, one endpoint)

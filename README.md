@@ -16,10 +16,10 @@ Metal5 and TopMetal1 grid, and the signal routing between them.
 **The design is not signed off, and release 1.0 is not made.** The RTL has one level of clock gating with registered
 enables (commit e6dcaa8, after freeze). The latest complete layout is run R22: run R15's routed database (flow of
 34bf783) after the ECO stage of 7804c95, which repairs the data nets to 1.0 ns of transition against extracted
-parasitics and routes every signal net again. Its full sign-off run (`signoff run --record`) left setup, hold,
+parasitics and routes every signal net again. Its full sign-off run (`signoff run --record`) ended SIGNOFF OPEN, with setup, hold,
 electrical limits and clock-pin slew open: setup -2.371 ns, set by one buffer that the ECO added on a net that routes
 around link 3's SRAM row (the head compare follows at -1.265 ns), hold -0.026 ns on one SRAM data input at the fast
-corner, 24 slew and 1 capacitance misses, clock-pin slew 353.48 ps. Routing, antenna, parasitics, LVS (SRAMs as
+corner, 24 slew and 1 capacitance misses, clock-pin slew 353.48 ps. Routing, antenna, parasitics, DRC, LVS (SRAMs as
 black boxes), the gate-level runs, bench, coverage, mutants, power, IR, equivalence and crossings passed. The misses
 stand in `signoff/pending` with their figures and causes.
 
@@ -53,7 +53,7 @@ this commit.
 | One link at a quarter rate | <= 35% of full load | R22: 33.18% (18.040 of 54.372 mW) with SPEF; R20 33.19%; R07 39.02% | `make power-workloads`, R22 | met |
 | BIST power, each pass | below full load | R22: 24.852 mW (banks), 20.950 mW (links) | `make power-workloads` with SPEF, R22 | met |
 | Routing | no violation | R22: 0 violations, no open net, antenna clean. R20 failed on minimum-area markers (patches dropped, fixed in 1552b6e) | `signoff` routing and antenna, R22 | met on R22 |
-| DRC, LVS | clean | R18: DRC 0 markers (main and extra rules; density not checked), LVS clean with SRAMs as black boxes. R20: LVS clean (SRAMs as black boxes); DRC not run | `signoff` drc and lvs, R18; `signoff --only` lvs, R20 | met on R18 |
+| DRC, LVS | clean | R22: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes; R18 the same | `signoff` drc and lvs, R22 and R18 | met |
 | No TopMetal2 | none | no shape | `make topmetal2`, R22 | met |
 | Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset (chains end on a reset flop since 15510c9) | `make xprop-netlist`, R22 | met |
 | Crossings | every crossing listed and proved | every item passes | `signoff` crossings, R22 | met |
