@@ -85,14 +85,10 @@ export CLOCK_DELAYS_BEHIND_GATES ?= 1
 export CLOCK_DELAY_CELL ?= sg13g2_buf_2
 
 # ROUTING
-# Layer adjustments and the diodes at the SRAM edges go in just before global routing.
+# Layer adjustments and the diodes at the SRAM edges go in just before global routing. Repair
+# runs again on the global routes, which see the detours around the SRAM rows.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_end.tcl
-# Repair is left to the ECO stage after detailed routing, against extracted parasitics. After
-# global routing, repair_design's own incremental route stopped the stage (GRT-0232) in the
-# clean run of 7804c95, also with 100 congestion rounds; with the overflow allowed instead,
-# the estimate after the antenna repair found no routes (EST-0005).
-export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # FINISHING

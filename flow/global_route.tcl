@@ -19,15 +19,26 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 source [file join [file dirname [info script]] antenna.tcl]
 
 # INCREMENTAL ROUTES
-# Repair after global routing is off (SKIP_INCREMENTAL_REPAIR in the flow settings), so the
-# incremental routes left are the antenna repair's. They get 100 congestion rounds rather
-# than the 30 of the last full route.
-rename ::global_route ::global_route_rounds
+# The repair after global routing routes the nets that it changes incrementally, inside
+# repair_design and in the incremental routes that follow. On the clock tree of the clean
+# run of 7804c95, repair_design's own incremental route stopped the stage (GRT-0232), with
+# the stage's 30 congestion rounds and with 100; with the overflow allowed throughout, the
+# estimate after the antenna repair found no routes (EST-0005). The incremental routes now
+# keep what overflow is left, and each one that ORFS ends is followed by a full route with
+# the stage's own arguments, which must end without overflow (run R24).
+rename ::global_route ::global_route_once
 proc ::global_route {args} {
-  if {"-end_incremental" in $args && "-congestion_iterations" ni $args} {
-    lappend args -congestion_iterations 100
+  if {"-end_incremental" ni $args} {
+    set result [::global_route_once {*}$args]
+    grt::set_allow_congestion 1
+    return $result
   }
-  set result [::global_route_rounds {*}$args]
-  grt::set_congestion_iterations 100
-  return $result
+  ::global_route_once {*}$args -allow_congestion
+  set full $::env(GLOBAL_ROUTE_ARGS)
+  set report [lsearch $args -congestion_report_file]
+  if {$report >= 0} {
+    lappend full -congestion_report_file [lindex $args [expr {$report + 1}]]
+  }
+  ::global_route_once {*}$full
+  grt::set_allow_congestion 1
 }
