@@ -24,9 +24,11 @@ black boxes), the gate-level runs, bench, coverage, mutants, power, IR, equivale
 stand in `signoff/pending` with their figures and causes.
 
 The clean `make signoff` of 7804c95 stopped in global routing: the repair after global routing stopped in its own
-incremental route (GRT-0232). Repair is now left to the ECO stage (`SKIP_INCREMENTAL_REPAIR`), and the current flow
-was run in stages from that clean run's clock tree (run R24); no `make signoff` from a clean checkout has been run on
-this commit.
+incremental route (GRT-0232). The flow now lets the repair's incremental routes keep overflow and follows each with a
+strict full route (run R24, variant grtC, which passed global routing at -1.76 ns against R15's -2.11 ns). Leaving
+the repair to the ECO stage instead (variant grtA) routed, but ended at -2.706 ns and -2,032 ns of total negative
+slack. No run of this commit has reached the ECO stage, and no `make signoff` from a clean checkout has been run on
+it.
 
 ## Targets and results
 
@@ -82,11 +84,11 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   it was; it is not yet in the flow. What stays in idle is mostly the 294 registers outside every gate and the tree
   that reaches them (about 2.7 of 4.9 mW at the tree), which needs a change in the RTL's clocking.
 - Release 1.0 and the clean `make signoff`. The clean run of 7804c95 stopped in global routing (GRT-0232 in the
-  repair's own incremental route). The flow now leaves repair to the ECO stage; run R24 took that flow in stages
-  from the clean run's clock tree. A `make signoff` from a clean checkout of this commit takes about 4.5 hours and
-  has not been run.
-- R20's views (`make views`, `make views-read`) carry R20's GDS, which lost the router's minimum-area patches. The
-  views have not been built from R22.
+  repair's own incremental route). The global-routing stage of this commit passes on that run's clock tree (run
+  R24), but the commit has not been taken through detailed routing, the ECO stage and sign-off. A `make signoff`
+  from a clean checkout takes about 4.5 hours and has not been run.
+- The views (`make views`, `make views-read`) were built and read from R22's final database; every check passed
+  (the integration notes give what was read).
 
 ## Power by workload
 
@@ -138,7 +140,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make cts`, `make grt`, `make route`, `make finish` | the flow up to the clock tree, global routing, detailed routing, GDS |
 | `make clock-check [CLOCK_STAGE=4_cts] [CLOCK_SPEF=folder]` | core clock skew and slew at every clock-tree pin, each mode and corner, with a routed stage read from its extracted SPEF |
 | `make power-workloads NETLIST=... ODB=... [SPEF=...]` | power of the four workloads with their bench window and annotation, their ratios, and the clock power by cell class (`power_table.txt` in the run's folder under `build/power`) |
-| `make signoff` | a clean rebuild to GDS with the ECO stage, the full sign-off run (its figures written to `runs/signoff.csv`) and every own check |
+| `make signoff` | a clean rebuild to GDS with the ECO stage, then the full sign-off run (its figures written to `runs/signoff.csv`) with every own check beside it, and the clock check on sign-off's parasitics after it |
 | `make eco-route` | repair of the routed database against extracted parasitics (data nets to 1.0 ns transition, `ECO_DATA_SLEW`; nets with antenna diodes included, each diode joined again to its pin; hold; setup with `ECO_SETUP=1`), floating clock-gate inputs joined and balanced to their siblings, long clock leaves split with `ECO_CLOCK_SPLIT=1`, a bounded incremental global route and a detailed reroute of every signal net from its guide, with antenna rounds |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
