@@ -80,7 +80,13 @@ repair after global routing used to fix stay: the total negative slack is
 ten times R22's. The run was stopped after the ECO stage, and the flow went
 back to repairing after global routing (008f822, variant ``grtC``).
 
-Variant ``grtC``'s detailed route was started with 5 threads and had not
-ended when this record was written. No run of 008f822 has reached the ECO
-stage or sign-off, and no ``make signoff`` from a clean checkout has run on
-it.
+With the repair
+===============
+
+Variant ``grtC``'s detailed route (5 threads, 82 minutes) went from 17,045
+violations after the first pass to 0 after the fifth; the router's antenna
+rounds (19 violations and 43 diodes, then 1 and 1) each ended at 0, and
+OpenROAD's antenna check found no net or pin violation. Its ECO stage was
+started and then stopped by hand before it ended, so no run of 008f822 has
+reached the ECO stage's result or sign-off, and no ``make signoff`` from a
+clean checkout has run on it.

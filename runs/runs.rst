@@ -220,10 +220,10 @@ run reaches global and detailed routing.
      - not measured
    * - R24 clean rebuild of 7804c95 to global routing, then the flow in stages
      - 7804c95, b32485a, 008f822
-     - global routing (clean run stopped, GRT-0232); ECO stage without the repair after global routing (grtA); global routing with it (grtC)
+     - global routing (clean run stopped, GRT-0232); ECO stage without the repair after global routing (grtA); detailed routing with it (grtC)
      - -2.706 (grtA after the ECO); -1.76 (grtC at global routing, flow report)
      - -2,032.5 (grtA); -67.8 (grtC)
      - -0.299 (grtA, fast)
      - 0 (each full route); 77 allowed in grtA's ECO route
-     - 0 (grtA after the ECO's detailed route)
+     - 0 (grtA after the ECO's detailed route; grtC after detailed routing)
      - not measured

@@ -25,10 +25,10 @@ stand in `signoff/pending` with their figures and causes.
 
 The clean `make signoff` of 7804c95 stopped in global routing: the repair after global routing stopped in its own
 incremental route (GRT-0232). The flow now lets the repair's incremental routes keep overflow and follows each with a
-strict full route (run R24, variant grtC, which passed global routing at -1.76 ns against R15's -2.11 ns). Leaving
-the repair to the ECO stage instead (variant grtA) routed, but ended at -2.706 ns and -2,032 ns of total negative
-slack. No run of this commit has reached the ECO stage, and no `make signoff` from a clean checkout has been run on
-it.
+strict full route (run R24, variant grtC: global routing at -1.76 ns against R15's -2.11 ns, then detailed routing
+with no violation and no antenna violation). Leaving the repair to the ECO stage instead (variant grtA) routed, but
+ended at -2.706 ns and -2,032 ns of total negative slack. No run of this commit has finished the ECO stage, and no
+`make signoff` from a clean checkout has been run on it.
 
 ## Targets and results
 
@@ -84,8 +84,8 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   it was; it is not yet in the flow. What stays in idle is mostly the 294 registers outside every gate and the tree
   that reaches them (about 2.7 of 4.9 mW at the tree), which needs a change in the RTL's clocking.
 - Release 1.0 and the clean `make signoff`. The clean run of 7804c95 stopped in global routing (GRT-0232 in the
-  repair's own incremental route). The global-routing stage of this commit passes on that run's clock tree (run
-  R24), but the commit has not been taken through detailed routing, the ECO stage and sign-off. A `make signoff`
+  repair's own incremental route). The global-routing and detailed-routing stages of this commit pass on that run's
+  clock tree (run R24), but the commit has not been taken through the ECO stage and sign-off. A `make signoff`
   from a clean checkout takes about 4.5 hours and has not been run.
 - The views (`make views`, `make views-read`) were built and read from R22's final database; every check passed
   (the integration notes give what was read).
