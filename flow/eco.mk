@@ -3,13 +3,31 @@
 # hold, and setup when ECO_SETUP is 1); the changed nets are routed again globally, and every
 # signal net in detail from its guide. That takes as long as the detailed route itself, so
 # the stage is not part of make finish.
-# The result takes the place of 5_route.odb, which the finishing stages read, so they rerun
-# while routing does not. 5_3_fillcell.odb stays as routed.
+# The first round (5_4_eco) times the nets that it adds from their placement, and a buffer
+# whose net then routes round an SRAM row is not seen until the round's own extraction
+# (run R22: 430 fF on one sg13g2_buf_1, setup -2.371 ns). With ECO_ROUNDS=2 (the default) a
+# second round (5_5_eco2) repairs the first's result against that extraction and routes
+# again.
+# The last round's result takes the place of 5_route.odb, which the finishing stages read,
+# so they rerun while routing does not (the copy is made when a round's database is made:
+# after a change of ECO_ROUNDS alone, remove 5_route.odb's copy by hand). 5_3_fillcell.odb
+# stays as routed.
+ECO_ROUNDS ?= 2
+ECO_SCRIPTS = flow/eco_route.tcl flow/eco_limits.tcl flow/extract.tcl flow/guides.tcl flow/clock_pins.tcl
+ifeq ($(ECO_ROUNDS),1)
 ECO_ROUTE = $(RESULTS)/5_4_eco.odb
+else
+ECO_ROUTE = $(RESULTS)/5_5_eco2.odb
+endif
 
 .PHONY: eco-route
 eco-route: route $(ECO_ROUTE)
 
-$(ECO_ROUTE): $(RESULTS)/5_3_fillcell.odb flow/eco_route.tcl flow/extract.tcl flow/guides.tcl flow/clock_pins.tcl
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(if $(filter 1,$(ECO_ROUNDS)),cp $@ $(RESULTS)/5_route.odb)
+
+$(RESULTS)/5_5_eco2.odb: $(RESULTS)/5_4_eco.odb $(ECO_SCRIPTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+	  ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco2 ECO_ROUTED_PARASITICS=5_4_eco_final
+	cp $@ $(RESULTS)/5_route.odb

@@ -1,22 +1,34 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] extract.tcl]
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# ROUNDS
+# A round reads ECO_INPUT (5_3_fillcell, the routed and filled database) and writes
+# ECO_OUTPUT (5_4_eco) with its extraction. A second round reads the first's result
+# with the extraction that the first wrote after its reroute (ECO_ROUTED_PARASITICS), and
+# so sees the nets that the first round added as they were routed.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_fillcell"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco"}]
+read_db $::env(RESULTS_DIR)/$eco_input.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-set parasitics $::env(RESULTS_DIR)/5_4_eco
+set parasitics $::env(RESULTS_DIR)/$eco_output
 
 # TIMING AS ROUTED
 # Only the functional mode is loaded. The constraints of one mode cannot be replaced by
 # another's in a session, and the hold misses of bist and shift mode lie on scan data
 # pins, which are timed in functional mode too.
-extract_corners ${parasitics}_routed
+if {[info exists ::env(ECO_ROUTED_PARASITICS)]} {
+  set routed_parasitics $::env(RESULTS_DIR)/$::env(ECO_ROUTED_PARASITICS)
+} else {
+  set routed_parasitics ${parasitics}_routed
+  extract_corners $routed_parasitics
+}
 set ::clock_tree_built 1
 read_sdc $::env(MALANGA_CONSTRAINTS)/func.sdc
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_corner_parasitics ${parasitics}_routed
+read_corner_parasitics $routed_parasitics
 report_closure routed func
 
 # CELLS AND NETS AS ROUTED
@@ -168,6 +180,11 @@ set data_slew [expr {[info exists ::env(ECO_DATA_SLEW)] ? $::env(ECO_DATA_SLEW) 
 set_max_transition $data_slew [current_design]
 repair_design_helper
 set_max_transition 100 [current_design]
+# Misses that repair_design did not see (eco_limits.tcl); ECO_EXTRACTED_LIMITS=0 leaves them.
+if {![env_var_equals ECO_EXTRACTED_LIMITS 0]} {
+  source [file join [file dirname [info script]] eco_limits.tcl]
+  eco_repair_extracted_limits $::env(REPORTS_DIR)/${eco_output}_limits.rpt
+}
 if {[env_var_equals ECO_SETUP 1]} {
   repair_timing_helper -setup -max_iterations 300
 }
@@ -251,7 +268,7 @@ utl::info FLW 146 "ECO nets: $touched changed, all signal wires to route again f
 # still allowed, and the check of unrouted nets after routing stops the stage if any is left.
 set grt_rounds [expr {[info exists ::env(ECO_GRT_ITERATIONS)] ? $::env(ECO_GRT_ITERATIONS) : 50}]
 global_route -end_incremental -congestion_iterations $grt_rounds -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_$eco_output.rpt
 
 # Each antenna round routes the nets with new diodes again globally, without the allowance
 # above, and marks their guides congested where overflow is left; the detailed router then
@@ -261,7 +278,7 @@ global_route -end_incremental -congestion_iterations $grt_rounds -allow_congesti
 grt::set_allow_congestion 1
 source [file join [file dirname [info script]] guides.tcl]
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 clear_congested_guides $block
 detailed_route {*}$route_args
@@ -285,7 +302,7 @@ while {[incr rounds] <= 3} {
   clear_congested_guides $block
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_output}_antennas.log
 
 # A stopped antenna round can leave the nets that it touched without guides, and the router
 # then leaves them without wires: run R21 (variant r27) wrote 117 such nets, which sign-off's
@@ -321,6 +338,6 @@ global_connect
 # The database is written first: extraction drops the router's minimum-area patches, and
 # run R20's database, written after it, failed sign-off's routing check on 7,916 Metal2,
 # 1,261 Metal3 and 584 Metal4 minimum-area markers.
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$eco_output.odb
 extract_corners ${parasitics}_final
 report_closure eco func

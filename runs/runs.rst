@@ -227,3 +227,12 @@ run reaches global and detailed routing.
      - 0 (each full route); 77 allowed in grtA's ECO route
      - 0 (grtA after the ECO's detailed route; grtC after detailed routing)
      - not measured
+   * - R26 second ECO round on R22's routed database
+     - this commit's ECO script, ``ECO_INPUT=5_4_eco``
+     - ECO round routed and extracted (no finish, no sign-off)
+     - -1.203 (ECO's extraction, func slow; the head compare)
+     - -82.2
+     - -0.004 (fast, one endpoint)
+     - 0 (incremental route of 298 changed nets)
+     - 0 after the detailed route and the antenna rounds
+     - not measured
