@@ -200,5 +200,47 @@ foreach clock [lsort -unique $chain_domains] {
 }
 utl::info FLW 114 "stitched $stitched of [dict size $domain] scan flops"
 
+# SCAN INPUT BUFFERS
+# The flow buffers the ports before global placement, when the scan inputs have no load yet,
+# so the stitching above joins each scan_in port straight to its chain's first flop. Run R25
+# left 9 of the 16 ports with no buffer (sign-off's port buffer check; the others had hold or
+# repair buffers by then). Each scan_in port that drives anything but a buffer gets a
+# sg13g2_buf_4 at the port, which takes over every load; legalisation and repair follow.
+proc buffer_scan_inputs {block chains} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set added 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    incr added
+  }
+  utl::info FLW 158 "Scan input buffers added: $added of $chains ports."
+}
+buffer_scan_inputs $block [llength $chain_domains]
+
 # Port buffers and the placer's repair buffers join the supply nets here.
 global_connect
