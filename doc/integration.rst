@@ -10,9 +10,9 @@ specified in Malanga-TOF interface, and the behaviour and derivations in
 Malanga-TOF plan.
 
 Every figure here names the run that measured it. The views, pins, clock
-arrivals and port checks are those of run R22 (run R15's routed database on
-the frozen outline, 3,833.28 x 1,277.64 um, after the ECO stage at 1.0 ns of
-data transition), the latest complete layout. Figures of run R07, the first full pass to GDS on an earlier
+arrivals and port checks are those of run R25 (``make signoff`` from a clean
+checkout of commit 628a986 on the frozen outline, 3,833.28 x 1,277.64 um, with
+one round of the ECO stage), the run that judged release 1.0. Figures of run R07, the first full pass to GDS on an earlier
 die of 3,821.76 x 1,273.86 um, are named as such where no later run has
 measured them.
 
@@ -52,7 +52,7 @@ high and every reset inactive. ``test_mode`` and ``scan_en`` are low in
 function and BIST.
 
 Each clock has its own tree inside the block. The table gives each clock's
-mean arrival at the block's registers in run R22, measured by ``make
+mean arrival at the block's registers in run R25, measured by ``make
 views-read`` in the functional mode with the extracted parasitics. It is the
 mean over the registers of the clock, with early and late arrival averaged,
 SRAMs and clock gates left out, and counts from the clock edge at the
@@ -69,28 +69,28 @@ budgets below count from them.
      - typ (ns)
      - fast (ns)
    * - ``core_clk``
-     - 2.314
-     - 1.482
-     - 1.012
+     - 2.271
+     - 1.452
+     - 0.992
    * - ``link0_clk``
-     - 1.172
-     - 0.748
-     - 0.511
+     - 1.180
+     - 0.753
+     - 0.514
    * - ``link1_clk``
-     - 1.115
-     - 0.713
-     - 0.489
+     - 1.141
+     - 0.729
+     - 0.499
    * - ``link2_clk``
-     - 1.314
-     - 0.842
-     - 0.577
+     - 1.315
+     - 0.839
+     - 0.574
    * - ``link3_clk``
-     - 1.014
-     - 0.643
-     - 0.435
+     - 1.013
+     - 0.642
+     - 0.434
    * - ``ring_clk``
-     - 1.438
-     - 0.917
+     - 1.442
+     - 0.918
      - 0.630
 
 Port budgets
@@ -262,11 +262,11 @@ Pins and layers
 Every signal pin is 0.3 x 1.0 um and touches the die edge. Signals route on
 Metal2 to Metal5 (Metal1 inside the cells). The block's grid uses Metal1,
 Metal5 and TopMetal1, and the block draws nothing on TopMetal2, which belongs
-to the chip. The LEF abstract of run R22 obstructs Metal1 to Metal5 and
+to the chip. The LEF abstract of run R25 obstructs Metal1 to Metal5 and
 TopMetal1 from x = 0 to 3,829.11 um over the full height, the extent of the
 block's own shapes, so the last 4.17 um at the east edge are free.
 
-The table is generated from the LEF abstract of run R22 by ``make
+The table is generated from the LEF abstract of run R25 by ``make
 views-read`` and ``make views-table``, and must not be edited by hand.
 Positions are pin centres in um from the die's lower left corner, x along
 the south and north edges and y along the west edge. Bus pins run in bit
@@ -485,7 +485,7 @@ Supply
 ======
 
 The block's supply pins are its TopMetal1 straps, 4 um wide and over the
-full core height, 49 for ``VDD`` and 50 for ``VSS`` in run R22. The chip
+full core height, 49 for ``VDD`` and 50 for ``VSS`` in run R25. The chip
 feeds each rail from its TopMetal2 grid at five points along the long axis,
 at mid-height, each on the nearest TopMetal1 strap of its net.
 
@@ -518,10 +518,10 @@ width.
 
 The static drop must be at most 2% at 1.25 times full-load power, counted
 from the chip's supply to the cells, so the block and the chip share it.
-Run R22 measured 0.35% on ``VDD`` and 0.38% on ``VSS`` at the full-load
+Run R25 measured 0.35% on ``VDD`` and 0.39% on ``VSS`` at the full-load
 workload (54.1 mW, sign-off's ``ir`` check) with the ten feed points as ideal
 sources. The drop is linear in current, so the block takes 0.48% at 1.25
-times full load, and the chip's grid may drop at most 1.52% (18.3 mV at
+times full load, and the chip's grid may drop at most 1.51% (18.2 mV at
 1.2 V) from its supply to the feed points at 1.25 times the block's
 full-load current.
 
@@ -532,7 +532,7 @@ The chip may route over the block on TopMetal2 only. Its lines over the
 block, power straps included, must keep the kit's rule TM2.bR: where a
 TopMetal2 line is wider than 5 um and runs beside another for more than
 50 um, the two must be at least 5 um apart. The block itself has no
-TopMetal2 shape (runs R18, R20 and R22, ``make topmetal2`` on the final GDS).
+TopMetal2 shape (runs R18, R20, R22 and R25, ``make topmetal2`` on the final GDS).
 
 The flow places no density fill, and run R07's GDS had no shape on a filler
 datatype. Density was not checked in any run, so the chip's fill must
@@ -625,7 +625,7 @@ arcs (clock to output and the clock tree) the chip's own derates restore
 them, but the chip does not derate a setup or hold arc. We therefore shift
 each input's setup and hold arcs by the difference between the block's own
 slack at that port and the model's, both timed with the functional
-constraints at that corner. The shifts measured on run R22 are listed
+constraints at that corner. The shifts measured on run R25 are listed
 below (a positive shift means the unshifted model was optimistic). The chip
 must time the model with the same 5% derates on cell and net delays.
 
@@ -637,14 +637,14 @@ must time the model with the same 5% derates on cell and net delays.
      - Largest setup shift (ns)
      - Largest hold shift (ns)
    * - slow
-     - +0.210 (``pulse_id[7]``)
-     - +0.204 (``scan_in[7]``)
+     - +0.216 (``scan_in[3]``)
+     - +0.184 (``pulse_time[17]``)
    * - typ
-     - +0.130 (``pulse_id[7]``)
-     - +0.139 (``scan_in[7]``)
+     - +0.133 (``pulse_id[7]``)
+     - +0.123 (``scan_in[5]``)
    * - fast
-     - +0.084 (``pulse_id[7]``)
-     - +0.095 (``scan_in[7]``)
+     - +0.085 (``pulse_id[7]``)
+     - +0.085 (``scan_in[5]``)
 
 The scan and BIST modes have no model, so the chip times them from the
 netlist, the SPEF and the mode's SDC. The reset inputs have model arcs, but
@@ -672,15 +672,15 @@ of these checks.
   mode's SDC. Every net with a load must be fully annotated, and the worst
   setup and hold slack are reported.
 
-On run R22's views every check passed. The inputs agree to 0.001 ns, since
+On run R25's views every check passed. The inputs agree to 0.001 ns, since
 their arcs were shifted to the block's own slack (see Views). The outputs,
-which are not shifted, agree within 0.045 ns at the slow corner, 0.018 ns at
-the typical corner and 0.016 ns at the fast corner. All 49,588 nets of the
+which are not shifted, agree within 0.042 ns at the slow corner, 0.018 ns at
+the typical corner and 0.016 ns at the fast corner. All 49,645 nets of the
 netlist were read. The 480 drivers without parasitics drive no load, and no
 net is partly annotated. With the slow SPEF the functional mode gave the
-worst slacks that sign-off reported for run R22 at the slow corner (setup
--2.371 ns, hold +0.047 ns), the BIST mode the same, and shift +6.272 ns
-setup and +0.103 ns hold.
+worst slacks that sign-off reported for run R25 at the slow corner (setup
+-2.042 ns, hold +0.020 ns), the BIST mode the same, and shift +6.283 ns
+setup and +0.086 ns hold.
 
 These are not read back: the power figures of the workloads, the SDC views
 at the typical and fast corners (only the slow SPEF is read with them), and
@@ -690,22 +690,23 @@ in sign-off.
 Open items
 ==========
 
-The block is not signed off. These items were open after run R22 and are
+The block is not signed off. These items were open after run R25 and are
 listed with their figures in the sign-off pending list or the README.
 
-* Setup at the slow corner misses by up to 2.371 ns inside the block (245
+* Setup at the slow corner misses by up to 2.042 ns inside the block (196
   endpoints): the worst behind one buffer that the ECO stage added on a net
-  routed around link 3's SRAM row, then the merge's head compare at
-  -1.265 ns. The models do not show it. Hold misses by 0.026 ns at the fast
-  corner on one SRAM data input (bank 0 ``A_DIN[10]``), also inside the block.
-* Electrical limits are exceeded at the slow corner: 24 slew misses (up to
-  2.951 ns at the scan-enable pins of bank 3's BIST read-back registers) and
-  one capacitance miss (429.8 fF on that buffer); no fanout miss.
-* Clock-pin slew at the typical corner reaches 353.48 ps against 150 ps at 33
-  pins, and core clock skew (0.916 ns) and clock-path slew (0.426 ns) exceed
-  their limits (README, targets table).
-* Idle power is 20.33% of full load against 15%; one link at a quarter rate
-  is 33.18%, under its 35%.
+  routed around link 3's SRAM row; the merge's head compare reaches -0.707 ns.
+  The models do not show it. Hold is met at every corner.
+* Electrical limits are exceeded at the slow corner: 26 slew misses (up to
+  0.782 ns against 0.595 ns at bank 2's ``A_ADDR[4]``) and two capacitance
+  misses (412 fF on that buffer); no fanout miss. Nine ``scan_in`` ports
+  meet their chain's first flop with no buffer between, so the chip's scan
+  drivers see that flop's pin and the wire to it.
+* Clock-pin slew at the typical corner reaches 329.01 ps against 150 ps at 23
+  pins, and core clock skew and clock-path slew exceed their limits (README,
+  targets table).
+* Idle power is 20.34% of full load against 15%; one link at a quarter rate
+  is 33.13%, under its 35%.
 * Density fill and decoupling are left to the chip, and the cause of the
   M1.b violation with decap cells is not known (see above).
 * The reset inputs' model arcs are not shifted for the derates, and the SDC

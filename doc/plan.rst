@@ -1542,11 +1542,11 @@ the bench prints for it.
      - One pass at a time, about 40 mW each
      - Below full load
 
-Run R20 measured them on its routed netlist (the single-level gating, after
-the ECO stage) with the SPEF of ``make finish``, at the typical corner, with
-every pin annotated from the simulation (``make power-workloads``). The SRAM
-figures rest on the kit's Liberty views. Cells are the standard cells outside
-the clock network.
+Run R25 (``make signoff`` from a clean checkout of commit 628a986, the run
+that judged release 1.0) measured them on its routed netlist with the SPEF of
+``make finish``, at the typical corner, with every pin annotated from the
+simulation (``make power-workloads``). The SRAM figures rest on the kit's
+Liberty views. Cells are the standard cells outside the clock network.
 
 .. list-table::
    :header-rows: 1
@@ -1559,41 +1559,42 @@ the clock network.
      - Clock (mW)
    * - Full load
      - 54,087 to 88,127
-     - 54.169
-     - 17.696
+     - 54.312
+     - 17.889
      - 14.066
-     - 22.408
+     - 22.358
    * - Idle
      - 49,303 to 83,340
      - 8.189
-     - 1.945
+     - 1.979
      - 0.004
-     - 6.239
+     - 6.206
    * - One link
      - 49,487 to 84,681
-     - 17.978
-     - 6.045
+     - 17.991
+     - 6.101
      - 2.318
-     - 9.616
+     - 9.573
    * - BIST, bank pass
      - 41,535 to 128,728
-     - 24.743
-     - 4.350
+     - 24.822
+     - 4.404
      - 10.259
-     - 10.134
+     - 10.159
    * - BIST, link pass
      - 128,813 to 216,007
-     - 20.853
-     - 4.384
+     - 20.930
+     - 4.444
      - 6.075
-     - 10.394
+     - 10.411
 
-Idle standard-cell power is 20.41% of full load's (limit 15%; run R07 on the
-earlier RTL 20.84%) and one link 33.19% (limit 35%; R07 39.02%). In idle the
-clock network takes 6.24 mW, nearly all above the gates, among it the ungated tree's
-buffers that feed the gates (2.02 mW) and the registers (1.98 mW), the 294
-ungated registers' clock pins (1.11 mW; synchronisers and reset
-synchronisers) and the tree builder's delay buffers ahead of ungated
+Idle standard-cell power is 20.34% of full load's (limit 15%; run R20
+20.41%, run R07 on the earlier RTL 20.84%) and one link 33.13% (limit 35%;
+R07 39.02%). In idle the clock network takes 6.21 mW, nearly all above the
+gates, among it the ungated tree's buffers that feed the gates (1.99 mW) and
+the registers (1.97 mW), other cells of that tree ahead of the registers
+(1.10 mW), the 294 ungated registers' clock pins (1.11 mW; synchronisers and
+reset synchronisers) and the tree builder's delay buffers ahead of ungated
 registers (0.48 mW). The trees below the gates take 0.02 mW in idle and the
 143 gate cells 0.23 mW.
 

@@ -74,3 +74,16 @@ What it decided
 - This is the third attempt on the idle ratio, after single-level gating (R11)
   and the delay buffers moved behind the gates (R15). The target stays pending
   with its best routed figure (20.41%, R20) and the cause above.
+
+Global routing of the trial tree
+================================
+
+Variant ``ctsb`` was taken on through global routing with the flow of
+008f822 (``make grt VARIANT=ctsb``, 4 threads at low priority): the repair
+after global routing and the strict full routes ended with no overflow
+(5.56 m of global routes), and the flow's report after global routing gave
+setup -1.76 ns, TNS -51.45 ns (the clean rebuild of run R25, on its own
+placement and the stock tree: -1.76 ns, TNS -67.78 ns). Detailed routing of the
+variant was started at low priority beside run R25's sign-off and had not
+ended when these figures were written, so the tree's routed power is not
+measured yet.

@@ -1,6 +1,6 @@
-=====================================================
-R26 a second ECO round on R22's routed database
-=====================================================
+===========================================================
+R26 a second and a third ECO round on R22's routed database
+===========================================================
 
 Run R22's setup miss (-2.371 ns) lay behind one buffer that the ECO stage's
 repair had added and timed from its placement, while its net routed round link
@@ -99,9 +99,29 @@ thread):
    CLOSURE limits func slow setup WNS -1.203 ns TNS -79.732 ns
    CLOSURE limits func slew 0 capacitance 0 fanout 0
 
-These figures time the changed nets from their placement; a third round with
-the step, routed, was started on this database (variant ``r32``,
-``5_6_eco3``).
+These figures time the changed nets from their placement. A third round with
+the step, routed (``ECO_INPUT=5_5_eco2``, ``ECO_OUTPUT=5_6_eco3``,
+``ECO_ROUTED_PARASITICS=5_5_eco2_final``, variant ``r32``, 6 threads at low
+priority beside run R25's sign-off, about 2 h 25 min):
+
+::
+
+   [INFO FLW-0157] Limit misses as extracted: 22 pins on 9 nets; 4 drivers sized up, 5 buffered, 0 left.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   [INFO FLW-0145] ECO cells: 33 added, 15 resized or moved, 0 removed.
+   [INFO FLW-0146] ECO nets: 109 changed, all signal wires to route again from their guides.
+   CLOSURE eco func slow setup WNS -1.253 ns TNS -95.554 ns
+   CLOSURE eco func slow hold WNS 0.043 ns TNS 0.000 ns
+   CLOSURE eco func fast hold WNS 0.007 ns TNS 0.000 ns
+   CLOSURE eco func slew 0 capacitance 0 fanout 0
+
+Detailed routing went from 16,906 violations to 0 after the seventh pass, and
+the antenna rounds found 12, 1 and 0, each rerouted to 0. On the round's own
+extraction every slew and capacitance limit is met at both corners, hold is
+met at both, and setup lost 0.050 ns against the second round (-1.253 against
+-1.203 ns; the head compare). These are the ECO's figures for the functional
+mode; neither ``make finish`` nor sign-off was run on this database, so the
+scan-input buffers and the typical corner were not judged.
 
 The head compare
 ================

@@ -227,12 +227,21 @@ run reaches global and detailed routing.
      - 0 (each full route); 77 allowed in grtA's ECO route
      - 0 (grtA after the ECO's detailed route; grtC after detailed routing)
      - not measured
-   * - R26 second ECO round on R22's routed database
-     - this commit's ECO script, ``ECO_INPUT=5_4_eco``
-     - ECO round routed and extracted (no finish, no sign-off)
-     - -1.203 (ECO's extraction, func slow; the head compare)
-     - -82.2
-     - -0.004 (fast, one endpoint)
-     - 0 (incremental route of 298 changed nets)
-     - 0 after the detailed route and the antenna rounds
+   * - R25 make signoff from a clean checkout of 628a986 (release 1.0)
+     - 628a986
+     - full: GDS, sign-off with ``--record`` (SIGNOFF OPEN: slack, clocks, electrical), own checks (idle power and clock check fail), ``--release`` (FAIL)
+     - -2.042 (sign-off, func slow; one ECO buffer, then -0.707 on the head compare)
+     - -160.8
+     - +0.009 (sign-off, fast; met)
+     - 0 (global routing and the ECO's incremental route)
+     - 0 (sign-off routing and antenna pass)
+     - 2,721,130 (915,519 cells, 1,805,611 macros)
+   * - R26 second and third ECO rounds on R22's routed database
+     - aa08943 (ECO script), on R22's database
+     - ECO rounds routed and extracted (no finish, no sign-off)
+     - -1.203 after the second round, -1.253 after the third (ECO's extraction, func slow; the head compare)
+     - -82.2; -95.6
+     - -0.004 (fast, one endpoint); +0.007 after the third
+     - 0 (incremental routes of 298 and 109 changed nets)
+     - 0 after each detailed route and its antenna rounds
      - not measured

@@ -7,58 +7,82 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R22](doc/layout.png)
+![Layout of run R25](doc/layout.png)
 
-The picture is the final GDS of run R22 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R25 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
-**The design is not signed off, and release 1.0 is not made.** The RTL has one level of clock gating with registered
-enables (commit e6dcaa8, after freeze). The latest complete layout is run R22: run R15's routed database (flow of
-34bf783) after the ECO stage of 7804c95, which repairs the data nets to 1.0 ns of transition against extracted
-parasitics and routes every signal net again. Its full sign-off run (`signoff run --record`) ended SIGNOFF OPEN, with setup, hold,
-electrical limits and clock-pin slew open: setup -2.371 ns, set by one buffer that the ECO added on a net that routes
-around link 3's SRAM row (the head compare follows at -1.265 ns), hold -0.026 ns on one SRAM data input at the fast
-corner, 24 slew and 1 capacitance misses, clock-pin slew 353.48 ps. Routing, antenna, parasitics, DRC, LVS (SRAMs as
-black boxes), the gate-level runs, bench, coverage, mutants, power, IR, equivalence and crossings passed. The misses
-stand in `signoff/pending` with their figures and causes.
+**The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
+below). The RTL has one level of clock gating with registered enables (commit e6dcaa8, after freeze). The latest
+complete layout is run R25, `make signoff` from a clean checkout of 628a986: the flow from RTL to GDS with one round of
+the ECO stage, the full sign-off run with `--record`, and the own checks beside it. Sign-off ended SIGNOFF OPEN, with
+setup, electrical limits and clock-pin slew open: setup -2.042 ns, set by one buffer that the ECO stage added on a
+net that routes around link 3's SRAM row (the same cause as in run R22), 26 slew and 2 capacitance misses, nine
+`scan_in` ports that meet a flop with no buffer, and clock-pin slew of 329.01 ps. Hold is met at every corner and
+mode. Routing, antenna, parasitics, DRC, LVS (SRAMs as black boxes), the gate-level runs, bench, coverage, mutants,
+power, IR, equivalence and crossings passed. Among the own checks, idle power (20.34% against 15%) and the clock check
+(core clock skew 0.824 ns, clock-path slew 0.450 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
 
-The clean `make signoff` of 7804c95 stopped in global routing: the repair after global routing stopped in its own
-incremental route (GRT-0232). The flow now lets the repair's incremental routes keep overflow and follows each with a
-strict full route (run R24, variant grtC: global routing at -1.76 ns against R15's -2.11 ns, then detailed routing
-with no violation and no antenna violation). Leaving the repair to the ECO stage instead (variant grtA) routed, but
-ended at -2.706 ns and -2,032 ns of total negative slack. No run of this commit has finished the ECO stage, and no
-`make signoff` from a clean checkout has been run on it.
+Since 628a986 the ECO stage runs a second round against the first round's extraction and mends the slew and
+capacitance misses that the timer still reads after repair, and the scan inputs get their port buffers (run R26
+on run R22's database, on the ECO's own extraction: setup -2.371 to -1.203 ns after a second round, the head compare
+being the worst path again; after a third round with the new step, -1.253 ns with no slew or capacitance miss and
+hold met). That flow has not yet been through a clean `make signoff`.
+
+## Release 1.0
+
+| | |
+|---|---|
+| Commit | 628a986 (tag `release-1.0`) |
+| Judged by | run R25: `make signoff NUM_CORES=14` in a fresh clone of 628a986 with an empty build folder (03:15 to 08:19, 27 December 2026), and `signoff run --release` on the same build |
+| `make signoff` | `SIGN-OFF FAIL: power-workloads clock-check` (exit 1): every stage ran to its end; the sign-off run ended SIGNOFF OPEN, and of the own checks the idle power ratio and the clock check failed, as listed below; scan shift, four-state reset, gating share, TopMetal2 and the floorplan check passed |
+| Sign-off run (`--record`) | SIGNOFF OPEN: 27 passed (DRC with the kit's main and extra rules, density not checked; LVS with the SRAMs as black boxes); open: slack, clocks, electrical; figures written to `runs/signoff.csv` |
+| `signoff run --release` | SIGNOFF FAIL: 27 passed; failed: slack, clocks, electrical (the open items below, which the release bars do not allow), and record (setup -2.042 ns against the -2.371 ns recorded for run R22: the release run started before the `--record` run of R25 had written its figures) |
+| Views | `make views`, `make views-read` (every check passed) and `make views-table` on R25's final database |
+
+Open items of release 1.0, with run R25's figures:
+
+| Item | Figure | Limit |
+|---|---|---|
+| Setup, func and BIST, slow corner | -2.042 ns, 196 of 14,144 endpoints, TNS -160.8 ns; the worst paths run through `fanout29321` (`sg13g2_buf_1`, 412 fF), an ECO buffer between link 3's captured read word and its head register; with it and `fanout29319` taken out of the timing (`set_disable_timing`, OpenSTA on sign-off's SPEF) the worst is -1.073 ns, and the head compare's worst path is -0.707 ns | >= 0 |
+| Slew, slow corner | 26 pins (worst bank 2's `A_ADDR[4]` 0.782 ns against 0.595 ns; `_66810_/B` 2.669 ns against 2.507 ns behind `fanout29321`); 1 pin at typical | library limits |
+| Capacitance | `fanout29321` 412 fF and `fanout29319` 308.8 fF at the slow corner (limit 300 fF) | library limits |
+| Port buffers | 9 `scan_in` ports meet a scan flop with no buffer between (the chains are stitched after the port buffers are placed) | a buffer at every input |
+| Clock-pin slew, typical corner | 329.01 ps at `u_link2.capture_valid`, 23 of 6,274 pins | <= 150 ps |
+| Core clock skew, slow corner | 0.824 ns (typical 0.567 ns, fast 0.420 ns) | <= 0.6 ns |
+| Clock-path slew, slow corner | 0.450 ns at the input of `clkbuf_leaf_27_core_clk`, 28 of 12,349 pins over | <= 0.24 ns (SDC) |
+| Idle standard-cell power | 20.34% of full load (8.189 of 54.312 mW, typical corner, SPEF) | <= 15% |
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R18 (`signoff` bench) | met |
-| Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R18 | met |
-| Testbench on RTL and both netlists | all runs pass | R22: bench 18 of 18 items, gate-level 20 of 20 | `signoff` bench and gatesim, R22 | met |
-| BIST on the final netlist, through the ring | passes | passes on R22 and R20; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R22; `signoff --only` gatesim, R20 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 27 of 30, 18 of 20 control (caught or hung; 3 and 2 survivors) | `signoff` mutants, R22; commit 2f81cd9 | met |
-| Line and branch coverage | >= 90% | 99.33% lines, 95.94% branches (commit 2f81cd9); 3 of 3 items pass on R22 | `signoff --only coverage`, commit 2f81cd9; `signoff` coverage, R22 | met |
+| Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R25 (`signoff` bench) | met |
+| Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R25 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 18 of 18 items, gate-level 20 of 20 | `signoff` bench and gatesim, R25 | met |
+| BIST on the final netlist, through the ring | passes | passes on R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R25 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 27 of 30, 18 of 20 control (caught or hung; 3 and 2 survivors) | `signoff` mutants, R25; commit 2f81cd9 | met |
+| Line and branch coverage | >= 90% | 99.33% lines, 95.94% branches | `signoff` coverage, R25 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
-| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2), 53% after placement | runs R10 to R12 (15510c9 on) | built |
-| Setup slack, every mode, slow corner | >= 0 | R22: -2.371 ns, 245 of 14,144 endpoints, TNS -190.4 ns, the worst 116 behind one ECO buffer (`fanout28972`, 430 fF on a net routed around link 3's SRAM row), then the merge's head compare at -1.265 ns; R20 -2.036 ns; R18 -2.097 ns; R07 -4.996 ns | `signoff` slack, R22 (ECO of 7804c95) and R18; `signoff --only`, R20 | open |
-| Hold slack, every mode | >= 0 | R22: -0.026 ns at the fast corner on one endpoint (`u_registers.table_wdata_lo[10]` into bank 0's `A_DIN[10]`); met on R20 | `signoff` slack, R22; `signoff --only`, R20 | open |
-| Slew, capacitance, fanout | library limits | R22: 24 slew (worst 2.951 ns at the `SCE` pins of `u_table.bist_dout3`, limit 2.507 ns), 1 capacitance (`fanout28972`, 429.8 fF), 0 fanout misses (func, slow); R20 33/27/0; R18 48/34/0; R07 480/135/25 | `signoff` electrical, R22; `signoff --only`, R20 | open |
-| Core clock skew, slow corner | <= 0.6 ns | R22: 0.916 ns (typical 0.678, fast 0.513 ns); R20 1.433 ns (bank 0's BIST clock unbalanced); R18 0.947 ns | `make clock-check` with sign-off's SPEF, R22, R20, R18 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R22: 353.48 ps at `u_link2.capture_valid`, 33 of 6,274 pins; R20 386.78 ps; R18 339.67 ps | `signoff` clocks, R22; `signoff --only`, R20 | open |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R22: worst 0.426 ns at `u_link2.capture_valid`, 35 of 12,348 pins over (func, slow); R20 0.462 ns; R18 0.409 ns | `make clock-check` with sign-off's SPEF, R22, R20, R18 | open |
-| Flops behind clock gates | >= 90% | 95.31% (5,980 of 6,274), 143 gate cells, none below another | `make gating` on the final netlist of R22 | met |
-| Scan chains | 16, each <= 700 flops, shift through all | 11 core chains of 504 to 514, 4 link chains of 106, 1 ring chain of 216; all shift | `make scan-shift` on the final netlist of R22 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.35% VDD, 0.38% VSS | `signoff` ir, R22 | met |
-| Idle standard-cell power | <= 15% of full load | R22: 20.33% (8.200 of 54.372 mW) with SPEF; R20 20.41%; R07 20.84%; a tree of `sg13g2_buf_4` and `sg13g2_buf_8` (R23) lowered both workloads alike, 17.95% at the tree against 17.94% | `make power-workloads`, R22; R23 at the tree | open |
-| One link at a quarter rate | <= 35% of full load | R22: 33.18% (18.040 of 54.372 mW) with SPEF; R20 33.19%; R07 39.02% | `make power-workloads`, R22 | met |
-| BIST power, each pass | below full load | R22: 24.852 mW (banks), 20.950 mW (links) | `make power-workloads` with SPEF, R22 | met |
-| Routing | no violation | R22: 0 violations, no open net, antenna clean. R20 failed on minimum-area markers (patches dropped, fixed in 1552b6e) | `signoff` routing and antenna, R22 | met on R22 |
-| DRC, LVS | clean | R22: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes; R18 the same | `signoff` drc and lvs, R22 and R18 | met |
-| No TopMetal2 | none | no shape | `make topmetal2`, R22 | met |
-| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset (chains end on a reset flop since 15510c9) | `make xprop-netlist`, R22 | met |
-| Crossings | every crossing listed and proved | every item passes | `signoff` crossings, R22 | met |
+| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R25) | runs R10 to R12 (15510c9 on), R25 | built |
+| Setup slack, every mode, slow corner | >= 0 | R25: -2.042 ns, 196 of 14,144 endpoints, TNS -160.8 ns, the worst behind one ECO buffer (`fanout29321`, 412 fF), the head compare at -0.707 ns; R22 -2.371 ns; R07 -4.996 ns. Second ECO round on R22's database (R26, the ECO's own extraction): -1.203 ns | `signoff` slack, R25 (628a986) and R22; R26 from the ECO's report | open |
+| Hold slack, every mode | >= 0 | R25: +0.009 ns at the fast corner, +0.020 ns slow; R22 -0.026 ns | `signoff` slack, R25 | met on R25 |
+| Slew, capacitance, fanout | library limits | R25: 26 slew, 2 capacitance, 0 fanout misses (func, slow), port buffers missing at 9 `scan_in` ports; R22 24/1/0 and 11 ports; R07 480/135/25 | `signoff` electrical, R25 and R22 | open |
+| Core clock skew, slow corner | <= 0.6 ns | R25: 0.824 ns (typical 0.567, fast 0.420 ns); R22 0.916 ns; R20 1.433 ns | `make clock-check` with sign-off's SPEF, R25 and R22 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R25: 329.01 ps at `u_link2.capture_valid`, 23 of 6,274 pins; R22 353.48 ps, 33 pins | `signoff` clocks, R25 and R22 | open |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R25: worst 0.450 ns at the input of `clkbuf_leaf_27_core_clk`, 28 of 12,349 pins over (func, slow); R22 0.426 ns, 35 pins over | `make clock-check` with sign-off's SPEF, R25 and R22 | open |
+| Flops behind clock gates | >= 90% | 95.31% (5,980 of 6,274), 143 gate cells, none below another | `make gating` on the final netlist of R25 | met |
+| Scan chains | 16, each <= 700 flops, shift through all | 11 core chains of 503 to 514, 4 link chains of 106, 1 ring chain of 216; all shift | `make scan-shift` on the final netlist of R25 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.35% VDD, 0.39% VSS | `signoff` ir, R25 | met |
+| Idle standard-cell power | <= 15% of full load | R25: 20.34% (8.189 of 54.312 mW) with SPEF; R22 20.33%; R07 20.84%; a tree of `sg13g2_buf_4` and `sg13g2_buf_8` (R23) lowered both workloads alike, 17.95% at the tree against 17.94% | `make power-workloads`, R25; R23 at the tree | open |
+| One link at a quarter rate | <= 35% of full load | R25: 33.13% (17.991 of 54.312 mW) with SPEF; R22 33.18%; R07 39.02% | `make power-workloads`, R25 | met |
+| BIST power, each pass | below full load | R25: 24.822 mW (banks), 20.930 mW (links) | `make power-workloads` with SPEF, R25 | met |
+| Routing | no violation | R25: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R25 | met |
+| DRC, LVS | clean | R25: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R25 | met |
+| No TopMetal2 | none | no shape | `make topmetal2`, R25 | met |
+| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R25 | met |
+| Crossings | every crossing listed and proved | every item passes | `signoff` crossings, R25 | met |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -66,43 +90,46 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- Setup. On R22 the worst 116 endpoints run through one buffer that the ECO stage added for a fanout limit
-  (`sg13g2_buf_1`), whose net routes around link 3's SRAM row: 430 fF at 2.71 ns of transition, which the repair,
-  timing new nets from their placement, did not foresee. A second repair round on the routed and extracted result
-  is the next step for the stage. Behind it lies the merge's head compare (-1.265 ns on R22, -1.172 ns on R21): the
-  one-cycle loop (four 48-bit time compares, the choice, the marker check and the pop into every head register) has
-  about 20 logic levels, and the rest of the 8.51 ns goes on wire between the four links' head registers, 950 um
-  apart. Three placements of the loop did not route (R12, R17, R19). The next step there is in the logic: a compare
-  one cycle less deep, or the next heads' order prepared a cycle ahead.
-- Hold: one SRAM data input at the fast corner on R22 (-0.026 ns), inside the ECO's 0.03 ns hold margin as
-  estimated before its reroute.
-- Electrical limits (R22: 24 slew misses, the worst on the scan-enable pins of bank 3's BIST read-back registers,
-  and the buffer above), clock-pin slew (353.48 ps at the typical corner against 150 ps, 33 pins), core clock skew
-  (0.916 ns) and clock-path slew (0.426 ns).
-- Idle power: 20.33% of full load against 15% (R22). A tree of `sg13g2_buf_4` and `sg13g2_buf_8` (run R23) saved
-  6.9 mW at full load and 1.4 mW in idle at the tree and gained 0.115 ns of setup there, but left the ratio where
-  it was; it is not yet in the flow. What stays in idle is mostly the 294 registers outside every gate and the tree
-  that reaches them (about 2.7 of 4.9 mW at the tree), which needs a change in the RTL's clocking.
-- Release 1.0 and the clean `make signoff`. The clean run of 7804c95 stopped in global routing (GRT-0232 in the
-  repair's own incremental route). The global-routing and detailed-routing stages of this commit pass on that run's
-  clock tree (run R24), but the commit has not been taken through the ECO stage and sign-off. A `make signoff`
-  from a clean checkout takes about 4.5 hours and has not been run.
-- The views (`make views`, `make views-read`) were built and read from R22's final database; every check passed
+- Setup. On R25, as on R22, the worst endpoints run through a buffer that the ECO stage added for a fanout limit
+  (`sg13g2_buf_1`), whose net routes around link 3's SRAM row: 412 fF at 2.60 ns of transition, which the repair,
+  timing new nets from their placement, did not foresee. The second ECO round (after 628a986) repairs the first
+  round's routed result against its extraction; on R22's database it took setup from -2.371 to -1.203 ns (run
+  R26). Behind it lies the merge's head compare (-0.707 ns on R25, -1.265 ns on R22): the one-cycle loop (four
+  48-bit time compares, the choice, the marker check and the pop into every head register) has about 20 logic
+  levels, and the rest of the 8.51 ns goes on wire between the four links' head registers, 950 um apart (R26's
+  record splits R22's path: 3.0 ns of compare, 2.0 ns of choice and pop, 1.2 ns to the far link, 2.4 ns of pop
+  select into 64 head bits). Three placements of the loop did not route (R12, R17, R19). The next step there is
+  in the logic: a compare one cycle less deep, or the next heads' order prepared a cycle ahead.
+- Electrical limits (R25: 26 slew and 2 capacitance misses, the worst at an SRAM address input behind a
+  single-drive gate and at the buffer above). repair_design in the ECO stage times the nets that it examines from
+  their placement and so does not see these; the ECO stage after 628a986 reads them from the timer after repair
+  and mends them (R26: all 22 in the estimate, and none left after the third round's reroute on its own
+  extraction). Nine `scan_in` ports meet a scan flop with no buffer: the chains are stitched after the flow's port
+  buffering (also on R22, with 11 ports). Since 96140cf the flow puts a buffer at each of them after stitching
+  (seen on a placed database and in CI's flow to placement, not yet judged by sign-off).
+- Clock-pin slew (329.01 ps at the typical corner against 150 ps, 23 pins), core clock skew and clock-path slew
+  (R25 figures above).
+- Idle power: 20.34% of full load against 15% (R25). In R25's idle workload, the 294 registers outside every gate
+  and the tree that reaches them (with its balancing delay) take about 4.7 of the 6.2 mW of clock power; the tree
+  up to the gates about 2.5 mW. A tree of `sg13g2_buf_4` and `sg13g2_buf_8` (run R23) saved 6.9 mW at full load
+  and 1.4 mW in idle at the tree but left the ratio where it was. Meeting the ratio needs a change in the RTL's
+  clocking of those registers.
+- The views (`make views`, `make views-read`) were built and read from R25's final database; every check passed
   (the integration notes give what was read).
 
 ## Power by workload
 
-Run R22's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+Run R25's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
 named, over its measured window (`make power-workloads`). Every pin took its activity from the simulation. SRAM
 figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 54.372 | 17.811 | 14.066 | 22.496 |
-| Idle | `idle` | 49,303 to 83,340 | 8.200 | 1.942 | 0.004 | 6.254 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 18.040 | 6.078 | 2.318 | 9.644 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.852 | 4.374 | 10.259 | 10.219 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 20.950 | 4.400 | 6.075 | 10.475 |
+| Full load | `workload` | 54,087 to 88,127 | 54.312 | 17.889 | 14.066 | 22.358 |
+| Idle | `idle` | 49,303 to 83,340 | 8.189 | 1.979 | 0.004 | 6.206 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 17.991 | 6.101 | 2.318 | 9.573 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.822 | 4.404 | 10.259 | 10.159 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 20.930 | 4.444 | 6.075 | 10.411 |
 
 ## Layout of the repository
 
