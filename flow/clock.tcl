@@ -3,8 +3,11 @@ set ::clock_tree_built 1
 read_sdc $::env(MALANGA_SDC)
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] clock_pins.tcl]
-reconnect_floating_gate_clocks
-balance_joined_gates sg13g2_buf_4
+# A joined input changes a net after the last estimate, and the timer then stops (EST-0104).
+if {[reconnect_floating_gate_clocks] > 0} {
+  estimate_parasitics -placement
+}
+balance_joined_gates sg13g2_buf_4 1
 
 # DELAY BUFFERS BEHIND THE GATES
 if {[env_var_equals CLOCK_DELAYS_BEHIND_GATES 1]} {

@@ -309,7 +309,7 @@ proc split_slow_clock_leaves {limit} {
 # other instances of the same cell also have, buffers are added one at a time next to the load
 # until its arrival reaches the mean of the others' less half a buffer's delay (at most
 # sixteen). The buffers sit below the gate, so they stop when it closes.
-proc balance_joined_gates {cell} {
+proc balance_joined_gates {cell {estimate 0}} {
   set block [ord::get_db_block]
   if {![info exists ::clock_pins_joined]} {
     return 0
@@ -366,6 +366,9 @@ proc balance_joined_gates {cell} {
       }
       set name clock_balance_[incr ::clock_balance_count]
       insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
       set previous $arrival
       set arrival [get_property $pin arrival_max_rise]
       set step [expr {$arrival - $previous}]

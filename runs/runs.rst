@@ -245,3 +245,12 @@ run reaches global and detailed routing.
      - 0 (incremental routes of 298 and 109 changed nets)
      - 0 after each detailed route and its antenna rounds
      - not measured
+   * - R27 make signoff from a clean checkout of bb0dd0d
+     - bb0dd0d; fix in the next commit
+     - clock tree (stopped: EST-0104 after a floating clock-gate input was joined); the tree stage rerun with the fix on its placement passed that step and was stopped in the repair
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 2,652,818 after the tree builder (55%)
