@@ -141,8 +141,7 @@ head at the merge, credit available, no table bubble, empty output FIFO and
      - Capture register beside the SRAM takes ``B_DOUT``. The slow-corner
        clock-to-output of 6.62 ns leaves no room for logic before it.
    * - V+3
-     - Window check, head-queue write. The queue front is a register of its
-       own at the merge.
+     - Window check, head-queue write into the first free entry at the merge.
    * - V+4
      - Merge choice registered (``ev_valid``, ``ev_pixel``, ``ev_time``,
        ``ev_link``). A marker taken in this cycle is written into the history
@@ -215,15 +214,21 @@ Core side
   compare there is meaningful.
 * ``LINK_EVENTS[i]`` counts every event read out at transport, window drops
   included.
-* The head queue holds five entries. Its front is a register of its own, so
-  the merge compares flops in the cycle after the write at V+3.
+* The head queue holds five entries: a first and a second register at the
+  merge and three behind them. A pop is recorded in one flop at its edge, and
+  the entries move up one edge later. Until then the merge reads the second
+  entry through a 2:1 select on that flop, so the pop, which is settled late
+  in the merge's cycle, drives no data select. Entries load from flops alone,
+  and a capture that the window check drops is written unmarked into the free
+  entry.
 * A window drop returns its head-queue credit one edge after transport, which
   keeps the window compare off the credit path.
 
 Five entries keep one link poppable on consecutive cycles. A pop at merge edge
 M returns the credit, the next read is sampled by port B at M+1, captured at
 M+2, transported at M+3 and can be chosen at M+4. That loop holds four events
-in flight, and the fifth entry covers the cycle in which the credit returns.
+in flight, and the fifth entry holds the popped event until the entries move
+up at M+1.
 
 Window bounds
 -------------
@@ -810,14 +815,14 @@ is given.
      - ``BIST_EN`` or its copy
      - BIST port registers of the pair
    * - ``u_link<i>.u_core_gate``
-     - Buffer not empty, read or capture pending, credit refund, front full,
+     - Buffer not empty, read or capture pending, credit refund, queue not empty,
        BIST capture
-     - Capture valid, credit refund, queue pointers, credits, front valid
-   * - ``u_link<i>.u_front_gate``
-     - Front full or capture valid
-     - Front entry, loaded on a pop or a write into an empty front
+     - Capture valid, credit refund, queue pointers, credits, entry count, pop
+   * - ``u_link<i>.u_head_gate``
+     - A pop recorded or capture valid
+     - First and second entries, loaded as the entries move up or on a write
    * - ``u_link<i>.gen_entry[k].u_entry_gate``
-     - Capture valid, front full and write pointer at *k*
+     - Capture valid, first two entries full and write pointer at *k*
      - Entry *k*, loaded on every edge
    * - ``u_merge.u_unit_gate``
      - Any input or internal activity
@@ -830,7 +835,7 @@ is given.
      - Marker queue entry *k*, loaded on a fill or a take
    * - ``u_merge.u_event_gate``
      - ``can_issue``
-     - Event register, loaded on ``issue``
+     - Event register, loaded on every edge (``ev_valid`` follows ``issue``)
    * - ``u_history.g_entry[j].u_entry_gate``
      - A marker queued in the merge
      - Pulse entry *j* (and the newest id), loaded on a take
@@ -866,7 +871,8 @@ is given.
      - Write, load, port handshake or credit
      - Pointers, output valid, credit
    * - ``u_fifo.u_port_gate``, ``u_fifo.g_entry[k].u_entry_gate``
-     - Load, store at *k*
+     - Load, a write with the write index at *k* (also when the word goes
+       straight to the port register, so ``out_ready`` stays off the gates)
      - Output data, entry *k*
    * - ``u_counters.u_stage_gate``
      - Any event read, loss, pipeline drop, marker loss or pending increment

@@ -19,7 +19,7 @@ set row_pitch [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
 set lifted 0
 foreach flop [$block getInsts] {
   if {![env_var_equals HEAD_QUEUE_LIFT 1]} break
-  if {![regexp {^u_link[0-3]\.(head_data|gen_entry)} [$flop getName]]} continue
+  if {![regexp {^u_link[0-3]\.(first_data|second_data|gen_entry)} [$flop getName]]} continue
   lassign [$flop getLocation] x y
   if {$y >= $band_bottom} continue
   $flop setLocation $x [expr {$band_bottom + $halo + ($lifted % 12) * 2 * $row_pitch}]

@@ -1,7 +1,7 @@
 # MERGE REGION
 # The merge's one-cycle loop runs from the four head registers through the time compares,
-# the choice and the marker check to the pop, which selects every head register's next
-# value. Placed freely (runs R11 and R15), its registers and logic spread over 1.9 mm of the
+# the choice and the marker check to the pop (before the recorded pop, the pop selected every
+# head register's next value). Placed freely (runs R11 and R15), its registers and logic spread over 1.9 mm of the
 # core band and the worst path crossed it five times (about 3 ns of wire at the slow corner).
 # Lifting the registers after global placement (run R12) packed them so tightly that global
 # routing did not converge, and a placement region did not serve: the global placer counted
@@ -18,7 +18,7 @@ if {![env_var_equals MERGE_REGION 1]} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set member_pattern {^(u_merge\.|u_link[0-3]\.(head_data|head_valid|front_valid|front_clk|u_front_gate|back_read|back_write|credits|credit_refund)|u_mbist\.bist_hold)}
+set member_pattern {^(u_merge\.|u_link[0-3]\.(first_data|second_data|popped|stored|head_clk|u_head_gate|back_read|back_write|credits|credit_refund)|u_mbist\.bist_hold)}
 
 set members [dict create]
 foreach inst [$block getInsts] {
@@ -49,7 +49,7 @@ proc merge_region_driver {iterm} {
 # other members, so the pop select still starts in the window.
 set frontier {}
 foreach inst [dict keys $members] {
-  if {![regexp {^u_link[0-3]\.head_data} [$inst getName]]} {
+  if {![regexp {^u_link[0-3]\.(first|second)_data} [$inst getName]]} {
     lappend frontier $inst
   }
 }

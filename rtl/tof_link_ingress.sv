@@ -238,13 +238,13 @@ module tof_link_ingress #(
   logic       read_pending;
   logic       capture_valid;
   logic       credit_refund;
-  logic       front_valid;
+  logic [2:0] stored;                      // head-queue entries, a popped one included
   logic       core_active;
   logic       core_unit_clk;
   logic       read_clk;
 
   assign buffer_empty = (write_gray_core == read_gray);
-  assign core_active  = ~buffer_empty | read_pending | capture_valid | credit_refund | front_valid | bist_capture;
+  assign core_active  = ~buffer_empty | read_pending | capture_valid | credit_refund | (stored != 3'd0) | bist_capture;
 
   tof_clock_gate u_read_gate (
     .clk       (core_clk),
@@ -466,56 +466,59 @@ module tof_link_ingress #(
   assign window_drop     = transport_valid & window_valid & ~inside_window;
 
   // HEAD QUEUE
-  // The front entry is a register of its own, so the merge sees flops and a pop only selects its next
-  // value. The four entries behind it form a ring that a pop never rewrites.
-  // The pop and the window check come too late in the cycle for a gate enable. The front gate opens
-  // whenever the front is full or a capture is due, and the registers load under their own enables.
-  logic        head_busy;
-  logic        front_load;
-  logic [63:0] front_data;
-  logic        front_clk;
-  logic [63:0] back_entry [4];
-  logic [2:0]  back_read;
-  logic [2:0]  back_write;
-  logic        back_filled;
+  // A pop is only recorded at its edge, and the entries move up one edge later, so the merge's
+  // late pop drives one flop and never the data selects. Meanwhile the merge sees the second entry.
+  // Entries load from flops alone, and a capture that the window check drops is stored unmarked.
+  logic        popped;                     // first entry left at the last edge
+  logic [2:0]  kept;                       // entries held once the pop is carried out
+  logic [63:0] first_data;
+  logic [63:0] second_data;
+  logic [63:0] back_entry [3];
+  logic [1:0]  back_read;
+  logic [1:0]  back_write;
+  logic        head_clk;
+  logic        first_load;
+  logic        second_load;
+  logic        back_take;
   logic        back_store;
-  logic [63:0] refill;
-  logic        pop;
 
-  assign pop         = head_pop;
-  assign head_busy   = front_valid | capture_valid;
-  assign head_valid  = front_valid & ~flush;
-  assign head_data   = front_data;
-  assign back_filled = back_read != back_write;
-  assign back_store  = queue_write & front_valid;
-  assign refill      = back_filled ? back_entry[back_read[1:0]] : capture_word;
-  assign front_load  = pop | (queue_write & ~front_valid);
+  assign kept        = stored - 3'(popped);
+  assign head_valid  = (kept != 3'd0) & ~flush;
+  assign head_data   = popped ? second_data : first_data;
+  assign back_take   = popped & (stored > 3'd2);
+  assign back_store  = kept > 3'd1;
+  assign first_load  = (popped & (stored > 3'd1)) | (capture_valid & (kept == 3'd0));
+  assign second_load = back_take | (capture_valid & (kept == 3'd1));
 
-  tof_clock_gate u_front_gate (
+  tof_clock_gate u_head_gate (
     .clk       (core_clk),
-    .enable    (head_busy),
+    .enable    (popped | capture_valid),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
-    .gated_clk (front_clk)
+    .gated_clk (head_clk)
   );
 
-  always_ff @(posedge front_clk or negedge core_rst_n) begin
+  always_ff @(posedge head_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      front_data <= '0;
-    end else if (front_load) begin
-      front_data <= pop ? refill : capture_word;
+      first_data  <= '0;
+      second_data <= '0;
+    end else begin
+      if (first_load) begin
+        first_data <= (kept == 3'd0) ? capture_word : second_data;
+      end
+      if (second_load) begin
+        second_data <= (kept == 3'd1) ? capture_word : back_entry[back_read];
+      end
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : gen_entry
+  for (genvar i = 0; i < 3; i++) begin : gen_entry
     logic        entry_clk;
     logic [63:0] entry_data;
 
-    // The entry at the write pointer is free, so it also takes captures that the window check
-    // drops or that a pop moves to the front. The gate then needs no window check.
     tof_clock_gate u_entry_gate (
       .clk       (core_clk),
-      .enable    (capture_valid & front_valid & (back_write[1:0] == 2'(i))),
+      .enable    (capture_valid & back_store & (back_write == 2'(i))),
       .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -533,23 +536,9 @@ module tof_link_ingress #(
   end
 
   // POINTERS AND CREDITS
-  // Both outcomes of a pop are formed from flops first, so head_pop drives only the final selects.
-  // An entry stored behind a front that pops with nothing behind it goes to the front instead.
-  logic [2:0] back_read_popped;
-  logic [2:0] back_write_held;
-  logic [2:0] back_write_popped;
   logic [2:0] credits_held;
-  logic [2:0] credits_popped;
-  logic       front_valid_held;
-  logic       front_valid_popped;
 
-  assign back_read_popped   = back_read + 3'(back_filled);
-  assign back_write_held    = back_write + 3'(back_store);
-  assign back_write_popped  = back_write + 3'(back_store & back_filled);
-  assign front_valid_held   = front_valid | queue_write;
-  assign front_valid_popped = back_filled | queue_write;
-  assign credits_held       = credits - 3'(buffer_read) + 3'(credit_refund);
-  assign credits_popped     = credits_held + 3'd1;
+  assign credits_held = credits - 3'(buffer_read) + 3'(credit_refund);
 
   // A window drop returns its credit one edge late to keep the subtract out of the credit path
   always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
@@ -562,20 +551,27 @@ module tof_link_ingress #(
 
   always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      front_valid <= 1'b0;
-      back_read   <= '0;
-      back_write  <= '0;
-      credits     <= 3'(QUEUE_DEPTH);
+      popped     <= 1'b0;
+      stored     <= '0;
+      back_read  <= '0;
+      back_write <= '0;
+      credits    <= 3'(QUEUE_DEPTH);
     end else if (flush) begin
-      front_valid <= 1'b0;
-      back_read   <= '0;
-      back_write  <= '0;
-      credits     <= 3'(QUEUE_DEPTH);
+      popped     <= 1'b0;
+      stored     <= '0;
+      back_read  <= '0;
+      back_write <= '0;
+      credits    <= 3'(QUEUE_DEPTH);
     end else begin
-      front_valid <= pop ? front_valid_popped : front_valid_held;
-      back_read   <= pop ? back_read_popped : back_read;
-      back_write  <= pop ? back_write_popped : back_write_held;
-      credits     <= pop ? credits_popped : credits_held;
+      popped  <= head_pop;
+      stored  <= kept + 3'(queue_write);
+      credits <= credits_held + 3'(head_pop);
+      if (back_take) begin
+        back_read <= (back_read == 2'd2) ? 2'd0 : back_read + 2'd1;
+      end
+      if (queue_write & back_store) begin
+        back_write <= (back_write == 2'd2) ? 2'd0 : back_write + 2'd1;
+      end
     end
   end
 
@@ -583,6 +579,8 @@ module tof_link_ingress #(
   always @(posedge core_clk) begin
     assert (!(head_pop && !head_valid))
     else $error("link %0d: head_pop without head_valid", LINK);
+    assert (!(capture_valid && !flush && kept > 3'd4))
+    else $error("link %0d: capture with the head queue full", LINK);
   end
 
 endmodule

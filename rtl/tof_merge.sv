@@ -63,8 +63,8 @@ module tof_merge (
     .gated_clk (port_clk)
   );
 
-  // Issue is settled late in the cycle, so the gate opens on the flops that allow it and the
-  // event register loads on issue itself. The marker queue's gates below work the same way.
+  // Issue is settled late in the cycle, so the event register loads whenever the gate opens and
+  // only ev_valid follows issue. Every reader takes the event under ev_valid.
   tof_clock_gate u_event_gate (
     .clk       (core_clk),
     .enable    (can_issue),
@@ -280,7 +280,7 @@ module tof_merge (
       ev_pixel <= '0;
       ev_time  <= '0;
       ev_link  <= '0;
-    end else if (issue) begin
+    end else begin
       ev_pixel <= next_pixel;
       ev_time  <= next_time;
       ev_link  <= next_link;

@@ -53,12 +53,14 @@ module tof_output_fifo (
 
   // ENTRIES
 
+  // The entry at the write index is free whenever a word arrives, so it takes the word even when
+  // the word goes straight to the port register. That keeps out_ready off the entry gates.
   for (genvar k = 0; k < 16; k++) begin : g_entry
     logic entry_clk;
 
     tof_clock_gate u_entry_gate (
       .clk       (core_clk),
-      .enable    (store && write_index == 4'(k)),
+      .enable    (fifo_write && write_index == 4'(k)),
       .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -85,8 +87,8 @@ module tof_output_fifo (
       read_index  <= '0;
       count       <= '0;
     end else begin
-      write_index <= write_index + 4'(store);
-      read_index  <= read_index + 4'(pop);
+      write_index <= store ? write_index + 4'd1 : write_index;
+      read_index  <= pop ? read_index + 4'd1 : read_index;
       count       <= count + 5'(store) - 5'(pop);
     end
   end
@@ -110,6 +112,12 @@ module tof_output_fifo (
     end else begin
       out_data <= stored ? entry[read_index] : fifo_data;
     end
+  end
+
+  // ASSERTIONS
+  always @(posedge core_clk) begin
+    assert (!(fifo_write && count == 5'd16))
+    else $error("output FIFO written while full");
   end
 
 endmodule
