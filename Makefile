@@ -226,6 +226,7 @@ ci-early: ci-flow
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/power.mk
+include scripts/formal.mk
 include model/murphi/model.mk
 include flow/eco.mk
 

@@ -1,0 +1,147 @@
+==================================
+Malanga-TOF head queue equivalence
+==================================
+
+The head queue at the end of each link ingress was rebuilt for timing. Release
+1.0 (commit bb0dd0d) kept a front register and a ring of four entries, and the
+merge's late ``head_pop`` selected the front's next value. The new queue has a
+first and a second register and a ring of three. A pop is recorded in one flop
+(``popped``), the entries move up one edge later, and until then ``head_data``
+is the second entry. Capacity and credits stay at five.
+
+We check with SymbiYosys that the new ``tof_link_ingress`` behaves at its ports
+exactly as the release module, from reset, with one exception: ``head_data``
+may differ while ``head_valid`` is low. ``make formal-head-queue`` runs the
+check. The wrapper, the cell models and the task file are in ``tests/formal``.
+The release module is taken from git at run time and renamed
+``tof_link_ingress_release``, so it is never kept as a second source.
+
+Model
+=====
+
+Both copies sit in one wrapper and see the same inputs on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Model
+   * - ``link_clk``, ``core_clk``
+     - One clock. A solver step is one cycle of it. The change is on the core
+       side only, and the link side is the same logic in both copies.
+   * - ``sg13g2_slgcp_1``
+     - A clock enable. The latch is left out, and the registers behind the gate
+       load in the cycles in which ``GATE`` or ``SCE`` is high. A yosys techmap
+       (``clock_enable.v``) turns every register into one that loads only when
+       its clock input is high in that step.
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - A black box. Its outputs take any value in every cycle, and ``B_DOUT`` of
+       each buffer half is the same in both copies.
+   * - Asynchronous resets
+     - Converted to synchronous ones (``async2sync``). A register shows its reset
+       value while its reset is held and takes it at the next enabled edge.
+       Every gate in the ingress is open while the reset of the registers
+       behind it is held, so none keeps an old value.
+
+Assumptions:
+
+- ``core_rst_n`` is low in the first cycle and free afterwards. ``link_rst_n``,
+  ``bist_hold`` and every other input are free in every cycle.
+- ``test_mode`` is low. In scan mode every gate is open, and each ring entry
+  loads the capture register on every edge in both designs, so the queues
+  differ by construction.
+- ``head_pop`` is high only while ``head_valid`` is, as the merge guarantees
+  and the release module asserts.
+- ``bist_a_men`` implies ``bist_a_wen``, and ``bist_b_men`` implies
+  ``bist_b_ren``, as the SRAM wrapper asserts at the macro pins.
+
+Checks
+======
+
+In every cycle:
+
+- ``head_valid``, ``event_read``, ``window_drop``, ``lost_delta``,
+  ``link_overflow``, ``bist_dout_low`` and ``bist_dout_high`` are equal
+- ``head_data`` is equal whenever ``head_valid`` is high
+- the assertions of both designs hold, among them the new one against a
+  capture into a full queue
+
+The proof task adds invariants that tie the two states together, so that
+k-induction can close:
+
+- every register outside the head queue is equal in both copies
+- the release ring holds at most four entries and is empty while the front is
+  empty
+- the new queue stores at most five entries, a recorded pop implies a stored
+  entry, and both ring pointers stay below three and differ by the ring count
+  modulo three
+- both queues hold the same number of entries, and entry *i* of one equals
+  entry *i* of the other for every *i* below that number
+- credits, entries, the pending read, the valid capture and the pending refund
+  add up to five
+
+The cover task reaches a full queue, back-to-back pops with a ring refill, a
+window drop stored unmarked behind two entries, a ring wrap, and a flush of a
+non-empty queue.
+
+Results
+=======
+
+Run on this machine with Yices, one task at a time, by ``make
+formal-head-queue`` (4 min 39 s in all). Cycle 0 is the reset cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 36 20
+
+   * - Task
+     - Depth
+     - Result
+     - Time
+   * - ``cover``
+     - 24 cycles
+     - every cover reached, the full queue last at cycle 15
+     - 7 s
+   * - ``prove``
+     - k-induction over 6 cycles
+     - proven, basecase and induction pass
+     - 100 s (74 s in an earlier run)
+   * - ``bmc``
+     - cycles 0 to 18 from reset
+     - pass
+     - 162 s
+   * - Sixth credit
+     - BMC, cycles 0 to 18
+     - fails at cycle 15, as it must
+     - 8 s
+
+The BMC grows about threefold with each cycle past cycle 16. Cycle 18 alone took
+108 s, and a longer run passed cycles 0 to 19 in 593 s before it was stopped
+in cycle 20. The BMC therefore does not reach 25 cycles in a usable time, and
+the unbounded result rests on the induction. The bound in the target is kept
+to what fits in a few minutes.
+
+Two faulty variants of the new module were run. The first is the one in the
+target, and the second was run by hand.
+
+- ``QUEUE_DEPTH = 6``. The new copy takes a sixth buffer
+  read while the release copy has no credit left, its capture register loads a
+  new SRAM word, and ``bist_dout_low`` differs at cycle 15.
+- ``head_data`` with the select of ``popped`` inverted. The first event after
+  reset shows the empty second entry, and ``head_data`` differs at cycle 11.
+
+With ``test_mode`` left free, the BMC fails at cycle 11 after a pop in scan
+mode, because the release ring entries have reloaded, as noted under the
+assumptions.
+
+Not covered
+===========
+
+- separate link and core clocks, and the latch timing of the gating cells
+- scan mode
+- the SRAM contents, since read data are free
+- the merge's event register, which now loads whenever its gate opens. Every
+  reader takes ``ev_pixel``, ``ev_time`` and ``ev_link`` under ``ev_valid``
+  (the pulse history's lookup register, the calibration bank address, and the
+  compute stage's lookup register). This was checked by reading the RTL.

@@ -1,0 +1,215 @@
+// Head queue of the link ingress against the release copy, from reset, on one clock.
+module head_queue_equiv (
+  input  logic        clk,
+  input  logic        link_rst_n,
+  input  logic        link_valid,
+  input  logic [63:0] link_data,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        bist_hold,
+  input  logic        window_valid,
+  input  logic [47:0] window_base,
+  input  logic [47:0] window_mask,
+  input  logic        head_pop,
+  input  logic        bist_en,
+  input  logic        bist_busy,
+  input  logic        bist_a_men,
+  input  logic        bist_a_wen,
+  input  logic [8:0]  bist_a_addr,
+  input  logic        bist_a_value,
+  input  logic        bist_b_men,
+  input  logic        bist_b_ren,
+  input  logic [8:0]  bist_b_addr,
+  input  logic        bist_capture
+);
+
+  typedef struct packed {
+    logic        link_overflow;
+    logic        head_valid;
+    logic [63:0] head_data;
+    logic        event_read;
+    logic        window_drop;
+    logic [3:0]  lost_delta;
+    logic [31:0] bist_dout_low;
+    logic [31:0] bist_dout_high;
+  } ingress_outputs;
+
+  // CLOCK
+  // The link and core clocks are one clock, and a solver step is one cycle of it
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  // DESIGNS
+  ingress_outputs release_out;
+  ingress_outputs revised_out;
+
+  tof_link_ingress_release u_release (
+    .*,
+    .link_clk       (clk),
+    .core_clk       (clk),
+    .link_overflow  (release_out.link_overflow),
+    .head_valid     (release_out.head_valid),
+    .head_data      (release_out.head_data),
+    .event_read     (release_out.event_read),
+    .window_drop    (release_out.window_drop),
+    .lost_delta     (release_out.lost_delta),
+    .bist_dout_low  (release_out.bist_dout_low),
+    .bist_dout_high (release_out.bist_dout_high)
+  );
+
+  tof_link_ingress u_revised (
+    .*,
+    .link_clk       (clk),
+    .core_clk       (clk),
+    .link_overflow  (revised_out.link_overflow),
+    .head_valid     (revised_out.head_valid),
+    .head_data      (revised_out.head_data),
+    .event_read     (revised_out.event_read),
+    .window_drop    (revised_out.window_drop),
+    .lost_delta     (revised_out.lost_delta),
+    .bist_dout_low  (revised_out.bist_dout_low),
+    .bist_dout_high (revised_out.bist_dout_high)
+  );
+
+  // ENVIRONMENT
+  // Scan mode is excluded because the open gates reload every ring entry on each edge there.
+  always_comb begin
+    assume (clk);
+    if (!started) begin
+      assume (!core_rst_n);
+    end
+    assume (!test_mode);
+    assume (!head_pop || release_out.head_valid);
+    assume (!bist_a_men || bist_a_wen);
+    assume (!bist_b_men || bist_b_ren);
+    assume (u_release.read_low == u_revised.read_low);
+    assume (u_release.read_high == u_revised.read_high);
+  end
+
+  // PORTS
+  // The assertions inside both designs are checked as well, the new one against a capture into a
+  // full queue among them
+  always_comb begin
+    assert (revised_out.head_valid == release_out.head_valid);
+    assert (!release_out.head_valid || revised_out.head_data == release_out.head_data);
+    assert (revised_out.event_read == release_out.event_read);
+    assert (revised_out.window_drop == release_out.window_drop);
+    assert (revised_out.lost_delta == release_out.lost_delta);
+    assert (revised_out.link_overflow == release_out.link_overflow);
+    assert (revised_out.bist_dout_low == release_out.bist_dout_low);
+    assert (revised_out.bist_dout_high == release_out.bist_dout_high);
+  end
+
+  // COVERAGE
+  always_comb begin
+    cover (u_revised.kept == 3'd5);
+    cover (head_pop && u_revised.popped && u_revised.stored > 3'd2);
+    cover (revised_out.window_drop && u_revised.kept > 3'd1);
+    cover (u_revised.back_take && u_revised.back_read == 2'd2);
+    cover (bist_hold && revised_out.head_valid == 1'b0 && u_revised.stored != 3'd0);
+  end
+
+`ifdef INDUCTION
+  // INDUCTION INVARIANTS
+  // These hold in every reachable state and let k-induction close. The registers outside the
+  // head queue are the same in both copies.
+`define SAME(signal) assert (u_revised.signal == u_release.signal);
+
+  always_comb begin
+    `SAME(u_hold_reset_sync.stage)
+    `SAME(u_pointer_reset_sync.stage)
+    `SAME(u_core_reset_sync.stage)
+    `SAME(input_valid)
+    `SAME(input_data)
+    `SAME(write_gray)
+    `SAME(drop_gray)
+    `SAME(link_overflow)
+    `SAME(u_read_pointer_sync.stage[0])
+    `SAME(u_read_pointer_sync.stage[1])
+    `SAME(u_write_pointer_sync.stage[0])
+    `SAME(u_write_pointer_sync.stage[1])
+    `SAME(u_drop_count_sync.stage[0])
+    `SAME(u_drop_count_sync.stage[1])
+    `SAME(u_link_reset_sync.stage[0])
+    `SAME(u_link_reset_sync.stage[1])
+    `SAME(drop_gray_previous)
+    `SAME(read_binary)
+    `SAME(read_gray)
+    `SAME(sram_bist_en)
+    `SAME(sram_a_men)
+    `SAME(sram_a_wen)
+    `SAME(sram_a_addr)
+    `SAME(sram_a_value)
+    `SAME(sram_b_men)
+    `SAME(sram_b_ren)
+    `SAME(sram_b_addr)
+    `SAME(read_pending)
+    `SAME(capture_valid)
+    `SAME(capture_low)
+    `SAME(capture_high)
+    `SAME(credit_refund)
+    `SAME(credits)
+  end
+
+`undef SAME
+
+  // Release queue: the front register, then the ring from its read pointer
+  logic [2:0]  release_back_count;
+  logic [2:0]  release_count;
+  logic [63:0] release_entry [5];
+
+  assign release_back_count = u_release.back_write - u_release.back_read;
+  assign release_count      = 3'(u_release.front_valid) + release_back_count;
+
+  always_comb begin
+    logic [2:0] slot;
+    release_entry[0] = u_release.front_data;
+    for (int i = 1; i < 5; i++) begin
+      slot = u_release.back_read + 3'(i - 1);
+      release_entry[i] = u_release.back_entry[slot[1:0]];
+    end
+  end
+
+  // Revised queue: the first and second registers, then the ring. A popped first entry is skipped.
+  logic [2:0]  revised_ring_count;
+  logic [63:0] revised_entry [5];
+
+  assign revised_ring_count = (u_revised.stored > 3'd2) ? u_revised.stored - 3'd2 : 3'd0;
+
+  always_comb begin
+    logic [2:0] place;
+    logic [1:0] slot;
+    for (int i = 0; i < 5; i++) begin
+      place = 3'(i) + 3'(u_revised.popped);
+      slot  = 2'((3'(u_revised.back_read) + place - 3'd2) % 3'd3);
+      case (place)
+        3'd0:    revised_entry[i] = u_revised.first_data;
+        3'd1:    revised_entry[i] = u_revised.second_data;
+        default: revised_entry[i] = u_revised.back_entry[slot];
+      endcase
+    end
+  end
+
+  always_comb begin
+    assert (!u_revised.sram_a_men || u_revised.sram_a_wen);
+    assert (!u_revised.sram_b_men || u_revised.sram_b_ren);
+    assert (release_back_count <= 3'd4);
+    assert (u_release.front_valid || release_back_count == 3'd0);
+    assert (u_revised.stored <= 3'd5);
+    assert (!u_revised.popped || u_revised.stored != 3'd0);
+    assert (u_revised.back_read <= 2'd2);
+    assert (u_revised.back_write <= 2'd2);
+    assert ((3'(u_revised.back_read) + revised_ring_count) % 3'd3 == 3'(u_revised.back_write));
+    assert (u_revised.kept == release_count);
+    assert (4'(u_revised.credits) + 4'(u_revised.kept) + 4'(u_revised.read_pending) + 4'(u_revised.capture_valid)
+            + 4'(u_revised.credit_refund) == 4'(5));
+    for (int i = 0; i < 5; i++) begin
+      assert (3'(i) >= release_count || revised_entry[i] == release_entry[i]);
+    end
+  end
+`endif
+
+endmodule
