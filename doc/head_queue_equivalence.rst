@@ -3,7 +3,7 @@ Malanga-TOF head queue equivalence
 ==================================
 
 The head queue at the end of each link ingress was rebuilt for timing. Release
-1.0 (commit bb0dd0d) kept a front register and a ring of four entries, and the
+1.0 (commit 628a986) kept a front register and a ring of four entries, and the
 merge's late ``head_pop`` selected the front's next value. The new queue has a
 first and a second register and a ring of three. A pop is recorded in one flop
 (``popped``), the entries move up one edge later, and until then ``head_data``

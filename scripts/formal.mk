@@ -5,7 +5,7 @@
 # rtl/ beside the design. A variant with a sixth credit must fail the BMC, so the check keeps its reach.
 # Tasks run one at a time, and any result other than a pass fails the target, an undecided proof included.
 FORMAL = build/formal
-FORMAL_RELEASE = bb0dd0d
+FORMAL_RELEASE = 628a986
 FORMAL_SBY = sby -f
 
 formal-head-queue:
