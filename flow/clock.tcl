@@ -47,6 +47,14 @@ foreach net [$block getNets] {
 }
 utl::info FLW 144 "Clock fanout: $fanout_buffers buffers."
 
+# CLOCK LOADS ACROSS THE SRAM ROWS
+# A load moves only to a net whose driver's arrival is within 0.1 ns of its own driver's, so
+# that the alignment below still holds.
+if {$::env(CLOCK_CROSSING_LIMIT) ne "none"} {
+  source [file join [file dirname [info script]] clock_crossings.tcl]
+  move_clock_crossings $::env(CLOCK_CROSSING_LIMIT) 0.1
+}
+
 # LONG CLOCK WIRES AND EARLY PINS
 # The tree builder left clock wires of up to 1.1 mm (0.57 ns of slew at a bank gate). They
 # get buffers before the early pins are aligned, and once more after it.
@@ -54,8 +62,17 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 600
 if {$::env(CLOCK_EARLY_WINDOW) ne "none"} {
   source [file join [file dirname [info script]] clock_macros.tcl]
-  repair_clock_nets -max_wire_length 600
 }
+
+# CLOCK NETS ACROSS THE SRAM ROWS
+# These buffers go in after the alignment. The placement estimate sees their delay but not
+# the detour that they replace, and ahead of the alignment they made their registers the
+# latest, so that 730 early buffers were added to the others.
+if {$::env(CLOCK_CROSSING_LIMIT) ne "none"} {
+  buffer_clock_crossings $::env(CLOCK_CROSSING_LIMIT) sg13g2_buf_16
+}
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
 detailed_placement
 
 estimate_parasitics -placement

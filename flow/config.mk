@@ -83,6 +83,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export CLOCK_EARLY_WINDOW ?= 0.42
 export CLOCK_DELAYS_BEHIND_GATES ?= 1
 export CLOCK_DELAY_CELL ?= sg13g2_buf_2
+# A clock load whose route round the SRAMs would run longer than this (um) moves to a net on its
+# own side of the row, or behind a buffer in the gap that the route takes (none skips both).
+# CLOCK_WIRE_LENGTH bounds the clock wires once more after the alignment (um).
+export CLOCK_CROSSING_LIMIT ?= 500
+export CLOCK_WIRE_LENGTH ?= 600
 
 # ROUTING
 # Layer adjustments and the diodes at the SRAM edges go in just before global routing. Repair
