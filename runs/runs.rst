@@ -245,7 +245,7 @@ run reaches global and detailed routing.
      - 0 (incremental routes of 298 and 109 changed nets)
      - 0 after each detailed route and its antenna rounds
      - not measured
-   * - R27 clock nets across the link SRAM row (trial trees on R25's placement)
+   * - R29 clock nets across the link SRAM row (trial trees on R25's placement)
      - 26f55c2
      - global routing (variants r27b and r27d of the trial)
      - -1.64 (r27d, flow's report at global routing)

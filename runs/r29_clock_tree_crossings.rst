@@ -1,5 +1,5 @@
 ==================================================
-R27 Clock nets across the link SRAM row (trial)
+R29 Clock nets across the link SRAM row (trial)
 ==================================================
 
 Run R25 left two clock checks open. Sign-off's clock-pin slew at the typical
@@ -121,7 +121,7 @@ in ``CLOCK_WIRE_LENGTH`` (600 um as before).
 Variants
 ========
 
-Each variant is R25's placement (``3_place.odb`` and the files before it, copied
+The variants carry the flow variant names r27a to r27d. Each variant is R25's placement (``3_place.odb`` and the files before it, copied
 with their times in stage order) through ``make cts``, 2 threads at low
 priority. At the tree, ``make clock-check CLOCK_STAGE=4_cts`` reads the
 placement estimate. Because the estimate does not see the detours, each tree
