@@ -68,6 +68,7 @@ report_worst_slack -min -digits 3
 # setup iterations from there to -0.38 ns, where 400 had stopped at -1.29 ns.
 repair_design_helper
 repair_timing_helper -setup -max_iterations 3000
+source [file join [file dirname [info script]] buffer_chains.tcl]
 repair_timing_helper -hold
 detailed_placement
 check_placement
