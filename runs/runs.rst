@@ -245,3 +245,12 @@ run reaches global and detailed routing.
      - 0 (incremental routes of 298 and 109 changed nets)
      - 0 after each detailed route and its antenna rounds
      - not measured
+   * - R28 chains of repair buffers cut after each repair, on R25's placement
+     - 2d5c255
+     - global routing with its repair (stopped in the new hook, EST-0104, no database)
+     - -0.657 after the tree (flow log); -1.58 at global routing (flow report, before the hook)
+     - -5.41 after the tree (func); -58.6 at global routing
+     - +0.050 after the tree; -0.02 at global routing (a removal check)
+     - 0
+     - not run
+     - 2,704,347 at global routing (56%)
