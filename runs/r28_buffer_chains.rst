@@ -164,7 +164,10 @@ last estimate and the hook left such nets. In the sessions on R25's
 copy of R25's ``5_1_grt`` that repeats ORFS's steps after its repair (an
 incremental route, ``repair_antennas``, which added 249 jumpers and 86
 diodes there, the estimate and the report) stopped the same way, with or
-without a new estimate ahead of the hook's incremental route. The hook at
+without a new estimate ahead of the hook's incremental route, and with one
+just after its start. With a placement estimate ahead of it the removal ran
+(59 buffers from nine chains), and the incremental route then stopped with
+GRT-0267 (disconnected segments on ``net27778``). The hook at
 global routing is therefore taken out again, and the chains that ORFS's
 repair builds there stay until their removal runs there without EST-0104.
 
