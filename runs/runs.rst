@@ -245,7 +245,7 @@ run reaches global and detailed routing.
      - 0 (incremental routes of 298 and 109 changed nets)
      - 0 after each detailed route and its antenna rounds
      - not measured
-   * - R28 chains of repair buffers cut after each repair, on R25's placement
+   * - R30 chains of repair buffers cut after each repair, on R25's placement
      - 2d5c255
      - global routing with its repair (stopped in the new hook, EST-0104, no database)
      - -0.657 after the tree (flow log); -1.58 at global routing (flow report, before the hook)

@@ -1,5 +1,5 @@
 ======================================================
-R28 Chains of repair buffers removed after each repair
+R30 Chains of repair buffers removed after each repair
 ======================================================
 
 On run R25's final database, timed with sign-off's slow-corner parasitics
@@ -176,7 +176,7 @@ repair builds there stay until their removal runs there without EST-0104.
 
    * - Figure
      - R25
-     - R28
+     - R30
    * - Setup after the tree and its repair (flow SDC, log)
      - -0.739 ns
      - -0.657 ns
