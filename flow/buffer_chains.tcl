@@ -86,7 +86,7 @@ proc remove_buffer_chains {} {
     check_placement
   }
   set removed [expr {$cells - [llength [$block getInsts]]}]
-  utl::info FLW 159 "Buffer chains: [llength $chains] found, $removed buffers removed from $cut."
+  utl::info FLW 162 "Buffer chains: [llength $chains] found, $removed buffers removed from $cut."
 }
 
 remove_buffer_chains

@@ -53,7 +53,7 @@ cells, hold buffers (``hold*``, delay cells), dont-touch cells and buffers
 on a clock or port net never join a chain. It removes the buffers between
 the first and the last of each chain with ``remove_buffers`` and an explicit
 list (never an empty one, which would strip every buffer in the design),
-legalises and reports ``FLW-0159``. It is sourced right after the repair in
+legalises and reports ``FLW-0162`` (``FLW-0159`` in the runs below, a number that the clock-crossing step also uses). It is sourced right after the repair in
 ``flow/repair.tcl`` and after the setup repair in ``flow/clock.tcl`` (ahead
 of the hold repair there), and each hook times the result afterwards with
 its own parasitics. The hook after ORFS's repair at global routing, inside an
