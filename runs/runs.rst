@@ -272,3 +272,12 @@ run reaches global and detailed routing.
      - 0
      - not run
      - 2,704,347 at global routing (56%)
+   * - R28 head queue with a recorded pop (RTL of 3d158cd without the FIFO change, flow of bb0dd0d)
+     - a1e5ce1 on bb0dd0d (branch build)
+     - two ECO rounds routed and extracted (finish stopped by hand, no sign-off)
+     - -0.791 after the second ECO round (its extraction); -1.253 after the first; -0.49 after the tree
+     - -104.8; -122.5; -4.21
+     - -0.010 (fast, one endpoint, second round)
+     - 0 (global routing)
+     - 0 after each detailed route
+     - 2,721,190 at global routing
