@@ -273,7 +273,7 @@ run reaches global and detailed routing.
      - not run
      - 2,704,347 at global routing (56%)
    * - R28 head queue with a recorded pop (RTL of 3d158cd without the FIFO change, flow of bb0dd0d)
-     - a1e5ce1 on bb0dd0d (branch build)
+     - bb0dd0d with the head-queue and event-register part of 3d158cd
      - two ECO rounds routed and extracted (finish stopped by hand, no sign-off)
      - -0.791 after the second ECO round (its extraction); -1.253 after the first; -0.49 after the tree
      - -104.8; -122.5; -4.21

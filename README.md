@@ -24,11 +24,32 @@ mode. Routing, antenna, parasitics, DRC, LVS (SRAMs as black boxes), the gate-le
 power, IR, equivalence and crossings passed. Among the own checks, idle power (20.34% against 15%) and the clock check
 (core clock skew 0.824 ns, clock-path slew 0.450 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
 
-Since 628a986 the ECO stage runs a second round against the first round's extraction and mends the slew and
-capacitance misses that the timer still reads after repair, and the scan inputs get their port buffers (run R26
-on run R22's database, on the ECO's own extraction: setup -2.371 to -1.203 ns after a second round, the head compare
-being the worst path again; after a third round with the new step, -1.253 ns with no slew or capacitance miss and
-hold met). That flow has not yet been through a clean `make signoff`.
+## Since release 1.0
+
+The design after release 1.0 has not been through a clean `make signoff`, so no sign-off figure below belongs to it.
+
+- A clean `make signoff` of bb0dd0d (run R27) stopped in the clock-tree stage (EST-0104) after the tree step
+  joined a clock-gate input that the tree builder had left open. The step now estimates the parasitics again after
+  such a join (419ea47); the tree stage then passed that step on R27's placement.
+- The merge's one-cycle loop is rebuilt in the RTL (3d158cd). The head queue records the merge's pop in one flop
+  and moves its entries up one edge later, so the pop no longer selects the next value of 64 head bits. The event
+  register loads whenever its gate opens, and the output FIFO's entry gates no longer wait for `out_ready`. The
+  testbench (18 of 18), coverage and mutants (27 of 30, 18 of 20) pass, and the new link ingress is proven equal
+  at its ports to release 1.0's by k-induction (`make formal-head-queue`).
+- The head-queue change alone, through the flow of bb0dd0d to the ECO stage (run R28): setup after the tree
+  -0.49 ns (R25 -1.50 ns), and the head loop no longer among the worst paths; after the first ECO round, on its
+  own extraction, -1.253 ns (R25 -2.042 ns), led by `out_ready` into the FIFO's entry gates (which the FIFO change
+  removes), slew-bound paths behind weak drivers, and the marker take into the pulse history (-0.40 ns).
+  After the second round, -0.791 ns, TNS -104.8 ns, with hold at -0.010 ns at the fast corner on one endpoint.
+- With the FIFO change as well (run R31, the RTL of 3d158cd with the tree fix): setup at global routing -0.236 ns,
+  TNS -43.2 ns (R25 -1.76 ns, -67.8 ns; R28 -2.03 ns). R31_MORE
+- Two flow steps were added after trials on R25's placement, neither yet through detailed routing. Clock loads
+  whose route must go round the link SRAM row move to a net on their own side or get a buffer in the row's gap
+  (run R29: at global routing no clock-pin miss is left on such nets, 21 remain on nets in the band by bank 2,
+  and the estimated skew is not better). Chains of repair buffers are cut back to their ends after the repairs at
+  placement and after the tree (run R30: TNS after the tree -81.8 to -5.4 ns, global routing -1.76 to -1.58 ns).
+  INTEG_RESULT
+- The views, the power table and the integration notes below still describe release 1.0 (run R25).
 
 ## Release 1.0
 
@@ -98,8 +119,9 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   48-bit time compares, the choice, the marker check and the pop into every head register) has about 20 logic
   levels, and the rest of the 8.51 ns goes on wire between the four links' head registers, 950 um apart (R26's
   record splits R22's path: 3.0 ns of compare, 2.0 ns of choice and pop, 1.2 ns to the far link, 2.4 ns of pop
-  select into 64 head bits). Three placements of the loop did not route (R12, R17, R19). The next step there is
-  in the logic: a compare one cycle less deep, or the next heads' order prepared a cycle ahead.
+  select into 64 head bits). Three placements of the loop did not route (R12, R17, R19). Since release 1.0 the
+  pop is recorded in a flop and selects no head bits (run R28, above); the paths that lead after that change are
+  listed under Since release 1.0.
 - Electrical limits (R25: 26 slew and 2 capacitance misses, the worst at an SRAM address input behind a
   single-drive gate and at the buffer above). repair_design in the ECO stage times the nets that it examines from
   their placement and so does not see these; the ECO stage after 628a986 reads them from the timer after repair
