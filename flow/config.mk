@@ -85,8 +85,10 @@ export CLOCK_DELAYS_BEHIND_GATES ?= 1
 export CLOCK_DELAY_CELL ?= sg13g2_buf_2
 # A clock load whose route round the SRAMs would run longer than this (um) moves to a net on its
 # own side of the row, or behind a buffer in the gap that the route takes (none skips both).
+# Off by default: with the head queue of 3d158cd it took setup at global routing from -0.24 to
+# -0.50 ns (run R31 against its copy with the step, together with the buffer-chain step).
 # CLOCK_WIRE_LENGTH bounds the clock wires once more after the alignment (um).
-export CLOCK_CROSSING_LIMIT ?= 500
+export CLOCK_CROSSING_LIMIT ?= none
 export CLOCK_WIRE_LENGTH ?= 600
 
 # ROUTING

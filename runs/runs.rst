@@ -281,3 +281,12 @@ run reaches global and detailed routing.
      - 0 (global routing)
      - 0 after each detailed route
      - 2,721,190 at global routing
+   * - R31 head queue and output FIFO (RTL of 3d158cd, flow of 419ea47); the same placement with the flow of 82e01c3 to global routing
+     - 3d158cd and 419ea47; 82e01c3
+     - one ECO round repaired and being rerouted (no extracted result yet); the copy to global routing
+     - -0.423 as routed (ECO's extraction); -0.236 at global routing; the copy -0.500 at global routing
+     - -34.0; -43.2; the copy -202.6
+     - +0.006 (fast, as routed)
+     - 0 (both global routes)
+     - 0 after the detailed route
+     - 2,712,530 at global routing

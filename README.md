@@ -42,13 +42,18 @@ The design after release 1.0 has not been through a clean `make signoff`, so no 
   removes), slew-bound paths behind weak drivers, and the marker take into the pulse history (-0.40 ns).
   After the second round, -0.791 ns, TNS -104.8 ns, with hold at -0.010 ns at the fast corner on one endpoint.
 - With the FIFO change as well (run R31, the RTL of 3d158cd with the tree fix): setup at global routing -0.236 ns,
-  TNS -43.2 ns (R25 -1.76 ns, -67.8 ns; R28 -2.03 ns). R31_MORE
+  TNS -43.2 ns (R25 -1.76 ns, -67.8 ns; R28 -2.03 ns).
+  As routed, on the ECO's extraction: -0.423 ns, TNS -34.0 ns, hold met at both corners (+0.033 ns slow, +0.006
+  ns fast), 13 slew and 25 capacitance misses; the ECO round's repair estimated -0.496 ns with one slew miss left,
+  and its reroute had not ended at the time of writing.
 - Two flow steps were added after trials on R25's placement, neither yet through detailed routing. Clock loads
   whose route must go round the link SRAM row move to a net on their own side or get a buffer in the row's gap
   (run R29: at global routing no clock-pin miss is left on such nets, 21 remain on nets in the band by bank 2,
   and the estimated skew is not better). Chains of repair buffers are cut back to their ends after the repairs at
   placement and after the tree (run R30: TNS after the tree -81.8 to -5.4 ns, global routing -1.76 to -1.58 ns).
-  INTEG_RESULT
+  On R31's placement the two steps together took setup at global routing from -0.236 to -0.500 ns (TNS -43.2 to
+  -202.6 ns), so the crossing step, which also adds to the tree's hold repair, is off by default
+  (`CLOCK_CROSSING_LIMIT=none`); the chain step stays.
 - The views, the power table and the integration notes below still describe release 1.0 (run R25).
 
 ## Release 1.0
