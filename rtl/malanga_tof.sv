@@ -95,6 +95,7 @@ module malanga_tof #(
   logic              window_valid;
   logic [47:0]       window_base;
   logic [47:0]       window_mask;
+  logic [47:0]       window_end;
 
   logic [63:0]       cal_entry;
   logic              fifo_write;
@@ -184,6 +185,7 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .window_end     (window_end),
     .head_valid     (head_valid[0]),
     .head_data      (head_data[0]),
     .head_pop       (head_pop[0]),
@@ -219,6 +221,7 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .window_end     (window_end),
     .head_valid     (head_valid[1]),
     .head_data      (head_data[1]),
     .head_pop       (head_pop[1]),
@@ -254,6 +257,7 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .window_end     (window_end),
     .head_valid     (head_valid[2]),
     .head_data      (head_data[2]),
     .head_pop       (head_pop[2]),
@@ -289,6 +293,7 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .window_end     (window_end),
     .head_valid     (head_valid[3]),
     .head_data      (head_data[3]),
     .head_pop       (head_pop[3]),
@@ -361,7 +366,8 @@ module malanga_tof #(
     .window_log2   (window_log2),
     .window_valid  (window_valid),
     .window_base   (window_base),
-    .window_mask   (window_mask)
+    .window_mask   (window_mask),
+    .window_end    (window_end)
   );
 
   // CALIBRATION TABLE

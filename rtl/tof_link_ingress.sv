@@ -17,6 +17,7 @@ module tof_link_ingress #(
   input  logic        window_valid,
   input  logic [47:0] window_base,
   input  logic [47:0] window_mask,
+  input  logic [47:0] window_end,
   output logic        head_valid,
   output logic [63:0] head_data,
   input  logic        head_pop,
@@ -450,16 +451,27 @@ module tof_link_ingress #(
 
   // WINDOW CHECK
   logic [63:0] capture_word;
-  logic [47:0] offset;
+  logic [47:0] capture_time;
+  logic        base_match;               // bits above the mask equal to the base
+  logic        end_match;                // bits above the mask equal to the end
+  logic        last_match;               // bits under the mask equal to the end
+  logic        low_borrow;
   logic        inside_window;
   logic        transport_valid;
   logic        queue_write;
 
   assign capture_word = {capture_high, capture_low};
+  assign capture_time = capture_word[47:0];
 
-  // Kept when (t - base) mod 2^48 <= 2^(k+1) - 2, which is the two-sided distance rule around the pulse
-  assign offset          = capture_word[47:0] - window_base;
-  assign inside_window   = ~|(offset & ~window_mask) & ~&(offset | ~window_mask);
+  // Kept when (t - base) mod 2^48 <= 2^(k+1) - 2, which is the two-sided distance rule around the pulse.
+  // The subtract is split at the mask edge so that no carry runs into a wide reduction. The upper part
+  // of the offset is zero when t matches the base there, or matches the end (base + mask) after a
+  // borrow from the lower part. The lower part is all ones exactly when t matches the end there.
+  assign base_match      = ~|((capture_time ^ window_base) & ~window_mask);
+  assign end_match       = ~|((capture_time ^ window_end) & ~window_mask);
+  assign last_match      = ~|((capture_time ^ window_end) & window_mask);
+  assign low_borrow      = (capture_time & window_mask) < (window_base & window_mask);
+  assign inside_window   = (low_borrow ? end_match : base_match) & ~last_match;
   assign transport_valid = capture_valid & ~flush;
   assign queue_write     = transport_valid & (inside_window | ~window_valid);
   assign event_read      = transport_valid;

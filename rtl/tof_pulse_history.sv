@@ -21,7 +21,8 @@ module tof_pulse_history #(
   input  logic [5:0]  window_log2,
   output logic        window_valid,
   output logic [47:0] window_base,
-  output logic [47:0] window_mask
+  output logic [47:0] window_mask,
+  output logic [47:0] window_end
 );
 
   // CLOCK GATE
@@ -147,13 +148,14 @@ module tof_pulse_history #(
   end
 
   // WINDOW BOUNDS
-  // The bounds follow entry 0 and window_log2 one edge late, which keeps the subtract
+  // The bounds follow entry 0 and window_log2 one edge late, which keeps their arithmetic
   // out of the transport check in every link.
   logic        marker_taken;
   logic [5:0]  bound_log2;
   logic        bound_update;
   logic        window_clk;
   logic [47:0] below_window;               // 2^k - 1
+  logic [47:0] window_reach;               // 2^k
   logic [47:0] next_mask;                  // 2^(k+1) - 1
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -169,6 +171,7 @@ module tof_pulse_history #(
   always_comb begin
     for (int b = 0; b < 48; b++) begin
       below_window[b] = 6'(b) < window_log2;
+      window_reach[b] = 6'(b) == window_log2;
       next_mask[b]    = 6'(b) <= window_log2;
     end
   end
@@ -187,12 +190,21 @@ module tof_pulse_history #(
       window_valid <= 1'b0;
       window_base  <= '0;
       window_mask  <= '0;
+      window_end   <= '0;
     end else begin
       bound_log2   <= window_log2;
       window_valid <= newest_valid;
       window_base  <= newest_time - below_window;
       window_mask  <= next_mask;
+      window_end   <= newest_time + window_reach;
     end
+  end
+
+  // The link check relies on a mask of ones from bit 0 and on an end of base + mask
+  always @(posedge core_clk) begin
+    assert (!window_valid || (window_mask[0] && (window_mask & (window_mask + 48'd1)) == '0
+                              && window_end == window_base + window_mask))
+    else $error("window bounds: base %h, mask %h, end %h", window_base, window_mask, window_end);
   end
 
 endmodule

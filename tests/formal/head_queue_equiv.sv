@@ -42,6 +42,13 @@ module head_queue_equiv (
     started <= 1'b1;
   end
 
+  // WINDOW BOUNDS
+  // Only the new copy reads window_end. It is derived here as the history's register holds it, and the
+  // mask is held to that register's form: ones from bit 0 up, or zeros after reset.
+  logic [47:0] window_end;
+
+  assign window_end = window_base + window_mask;
+
   // DESIGNS
   ingress_outputs release_out;
   ingress_outputs revised_out;
@@ -82,6 +89,7 @@ module head_queue_equiv (
       assume (!core_rst_n);
     end
     assume (!test_mode);
+    assume ((window_mask & (window_mask + 48'd1)) == '0);
     assume (!head_pop || release_out.head_valid);
     assume (!bist_a_men || bist_a_wen);
     assume (!bist_b_men || bist_b_ren);
