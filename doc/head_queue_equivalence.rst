@@ -55,6 +55,11 @@ Assumptions:
   and the release module asserts.
 - ``bist_a_men`` implies ``bist_a_wen``, and ``bist_b_men`` implies
   ``bist_b_ren``, as the SRAM wrapper asserts at the macro pins.
+- ``window_mask`` is ones from bit 0 up, or zero, and the new copy's
+  ``window_end`` is ``window_base + window_mask`` modulo 2^48. This is what
+  the pulse history's window register holds, and the window check of the new
+  copy relies on it (Malanga-TOF plan, Window bounds). The release copy has no
+  ``window_end`` input. Base and mask are otherwise free in every cycle.
 
 Checks
 ======

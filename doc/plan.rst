@@ -234,11 +234,35 @@ Window bounds
 -------------
 
 The pulse history registers the window bounds for all four links, so the check
-at transport is a single subtract. With ``k = WINDOW_LOG2`` the bounds are
-``base = p - (2^k - 1)`` and ``mask = 2^(k+1) - 1``, and an event is kept when
-``offset = (t - base) mod 2^48`` has bits 47 to k+1 clear and bits k to 0 not
-all ones. That is ``offset <= 2^(k+1) - 2``, the same rule as the distance
-above, and it holds at k = 0 (only ``t = p`` is kept) and at k = 45.
+at transport does no arithmetic on the captured word. With ``k = WINDOW_LOG2``
+the bounds are ``base = p - (2^k - 1)``, ``mask = 2^(k+1) - 1`` and
+``end = p + 2^k``, which is ``base + mask`` modulo 2^48. An event is kept when
+``offset = (t - base) mod 2^48`` is at most ``2^(k+1) - 2``, the same rule as
+the distance above. It holds at k = 0 (only ``t = p`` is kept) and at k = 45.
+
+The offset itself is not formed, because its carry chain followed by a
+48-bit reduction was the longest path out of the capture register. Split at
+bit k into an upper part U (bits 47 to k+1) and a lower part L (bits k to 0):
+
+* the upper part of the offset is zero when ``t`` equals ``base`` in U and the
+  lower part does not borrow, or ``t`` equals ``end`` in U and it does. A borrow
+  needs ``base`` non-zero in L, and then ``end`` is ``base`` plus one in U.
+* the lower part of the offset is all ones exactly when ``t`` equals ``end`` in
+  L.
+
+.. code-block:: text
+
+   borrow = t[L] < base[L]
+   inside = (borrow ? t[U] == end[U] : t[U] == base[U]) & (t[L] != end[L])
+
+Each equality is an XOR and a reduction tree, and the borrow is one magnitude
+compare, so the three run side by side. After a core reset the mask is zero
+and ``inside`` is low, which does not matter because no check is made until
+a marker has been taken. ``make formal-window-check`` proves that this equals
+the subtract form for every captured word and every base, with the mask ones
+from bit 0 up (or zero) and ``end = base + mask``. It also proves by
+induction that the history's register holds only such values, which the
+history asserts in simulation too.
 
 The bounds are written one edge after a marker take or a change of
 ``WINDOW_LOG2``. The check at transport edge X therefore uses ``p``,

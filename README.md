@@ -54,6 +54,13 @@ The design after release 1.0 has not been through a clean `make signoff`, so no 
   On R31's placement the two steps together took setup at global routing from -0.236 to -0.500 ns (TNS -43.2 to
   -202.6 ns), so the crossing step, which also adds to the tree's hold repair, is off by default
   (`CLOCK_CROSSING_LIMIT=none`); the chain step stays.
+- R31's worst routed path ran from a link's capture register through the window check's 48-bit subtract into
+  the head-queue count and the window-drop counter. The check now compares the upper bits of the captured time
+  with the window base, or with a new window end after a borrow in the lower bits, and the lower bits with the
+  end (Malanga-TOF plan, Window bounds). The testbench (18 of 18), coverage and mutants (27 of 30, 19 of 20)
+  pass, `make formal-window-check` proves the new check equal to the old one, and `make formal-head-queue` still
+  passes. In the synthesized netlist, unplaced at the slow corner, the cells from a capture register to
+  `window_drop` fell from 31 to 37 to 18 to 20 across the four links. The change has not been through the flow.
 - The views, the power table and the integration notes below still describe release 1.0 (run R25).
 
 ## Release 1.0
@@ -203,6 +210,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make topmetal2 GDS=...` | checks that the GDS holds no TopMetal2 shape |
 | `make model` | the Murphi models of the merge |
 | `make formal-head-queue` | the link ingress against release 1.0 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF head queue equivalence) |
+| `make formal-window-check` | the link ingress's window check against the subtract form for any captured word and any bounds that the pulse history holds, and the history's bounds register against that form by induction, in Yosys's SAT solver, each with a variant that must fail (Malanga-TOF plan, Window bounds) |
 | `make picture` | `doc/placed.png` from the placed database |
 | `make layout-image` | `doc/layout.png` from the final GDS |
 | `make views` | hand-off views in `build/views` from the final database: GDS, LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
