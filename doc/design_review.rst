@@ -302,9 +302,14 @@ the RTL. Figures in the last column come from the runs named there.
        the marker queue, the head fronts and the event register, a larger
        fan-out after the merge's compare.
      - Risk
-     - The flow buffers it. The worst path into a history entry is the
-       figure.
-     - sign-off ``slack``, func mode, slow corner
+     - The flow buffered it, and after run R28's first ECO round the take
+       into a history entry missed setup by 0.40 ns and into the marker
+       queue by 0.33 ns. The take is now recorded in one flop, and the
+       marker queue and the history entries move one edge later. The head
+       fronts and the event register were taken off the late decisions
+       before (commit 3d158cd).
+     - ``make formal-marker-take`` (Malanga-TOF marker take equivalence),
+       sign-off ``slack``, func mode, slow corner
    * - G8
      - The plan's floorplan coordinates, feed points and pin positions still
        gave the 333-row outline, and its clock-tree text still described one

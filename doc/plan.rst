@@ -144,8 +144,8 @@ head at the merge, credit available, no table bubble, empty output FIFO and
      - Window check, head-queue write into the first free entry at the merge.
    * - V+4
      - Merge choice registered (``ev_valid``, ``ev_pixel``, ``ev_time``,
-       ``ev_link``). A marker taken in this cycle is written into the history
-       at this edge. The addressed bank samples the table address.
+       ``ev_link``). A marker taken in this cycle is in the history from
+       this edge. The addressed bank samples the table address.
    * - V+5
      - Pulse lookup registered
    * - V+6
@@ -274,14 +274,25 @@ Marker queue
 
 ``pulse_valid`` high at a core edge is one marker. It is sampled by the port
 register at that edge (P), written into a four-entry queue at P+1, and can
-first be taken, and so written into the history, at P+2. Markers must arrive
-in time order and at least four core cycles apart. A marker waits in the queue
-only while older events are issued or markers ahead of it are taken.
+first be taken at P+2. Markers must arrive in time order and at least four
+core cycles apart. A marker waits in the queue only while older events are
+issued or markers ahead of it are taken.
 
 The queue counts as full before the edge. A marker that reaches a queue
 holding four markers is lost and counted in ``MARKER_LOST``, even if the front
 is taken at the same edge. The model checking leaves marker loss to the
 testbench (Malanga-TOF model checking, section Decisions).
+
+A take is recorded in one flop (``marker_taken``) at its edge, and the queue
+shifts one edge later. The take is settled late in the merge's cycle, so it
+drives that flop alone and no entry select. While a take is recorded, the
+physical entry 0 still holds the taken marker, and the merge reads entries 1
+and 2 as M1 and M2 below. Entries 0 to 2 are each compared with the four heads
+and the results are picked by ``marker_taken``, so no select sits ahead of the
+compares. The fill slot, the full condition and the loss all follow the number
+of markers held, which is the physical count less ``marker_taken``. Four
+physical entries suffice: a recorded take implies at least one entry, a write
+needs fewer than four held, and held markers plus a write never exceed four.
 
 Marker take
 -----------
@@ -343,8 +354,12 @@ Pulse history
 
 The history holds ``PULSE_DEPTH`` entries of ``{valid, time[47:0]}`` as a
 shift register with entry 0 the newest, plus the newest pulse ID for the ring.
-``PULSE_DEPTH`` is 8 (see Size), and 8 to 32 are allowed. A taken marker
-shifts in at the merge edge.
+``PULSE_DEPTH`` is 8 (see Size), and 8 to 32 are allowed. The entries shift
+one edge after the take, on the merge's ``marker_taken``, and entry 0 loads
+the queue front, which still holds the taken marker. Until then the lookup and
+the newest pulse (``newest_valid``, ``newest_time``, ``newest_id``) take that
+front as the newest entry, so both behave as if the marker had shifted in at
+the merge edge.
 
 For the event in the merge register the lookup finds the lowest index *j*
 whose entry is valid and not after the event, in one cycle, and registers
@@ -353,6 +368,12 @@ whose entry is valid and not after the event, in one cycle, and registers
 pulse. Because markers arrive in time order, the lowest such index is the
 newest pulse not after the event. An event older than every valid entry is
 unresolved. The core reset clears every valid bit.
+
+While a take is recorded, the lookup compares the event with the queue front
+as well and gives the front priority over entry 0. The oldest entry stays in
+the compare although the shift drops it. It is never chosen, because the event
+issued with a take is never older than the taken marker (see Marker take), so
+the front is always a candidate then. An assertion in the history checks this.
 
 The lookup and the merge choice are the two decisions that must stay in one
 cycle, since the next event depends on them. The history also holds the
@@ -831,14 +852,14 @@ is given.
      - ``pulse_valid``
      - Marker port register
    * - ``u_merge.g_queue[k].u_entry_gate``
-     - Port valid or a marker queued
-     - Marker queue entry *k*, loaded on a fill or a take
+     - Port valid or a take recorded
+     - Marker queue entry *k*, loaded on a fill or a recorded take
    * - ``u_merge.u_event_gate``
      - ``can_issue``
      - Event register, loaded on every edge (``ev_valid`` follows ``issue``)
    * - ``u_history.g_entry[j].u_entry_gate``
-     - A marker queued in the merge
-     - Pulse entry *j* (and the newest id), loaded on a take
+     - A take recorded in the merge (``marker_taken``)
+     - Pulse entry *j* (and the newest id), loaded on every edge
    * - ``u_history.u_lookup_gate``
      - Event valid
      - Lookup register

@@ -77,8 +77,7 @@ module malanga_tof #(
   logic [15:0]       ev_pixel;
   logic [47:0]       ev_time;
   logic [1:0]        ev_link;
-  logic              marker_queued;
-  logic              marker_take;
+  logic              marker_taken;
   logic [47:0]       marker_time;
   logic [15:0]       marker_id;
   logic              marker_lost;
@@ -332,8 +331,7 @@ module malanga_tof #(
     .ev_pixel      (ev_pixel),
     .ev_time       (ev_time),
     .ev_link       (ev_link),
-    .marker_queued (marker_queued),
-    .marker_take   (marker_take),
+    .marker_taken  (marker_taken),
     .marker_time   (marker_time),
     .marker_id     (marker_id),
     .marker_lost   (marker_lost)
@@ -345,8 +343,7 @@ module malanga_tof #(
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n_sync),
     .test_mode     (test_mode),
-    .marker_queued (marker_queued),
-    .marker_take   (marker_take),
+    .marker_taken  (marker_taken),
     .marker_time   (marker_time),
     .marker_id     (marker_id),
     .ev_valid      (ev_valid),

@@ -18,8 +18,7 @@ module tof_merge (
   output logic [15:0] ev_pixel,
   output logic [47:0] ev_time,
   output logic [1:0]  ev_link,
-  output logic        marker_queued,
-  output logic        marker_take,
+  output logic        marker_taken,
   output logic [47:0] marker_time,
   output logic [15:0] marker_id,
   output logic        marker_lost
@@ -98,26 +97,23 @@ module tof_merge (
 
   // MARKER QUEUE
 
-  // Entry 0 is the front. The queue shifts on a take, so the two markers compared with the heads come
-  // straight from flops and no read pointer fans out into the compare path.
+  // Entry 0 is the front. A take is only recorded at its edge, and the queue shifts one edge later,
+  // so the late take drives one flop and no entry select. Until then the merge reads entries 1 and 2
+  // as the first and second marker, and the fill slot, full and loss follow the markers held.
   logic [63:0] queue_entry [5];            // {id, time}, entry 4 is a constant fill
+  logic [2:0]  queue_kept;                 // markers held once the take is carried out
   logic        queue_full;
   logic        queue_write;
-  logic [2:0]  queue_slot;
-  logic [47:0] first_time;
-  logic [47:0] second_time;
   logic        first_present;
   logic        second_present;
+  logic        marker_take;
 
-  assign queue_full     = queue_count[2];
+  assign queue_kept     = queue_count - 3'(marker_taken);
+  assign queue_full     = queue_kept[2];
   assign queue_write    = port_valid & ~queue_full;
   assign marker_lost    = port_valid & queue_full;
-  assign queue_slot     = queue_count - 3'(marker_take);
-  assign first_time     = queue_entry[0][47:0];
-  assign second_time    = queue_entry[1][47:0];
-  assign first_present  = queue_count != 3'd0;
-  assign marker_queued  = first_present;
-  assign second_present = queue_count > 3'd1;
+  assign first_present  = queue_kept != 3'd0;
+  assign second_present = queue_kept > 3'd1;
   assign queue_entry[4] = '0;
 
   for (genvar k = 0; k < 4; k++) begin : g_queue
@@ -125,11 +121,11 @@ module tof_merge (
     logic        fill;
     logic [63:0] marker;
 
-    assign fill = queue_write && queue_slot == 3'(k);
+    assign fill = queue_write && queue_kept == 3'(k);
 
     tof_clock_gate u_entry_gate (
       .clk       (core_clk),
-      .enable    (port_valid | marker_queued),
+      .enable    (port_valid | marker_taken),
       .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -140,7 +136,7 @@ module tof_merge (
         marker <= '0;
       end else if (fill) begin
         marker <= {port_id, port_time};
-      end else if (marker_take) begin
+      end else if (marker_taken) begin
         marker <= queue_entry[k+1];
       end
     end
@@ -150,12 +146,15 @@ module tof_merge (
 
   always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      queue_count <= '0;
+      queue_count  <= '0;
+      marker_taken <= 1'b0;
     end else begin
-      queue_count <= queue_count + 3'(queue_write) - 3'(marker_take);
+      queue_count  <= queue_kept + 3'(queue_write);
+      marker_taken <= marker_take;
     end
   end
 
+  // The history loads the taken marker from entry 0 at the edge after the take
   assign marker_time = queue_entry[0][47:0];
   assign marker_id   = queue_entry[0][63:48];
 
@@ -213,14 +212,22 @@ module tof_merge (
 
   // MARKER AGAINST EVENT
 
+  // Entries 0 to 2 are each compared and the result is picked by marker_taken, so no select
+  // sits ahead of the compares.
   logic [3:0] first_after;
   logic [3:0] second_after;
   logic       first_after_winner;
   logic       second_after_winner;
 
   for (genvar i = 0; i < 4; i++) begin : g_marker_compare
-    assign first_after[i]  = is_after(first_time, head_time[i]);
-    assign second_after[i] = is_after(second_time, head_time[i]);
+    logic [2:0] entry_after;
+
+    for (genvar k = 0; k < 3; k++) begin : g_entry
+      assign entry_after[k] = is_after(queue_entry[k][47:0], head_time[i]);
+    end
+
+    assign first_after[i]  = marker_taken ? entry_after[1] : entry_after[0];
+    assign second_after[i] = marker_taken ? entry_after[2] : entry_after[1];
   end
 
   assign first_after_winner  = |(winner & first_after);
@@ -285,6 +292,14 @@ module tof_merge (
       ev_time  <= next_time;
       ev_link  <= next_link;
     end
+  end
+
+  // ASSERTIONS
+  always @(posedge core_clk) begin
+    assert (!(queue_write && queue_kept > 3'd3))
+    else $error("marker written with the marker queue full");
+    assert (!(marker_taken && queue_count == 3'd0))
+    else $error("take recorded with the marker queue empty");
   end
 
 endmodule

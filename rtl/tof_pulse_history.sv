@@ -5,8 +5,7 @@ module tof_pulse_history #(
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
-  input  logic        marker_queued,
-  input  logic        marker_take,
+  input  logic        marker_taken,
   input  logic [47:0] marker_time,
   input  logic [15:0] marker_id,
   input  logic        ev_valid,
@@ -36,18 +35,20 @@ module tof_pulse_history #(
   );
 
   // PULSE ENTRIES
-  // A marker take is decided late in the merge's cycle, so the entries are gated on a queued
-  // marker and load on the take itself.
+  // A take is only recorded at its edge, and the entries shift one edge later from the front of
+  // the merge's queue, which still holds the taken marker. Until then that front is the newest pulse.
+  // The gate opens only on a recorded take, so the entries shift on every edge they see.
 
   logic [47:0] entry_time [DEPTH];         // entry 0 is the newest
   logic        entry_valid [DEPTH];
+  logic [15:0] entry_id;                   // ID of entry 0
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_entry
     logic entry_clk;
 
     tof_clock_gate u_entry_gate (
       .clk       (core_clk),
-      .enable    (marker_queued),
+      .enable    (marker_taken),
       .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
@@ -59,16 +60,20 @@ module tof_pulse_history #(
     logic [47:0] shift_time;
 
     if (j == 0) begin : g_newest
+      logic [15:0] stored_id;
+
       assign shift_valid = 1'b1;
       assign shift_time  = marker_time;
 
       always_ff @(posedge entry_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-          newest_id <= '0;
-        end else if (marker_take) begin
-          newest_id <= marker_id;
+          stored_id <= '0;
+        end else begin
+          stored_id <= marker_id;
         end
       end
+
+      assign entry_id = stored_id;
     end else begin : g_older
       assign shift_valid = entry_valid[j-1];
       assign shift_time  = entry_time[j-1];
@@ -78,7 +83,7 @@ module tof_pulse_history #(
       if (!core_rst_n) begin
         stored_valid <= 1'b0;
         stored_time  <= '0;
-      end else if (marker_take) begin
+      end else begin
         stored_valid <= shift_valid;
         stored_time  <= shift_time;
       end
@@ -88,45 +93,62 @@ module tof_pulse_history #(
     assign entry_time[j]  = stored_time;
   end
 
-  assign newest_valid = entry_valid[0];
-  assign newest_time  = entry_time[0];
+  assign newest_valid = marker_taken | entry_valid[0];
+  assign newest_time  = marker_taken ? marker_time : entry_time[0];
+  assign newest_id    = marker_taken ? marker_id : entry_id;
+
+  // LOOKUP VIEW
+  // Position 0 is the queue front, valid only while a take is recorded, and position j+1 is entry j.
+  // After a take the oldest entry stays in view although the shift drops it. It is never chosen,
+  // because the event issued with a take is never older than the taken marker, which comes first.
+
+  logic [47:0] view_time [DEPTH+1];
+  logic        view_valid [DEPTH+1];
+
+  assign view_valid[0] = marker_taken;
+  assign view_time[0]  = marker_time;
+
+  for (genvar j = 0; j < DEPTH; j++) begin : g_view
+    assign view_valid[j+1] = entry_valid[j];
+    assign view_time[j+1]  = entry_time[j];
+  end
 
   // PARALLEL COMPARE
 
-  logic [DEPTH-1:0] candidate;             // valid and not after the event
+  logic [DEPTH:0] candidate;               // valid and not after the event
 
-  for (genvar j = 0; j < DEPTH; j++) begin : g_compare
+  for (genvar j = 0; j <= DEPTH; j++) begin : g_compare
     logic [47:0] difference;
 
-    assign difference   = ev_time - entry_time[j];
-    assign candidate[j] = entry_valid[j] & ~difference[47];
+    assign difference   = ev_time - view_time[j];
+    assign candidate[j] = view_valid[j] & ~difference[47];
   end
 
   // PRIORITY SELECT
 
-  logic [DEPTH-1:0] select;
-  logic [47:0]      next_pulse;
-  logic             next_prev_found;
-  logic [47:0]      next_prev;
+  logic [DEPTH:0] select;
+  logic [47:0]    next_pulse;
+  logic           next_prev_found;
+  logic [47:0]    next_prev;
 
   // Each select looks at all newer candidates at once to avoid a ripple through the entries
   assign select[0] = candidate[0];
 
-  for (genvar j = 1; j < DEPTH; j++) begin : g_select
+  for (genvar j = 1; j <= DEPTH; j++) begin : g_select
     assign select[j] = candidate[j] & ~(|candidate[j-1:0]);
   end
 
-  // One-hot AND-OR of the entries, so no index is encoded before the wide mux
+  // One-hot AND-OR of the view, so no index is encoded before the wide mux
   always_comb begin
     next_pulse      = '0;
     next_prev_found = 1'b0;
     next_prev       = '0;
-    for (int j = 0; j < DEPTH; j++) begin
-      next_pulse = next_pulse | (entry_time[j] & {48{select[j]}});
+    for (int j = 0; j <= DEPTH; j++) begin
+      next_pulse = next_pulse | (view_time[j] & {48{select[j]}});
     end
-    for (int j = 0; j < DEPTH - 1; j++) begin
-      next_prev_found = next_prev_found | (entry_valid[j+1] & select[j]);
-      next_prev       = next_prev | (entry_time[j+1] & {48{select[j]}});
+    for (int j = 0; j < DEPTH; j++) begin
+      next_prev_found = next_prev_found | (view_valid[j+1] & select[j]);
+      next_prev       = next_prev | (view_time[j+1] & {48{select[j]}});
     end
   end
 
@@ -146,23 +168,20 @@ module tof_pulse_history #(
     end
   end
 
+  // ASSERTIONS
+  always @(posedge core_clk) begin
+    assert (!(ev_valid && marker_taken && !candidate[0]))
+    else $error("event issued with a marker take is older than the marker");
+  end
+
   // WINDOW BOUNDS
   // The bounds follow entry 0 and window_log2 one edge late, which keeps the subtract
   // out of the transport check in every link.
-  logic        marker_taken;
   logic [5:0]  bound_log2;
   logic        bound_update;
   logic        window_clk;
   logic [47:0] below_window;               // 2^k - 1
   logic [47:0] next_mask;                  // 2^(k+1) - 1
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      marker_taken <= 1'b0;
-    end else begin
-      marker_taken <= marker_take;
-    end
-  end
 
   assign bound_update = marker_taken | (bound_log2 != window_log2);
 
