@@ -1,4 +1,4 @@
-// Formal models of the kit cells that the link ingress instantiates.
+// Formal models of the kit cells that the checked units instantiate.
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,

@@ -176,7 +176,8 @@ figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard 
 The project needs the sign-off command `signoff`, which judges the design, together with OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog 13, KLayout's Python
 module (`$PYTHON_EXE`), jq, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur
-(`apt-get install rumur`) and a C compiler, and `make formal-head-queue` SymbiYosys with Yices.
+(`apt-get install rumur`) and a C compiler, `make formal-head-queue` SymbiYosys with Yices, and
+`make formal-marker-take` SymbiYosys with Yices and z3.
 
 ## Commands
 
@@ -203,6 +204,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make topmetal2 GDS=...` | checks that the GDS holds no TopMetal2 shape |
 | `make model` | the Murphi models of the merge |
 | `make formal-head-queue` | the link ingress against release 1.0 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF head queue equivalence) |
+| `make formal-marker-take` | the merge and pulse history against their copies of b279df1 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF marker take equivalence) |
 | `make picture` | `doc/placed.png` from the placed database |
 | `make layout-image` | `doc/layout.png` from the final GDS |
 | `make views` | hand-off views in `build/views` from the final database: GDS, LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
