@@ -99,6 +99,10 @@ Decisions
 - The link read stages (V+1 to V+3) are replaced by a free head-queue write, and the compute stages
   (V+6 to V+10) by one step, because both are in-order delays that the head-queue credit and the merge
   credit cover.
+- The pipeline model writes a taken marker into the history at the merge edge. The RTL records the
+  take and moves the marker queue and the history entries one edge later, while the lookup and the
+  newest pulse take the queue front as the newest entry. The merge and the history are proven equal at
+  their ports to the earlier timing (Malanga-TOF marker take equivalence), so the models still apply.
 - The pipeline model asserts progress at each edge instead of using the liveness check of Rumur, which
   took about three minutes on top of the search. With a bounded number of events, progress at every
   edge rules out both deadlock and livelock.

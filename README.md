@@ -54,6 +54,11 @@ The design after release 1.0 has not been through a clean `make signoff`, so no 
   On R31's placement the two steps together took setup at global routing from -0.236 to -0.500 ns (TNS -43.2 to
   -202.6 ns), so the crossing step, which also adds to the tree's hold repair, is off by default
   (`CLOCK_CROSSING_LIMIT=none`); the chain step stays.
+- The marker take is recorded in one flop in the RTL (604c91b), and the marker queue and the pulse history
+  entries move one edge later, so the take no longer selects the next value of their 664 bits. The testbench
+  (18 of 18), coverage and mutants (27 of 30, 19 of 20, the same survivors) pass, and the merge and history are
+  proven equal at their ports to those of b279df1 by k-induction (`make formal-marker-take`). Synthesis gives
+  35,191 logic cells against 34,926 before, with the same 6,278 flip-flops. No flow run has been made on it.
 - The views, the power table and the integration notes below still describe release 1.0 (run R25).
 
 ## Release 1.0
