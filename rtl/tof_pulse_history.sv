@@ -100,7 +100,8 @@ module tof_pulse_history #(
   // LOOKUP VIEW
   // Position 0 is the queue front, valid only while a take is recorded, and position j+1 is entry j.
   // After a take the oldest entry stays in view although the shift drops it. It is never chosen,
-  // because the event issued with a take is never older than the taken marker, which comes first.
+  // because the event issued with a take is never older than the taken marker, and the front has
+  // priority.
 
   logic [47:0] view_time [DEPTH+1];
   logic        view_valid [DEPTH+1];
