@@ -39,6 +39,8 @@ formal-head-queue:
 # The split window check in the link ingress against the subtract that it replaced, for any captured
 # word and any bounds of the form that the history holds, and the history's window register against
 # that form, by induction from its reset state of zeros. Both run in the SAT solver inside yosys.
+# The history's other assertion (the lookup after a take) depends on the merge, so the bounds proof
+# keeps only the one assertion that reads window_end.
 # Each proof has a variant that must fail (a borrow at equal low bits, an end taken below the pulse),
 # so that neither passes on assumptions that exclude every case.
 WINDOW_CELLS = rtl/tof_reset_sync.sv rtl/tof_sync.sv rtl/tof_clock_gate.sv rtl/tof_sram_2p.sv tests/formal/formal_cells.sv
@@ -46,8 +48,9 @@ window_check = read_slang --top window_check $(1) $(WINDOW_CELLS) tests/formal/w
   hierarchy -top window_check; proc; flatten; cutpoint -blackbox; async2sync; cutpoint t:$$dff; opt_clean; \
   sat -prove same_inside 1 -set-assumes -verify -show-inputs -show u_link.capture_word,u_link.inside_window,subtract_inside
 window_bounds = read_slang --top tof_pulse_history $(1) rtl/tof_clock_gate.sv tests/formal/formal_cells.sv; \
-  async2sync; opt_clean; techmap -map tests/formal/clock_enable.v; prep -top tof_pulse_history; chformal -lower; \
-  sat -tempinduct -prove-asserts -set-init-zero -verify -seq 1
+  async2sync; opt_clean; techmap -map tests/formal/clock_enable.v; prep -top tof_pulse_history; \
+  select -assert-count 1 w:window_end %co* t:$$assert %i; chformal -remove t:$$assert w:window_end %co* t:$$assert %i %d; \
+  select -assert-count 1 t:$$assert; chformal -lower; sat -tempinduct -prove-asserts -set-init-zero -verify -seq 1
 WINDOW = $(FORMAL)/window
 
 formal-window-check:

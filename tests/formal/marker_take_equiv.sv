@@ -93,6 +93,7 @@ module marker_take_equiv #(
   logic        revised_taken;
   logic [47:0] revised_marker_time;
   logic [15:0] revised_marker_id;
+  logic [47:0] revised_window_end;         // proven by make formal-window-check
 
   tof_merge u_revised_merge (
     .*,
@@ -125,7 +126,8 @@ module marker_take_equiv #(
     .newest_id     (revised_out.newest_id),
     .window_valid  (revised_out.window_valid),
     .window_base   (revised_out.window_base),
-    .window_mask   (revised_out.window_mask)
+    .window_mask   (revised_out.window_mask),
+    .window_end    (revised_window_end)
   );
 
   // ENVIRONMENT
