@@ -93,8 +93,11 @@ non-empty queue.
 Results
 =======
 
-Run on this machine with Yices, one task at a time, by ``make
-formal-head-queue`` (4 min 39 s in all). Cycle 0 is the reset cycle.
+Run on this machine with z3, one task at a time, by ``make
+formal-head-queue`` (6 min 32 s in all). The window check compares 48-bit
+values, and z3 is used because the installed Yices can pass a false property
+on wide sums. Yices gave the same results in an earlier run (4 min 39 s). Cycle 0 is
+the reset cycle.
 
 .. list-table::
    :header-rows: 1
@@ -107,21 +110,21 @@ formal-head-queue`` (4 min 39 s in all). Cycle 0 is the reset cycle.
    * - ``cover``
      - 24 cycles
      - every cover reached, the full queue last at cycle 15
-     - 7 s
+     - 14 s
    * - ``prove``
      - k-induction over 6 cycles
      - proven, basecase and induction pass
-     - 100 s (74 s in an earlier run)
+     - 9 s
    * - ``bmc``
      - cycles 0 to 18 from reset
      - pass
-     - 162 s
+     - 334 s
    * - Sixth credit
      - BMC, cycles 0 to 18
      - fails at cycle 15, as it must
-     - 8 s
+     - 48 s
 
-The BMC grows about threefold with each cycle past cycle 16. Cycle 18 alone took
+The BMC grows about threefold with each cycle past cycle 16. With Yices, cycle 18 alone took
 108 s, and a longer run passed cycles 0 to 19 in 593 s before it was stopped
 in cycle 20. The BMC therefore does not reach 25 cycles in a usable time, and
 the unbounded result rests on the induction. The bound in the target is kept

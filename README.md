@@ -188,7 +188,7 @@ figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard 
 The project needs the sign-off command `signoff`, which judges the design, together with OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog 13, KLayout's Python
 module (`$PYTHON_EXE`), jq, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur
-(`apt-get install rumur`) and a C compiler, `make formal-head-queue` SymbiYosys with Yices, and
+(`apt-get install rumur`) and a C compiler, `make formal-head-queue` SymbiYosys with z3, and
 `make formal-marker-take` SymbiYosys with Yices and z3.
 
 ## Commands
