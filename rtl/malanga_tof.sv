@@ -77,8 +77,7 @@ module malanga_tof #(
   logic [15:0]       ev_pixel;
   logic [47:0]       ev_time;
   logic [1:0]        ev_link;
-  logic              marker_queued;
-  logic              marker_take;
+  logic              marker_taken;
   logic [47:0]       marker_time;
   logic [15:0]       marker_id;
   logic              marker_lost;
@@ -95,6 +94,7 @@ module malanga_tof #(
   logic              window_valid;
   logic [47:0]       window_base;
   logic [47:0]       window_mask;
+  logic [47:0]       window_end;
 
   logic [63:0]       cal_entry;
   logic              fifo_write;
@@ -184,6 +184,7 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .window_end     (window_end),
     .head_valid     (head_valid[0]),
     .head_data      (head_data[0]),
     .head_pop       (head_pop[0]),
@@ -219,6 +220,7 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .window_end     (window_end),
     .head_valid     (head_valid[1]),
     .head_data      (head_data[1]),
     .head_pop       (head_pop[1]),
@@ -254,6 +256,7 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .window_end     (window_end),
     .head_valid     (head_valid[2]),
     .head_data      (head_data[2]),
     .head_pop       (head_pop[2]),
@@ -289,6 +292,7 @@ module malanga_tof #(
     .window_valid   (window_valid),
     .window_base    (window_base),
     .window_mask    (window_mask),
+    .window_end     (window_end),
     .head_valid     (head_valid[3]),
     .head_data      (head_data[3]),
     .head_pop       (head_pop[3]),
@@ -332,8 +336,7 @@ module malanga_tof #(
     .ev_pixel      (ev_pixel),
     .ev_time       (ev_time),
     .ev_link       (ev_link),
-    .marker_queued (marker_queued),
-    .marker_take   (marker_take),
+    .marker_taken  (marker_taken),
     .marker_time   (marker_time),
     .marker_id     (marker_id),
     .marker_lost   (marker_lost)
@@ -345,8 +348,7 @@ module malanga_tof #(
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n_sync),
     .test_mode     (test_mode),
-    .marker_queued (marker_queued),
-    .marker_take   (marker_take),
+    .marker_taken  (marker_taken),
     .marker_time   (marker_time),
     .marker_id     (marker_id),
     .ev_valid      (ev_valid),
@@ -361,7 +363,8 @@ module malanga_tof #(
     .window_log2   (window_log2),
     .window_valid  (window_valid),
     .window_base   (window_base),
-    .window_mask   (window_mask)
+    .window_mask   (window_mask),
+    .window_end    (window_end)
   );
 
   // CALIBRATION TABLE
