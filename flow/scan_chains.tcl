@@ -242,5 +242,41 @@ proc buffer_scan_inputs {block chains} {
 }
 buffer_scan_inputs $block [llength $chain_domains]
 
+# SCAN OUTPUT BUFFERS
+# Each scan_out port joins its chain's last Q net, which also feeds that flop's own loads. Run
+# R32 left scan_out[11] on such a net with no buffer (sign-off's port buffer check), so every
+# scan_out port that is not driven by a buffer alone gets a sg13g2_buf_4 of its own.
+proc buffer_scan_outputs {block chains} {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set added 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]
+        && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $port disconnect
+    $port connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    incr added
+  }
+  utl::info FLW 163 "Scan output buffers added: $added of $chains ports."
+}
+buffer_scan_outputs $block [llength $chain_domains]
+
 # Port buffers and the placer's repair buffers join the supply nets here.
 global_connect

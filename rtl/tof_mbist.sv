@@ -88,6 +88,10 @@ module tof_mbist (
   logic       access_read;
   logic       access_value;  // solid data of this access
 
+  // The link hold is busy itself. Two equal registers were merged or kept apart by synthesis from one
+  // change to the next, which moved the name that the reset crossing into the links is listed under.
+  assign bist_hold = busy;
+
   assign march_active           = (phase == MARCH_BANKS) | (phase == MARCH_LINKS);
   assign element_down           = (element == 3'd3) | (element == 3'd4);
   assign element_last_operation = operation | (element == 3'd0) | (element == 3'd5);
@@ -110,7 +114,6 @@ module tof_mbist (
       address      <= '0;
       busy         <= 1'b0;
       done         <= 1'b0;
-      bist_hold    <= 1'b0;
       bank_bist_en <= 1'b0;
       link_bist_en <= 1'b0;
     end else begin
@@ -121,7 +124,6 @@ module tof_mbist (
             wait_count <= '0;
             busy       <= 1'b1;
             done       <= 1'b0;
-            bist_hold  <= 1'b1;
           end
         end
 
@@ -144,7 +146,6 @@ module tof_mbist (
               phase     <= IDLE;
               busy      <= 1'b0;
               done      <= 1'b1;
-              bist_hold <= 1'b0;
             end
           end
         end

@@ -55,7 +55,7 @@ reason = "core reset pin: assertion and release both synchronised by two plain f
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["link0_rst_n", "link1_rst_n", "link2_rst_n", "link3_rst_n", "ring_rst_n", "u_core_reset.stage", "u_mbist.bist_hold"]
-reason = "asynchronous assertion, synchronised release: link hold (link reset, core reset, BIST hold) and core reset into three-flop link-side reset synchronisers, ring reset and the core's reset state into two-flop synchronisers on ring_clk; the BIST hold is set and cleared with busy, and since the single-level gating (busy also enables the BIST clock gates) synthesis keeps a register of its own for it"
+reason = "asynchronous assertion, synchronised release: link hold (link reset, core reset, BIST hold) and core reset into three-flop link-side reset synchronisers, ring reset and the core's reset state into two-flop synchronisers on ring_clk; the BIST hold is the MBIST's busy register, which synthesis names after the bist_hold output"
 
 [[crossing]]
 scheme = "synchroniser"
