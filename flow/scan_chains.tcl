@@ -206,6 +206,17 @@ utl::info FLW 114 "stitched $stitched of [dict size $domain] scan flops"
 # left 9 of the 16 ports with no buffer (sign-off's port buffer check; the others had hold or
 # repair buffers by then). Each scan_in port that drives anything but a buffer gets a
 # sg13g2_buf_4 at the port, which takes over every load; legalisation and repair follow.
+proc port_buffer {block port master name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc buffer_scan_inputs {block chains} {
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set added 0
@@ -222,13 +233,7 @@ proc buffer_scan_inputs {block chains} {
     if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
-    set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
-    set box [$port getBBox]
-    set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [port_buffer $block $port $master scan_in_buffer_$chain]
     set out [odb::dbNet_create $block "scan_in_buffered_$chain"]
     foreach iterm $loads {
       $iterm disconnect
@@ -260,13 +265,7 @@ proc buffer_scan_outputs {block chains} {
         && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       continue
     }
-    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
-    set box [$port getBBox]
-    set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set buffer [port_buffer $block $port $master scan_out_buffer_$chain]
     set out [odb::dbNet_create $block "scan_out_buffered_$chain"]
     $port disconnect
     $port connect $out
