@@ -290,3 +290,30 @@ run reaches global and detailed routing.
      - 0 (both global routes)
      - 0 after the detailed route
      - 2,712,530 at global routing
+   * - R32 ``make signoff`` from a clean checkout (two ECO rounds)
+     - b279df1
+     - GDS, the full sign-off run with ``--record`` and the own checks (SIGNOFF FAIL: crossings; open: slack, clocks, electrical)
+     - -0.646 (sign-off, func and BIST, slow); -0.423 as routed before the ECO rounds; -0.236 at global routing
+     - -116.7; -34.0; -43.2
+     - -0.006 (fast, one endpoint, sign-off)
+     - 0
+     - 0 (router); DRC 3 of 3 items in sign-off
+     - 2,712,530 at global routing (56%); 918,921 um2 of cells and 1,805,611 um2 of macros at sign-off
+   * - R33a split window check (RTL of f0fbcd1, flow of b279df1)
+     - f0fbcd1
+     - global routing with its repair
+     - -0.643 (flow report, a weak repair buffer in link 2's credit logic)
+     - -6.39
+     - -0.083
+     - 0
+     - not run
+     - 2,704,100 at global routing (56%)
+   * - R33b split window check and recorded marker take (RTL of b3215e6, flow of b279df1)
+     - b3215e6
+     - detailed routing
+     - -0.700 (flow report, a reset net behind a weak buffer); -0.24 with the functional constraints
+     - -5.20; -0.62
+     - -0.129
+     - 0
+     - see the run record
+     - 2,709,910 at global routing (56%)

@@ -7,66 +7,59 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R25](doc/layout.png)
+![Layout of run R32](doc/layout.png)
 
-The picture is the final GDS of run R25 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R32 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
-below). The RTL has one level of clock gating with registered enables (commit e6dcaa8, after freeze). The latest
-complete layout is run R25, `make signoff` from a clean checkout of 628a986: the flow from RTL to GDS with one round of
-the ECO stage, the full sign-off run with `--record`, and the own checks beside it. Sign-off ended SIGNOFF OPEN, with
-setup, electrical limits and clock-pin slew open: setup -2.042 ns, set by one buffer that the ECO stage added on a
-net that routes around link 3's SRAM row (the same cause as in run R22), 26 slew and 2 capacitance misses, nine
-`scan_in` ports that meet a flop with no buffer, and clock-pin slew of 329.01 ps. Hold is met at every corner and
-mode. Routing, antenna, parasitics, DRC, LVS (SRAMs as black boxes), the gate-level runs, bench, coverage, mutants,
-power, IR, equivalence and crossings passed. Among the own checks, idle power (20.34% against 15%) and the clock check
-(core clock skew 0.824 ns, clock-path slew 0.450 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
+below). The latest complete layout is run R32, `make signoff` from a clean checkout of b279df1 (the head queue with
+its recorded pop, two ECO rounds): the flow from RTL to GDS, the full sign-off run with `--record`, and the own checks
+beside it (`SIGN-OFF FAIL: power-workloads signoff clock-check`). Sign-off ended SIGNOFF FAIL: crossings failed on a register name (fixed since, below), and setup,
+electrical limits and clock-pin slew are open. Setup is -0.646 ns (648 endpoints, TNS -116.7 ns; R25 -2.042 ns),
+hold -0.006 ns at the fast corner on one endpoint, 2 slew misses, 0 capacitance misses and one `scan_out` port
+without a buffer, clock-pin slew 158.76 ps on 6 pins (R25 329.01 ps on 23). Routing, antenna, parasitics, DRC, LVS
+(SRAMs as black boxes), the gate-level runs, bench, coverage, mutants, power, IR and equivalence passed. Among the own
+checks, scan shift, four-state reset, gating share, TopMetal2 and the floorplan check passed; idle power (19.59%
+against 15%), one link at a quarter rate (35.34% against 35%) and the clock check (core clock skew 1.010 ns,
+clock-path slew 0.491 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
 
 ## Since release 1.0
 
-The design after release 1.0 has not been through a clean `make signoff`, so no sign-off figure below belongs to it.
+Run R32 judges b279df1. The commits after it have not been through a clean `make signoff`.
 
-- A clean `make signoff` of bb0dd0d (run R27) stopped in the clock-tree stage (EST-0104) after the tree step
-  joined a clock-gate input that the tree builder had left open. The step now estimates the parasitics again after
-  such a join (419ea47); the tree stage then passed that step on R27's placement.
-- The merge's one-cycle loop is rebuilt in the RTL (3d158cd). The head queue records the merge's pop in one flop
-  and moves its entries up one edge later, so the pop no longer selects the next value of 64 head bits. The event
-  register loads whenever its gate opens, and the output FIFO's entry gates no longer wait for `out_ready`. The
-  testbench (18 of 18), coverage and mutants (27 of 30, 18 of 20) pass, and the new link ingress is proven equal
-  at its ports to release 1.0's by k-induction (`make formal-head-queue`).
-- The head-queue change alone, through the flow of bb0dd0d to the ECO stage (run R28): setup after the tree
-  -0.49 ns (R25 -1.50 ns), and the head loop no longer among the worst paths; after the first ECO round, on its
-  own extraction, -1.253 ns (R25 -2.042 ns), led by `out_ready` into the FIFO's entry gates (which the FIFO change
-  removes), slew-bound paths behind weak drivers, and the marker take into the pulse history (-0.40 ns).
-  After the second round, -0.791 ns, TNS -104.8 ns, with hold at -0.010 ns at the fast corner on one endpoint.
-- With the FIFO change as well (run R31, the RTL of 3d158cd with the tree fix): setup at global routing -0.236 ns,
-  TNS -43.2 ns (R25 -1.76 ns, -67.8 ns; R28 -2.03 ns).
-  As routed, on the ECO's extraction: -0.423 ns, TNS -34.0 ns, hold met at both corners (+0.033 ns slow, +0.006
-  ns fast), 13 slew and 25 capacitance misses; the ECO round's repair estimated -0.496 ns with one slew miss left,
-  and its reroute had not ended at the time of writing.
-- Two flow steps were added after trials on R25's placement, neither yet through detailed routing. Clock loads
-  whose route must go round the link SRAM row move to a net on their own side or get a buffer in the row's gap
-  (run R29: at global routing no clock-pin miss is left on such nets, 21 remain on nets in the band by bank 2,
-  and the estimated skew is not better). Chains of repair buffers are cut back to their ends after the repairs at
-  placement and after the tree (run R30: TNS after the tree -81.8 to -5.4 ns, global routing -1.76 to -1.58 ns).
-  On R31's placement the two steps together took setup at global routing from -0.236 to -0.500 ns (TNS -43.2 to
-  -202.6 ns), so the crossing step, which also adds to the tree's hold repair, is off by default
-  (`CLOCK_CROSSING_LIMIT=none`); the chain step stays.
-- R31's worst routed path ran from a link's capture register through the window check's 48-bit subtract into
-  the head-queue count and the window-drop counter. The check now compares the upper bits of the captured time
-  with the window base, or with a new window end after a borrow in the lower bits, and the lower bits with the
-  end (Malanga-TOF plan, Window bounds). The testbench (18 of 18), coverage and mutants (27 of 30, 19 of 20)
-  pass, `make formal-window-check` proves the new check equal to the old one, and `make formal-head-queue` still
-  passes. In the synthesized netlist, unplaced at the slow corner, the cells from a capture register to
-  `window_drop` fell from 31 to 37 to 18 to 20 across the four links. The change has not been through the flow.
-- The marker take is recorded in one flop in the RTL (604c91b), and the marker queue and the pulse history
-  entries move one edge later, so the take no longer selects the next value of their 664 bits. The testbench
-  (18 of 18), coverage and mutants (27 of 30, 19 of 20, the same survivors) pass, and the merge and history are
-  proven equal at their ports to those of b279df1 by k-induction (`make formal-marker-take`). Synthesis gives
-  35,191 logic cells against 34,926 before, with the same 6,278 flip-flops. No flow run has been made on it.
-- The views, the power table and the integration notes below still describe release 1.0 (run R25).
+- Run R32. Up to the routed database it repeats run R31 exactly: global
+  routing -0.236 ns, TNS -43.2 ns; as routed, on the ECO's extraction, -0.423 ns, TNS -34.0 ns, 13 slew and 25
+  capacitance misses. Both ECO rounds mend the electrical misses and lose setup in their reroute, which routes
+  every signal net again from its guide: -0.632 ns after the first round and -0.646 ns (TNS -116.7 ns) after the
+  second, equal to sign-off's figure. After the first round the worst paths were the window check out of a link's
+  SRAM capture register (-0.632 ns) and the marker take into the pulse history and the marker queue (-0.339 ns,
+  about 390 endpoints).
+- The window check is split at the mask edge in the RTL (f0fbcd1). The link ingress no longer forms the captured
+  time's 48-bit offset from the window base: it compares the upper bits with the base, or with a registered window
+  end after a borrow in the lower bits, and the lower bits with the end (Malanga-TOF plan, Window bounds).
+  `make formal-window-check` proves the new check equal to the subtract for every bound that the history can hold,
+  and the history's bound register to that form by induction.
+- The marker take is recorded in one flop (604c91b), and the marker queue and the history entries move one edge
+  later, so the late take no longer selects the next value of about 1,000 flops. `make formal-marker-take` proves
+  the merge and history equal at their ports to those of b279df1 (k-induction, BMC from reset, a variant that must
+  fail). Both changes together (b3215e6): testbench 18 of 18, coverage, mutants 27 of 30 and 19 of 20 (the same four
+  surviving mutations as b279df1), `make formal-head-queue` passes (now on z3).
+- Run R33 took the two changes through the flow of b279df1 to
+  global routing and detailed routing. With both, the functional constraints at global routing leave 5 endpoints
+  at -0.24 ns, TNS -0.62 ns (R32's database, read the same way: 338 endpoints, -0.20 ns, TNS -21.75 ns): the
+  marker-take and window-check paths are gone, and the link credit counters behind the merge's issue remain.
+- R32's crossings check failed because synthesis had merged the MBIST's equal `busy` and `bist_hold` registers
+  and kept the name `busy`. `bist_hold` is now assigned from `busy` (9deaa51), synthesis names the one register
+  after `bist_hold`, and the check passes on that netlist (`signoff run --only crossings` on a placed database).
+  The scan stitching now also puts a buffer at every `scan_out` port (R32 left `scan_out[11]` without one).
+- Runs R27 to R31 led up to b279df1: the tree step's fix for a clock-gate input that the tree builder left open
+  (419ea47), the head queue with its recorded pop and the FIFO's entry gates without `out_ready` (3d158cd, proven
+  equal to release 1.0's link ingress by `make formal-head-queue`), the buffer-chain step (R30), and the
+  clock-crossing step of R29, which is off by default (`CLOCK_CROSSING_LIMIT=none`) after it lost setup on R31's
+  placement.
+- The views and the integration notes still describe release 1.0 (run R25).
 
 ## Release 1.0
 
@@ -96,31 +89,31 @@ Open items of release 1.0, with run R25's figures:
 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R25 (`signoff` bench) | met |
-| Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R25 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 18 of 18 items, gate-level 20 of 20 | `signoff` bench and gatesim, R25 | met |
-| BIST on the final netlist, through the ring | passes | passes on R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R25 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 27 of 30, 18 of 20 control (caught or hung; 3 and 2 survivors) | `signoff` mutants, R25; commit 2f81cd9 | met |
-| Line and branch coverage | >= 90% | 99.33% lines, 95.94% branches | `signoff` coverage, R25 | met |
+| Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
+| Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 18 of 18 items, gate-level 20 of 20 | `signoff` bench and gatesim, R32 (b279df1) | met |
+| BIST on the final netlist, through the ring | passes | passes on R32, R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R32 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20 control (caught or hung) | `signoff` mutants, R32 (b279df1); the same on b3215e6 and 9deaa51 | met |
+| Line and branch coverage | >= 90% | 99.34% lines, 96.03% branches | `signoff` coverage, R32 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
-| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R25) | runs R10 to R12 (15510c9 on), R25 | built |
-| Setup slack, every mode, slow corner | >= 0 | R25: -2.042 ns, 196 of 14,144 endpoints, TNS -160.8 ns, the worst behind one ECO buffer (`fanout29321`, 412 fF), the head compare at -0.707 ns; R22 -2.371 ns; R07 -4.996 ns. Second ECO round on R22's database (R26, the ECO's own extraction): -1.203 ns | `signoff` slack, R25 (628a986) and R22; R26 from the ECO's report | open |
-| Hold slack, every mode | >= 0 | R25: +0.009 ns at the fast corner, +0.020 ns slow; R22 -0.026 ns | `signoff` slack, R25 | met on R25 |
-| Slew, capacitance, fanout | library limits | R25: 26 slew, 2 capacitance, 0 fanout misses (func, slow), port buffers missing at 9 `scan_in` ports; R22 24/1/0 and 11 ports; R07 480/135/25 | `signoff` electrical, R25 and R22 | open |
-| Core clock skew, slow corner | <= 0.6 ns | R25: 0.824 ns (typical 0.567, fast 0.420 ns); R22 0.916 ns; R20 1.433 ns | `make clock-check` with sign-off's SPEF, R25 and R22 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R25: 329.01 ps at `u_link2.capture_valid`, 23 of 6,274 pins; R22 353.48 ps, 33 pins | `signoff` clocks, R25 and R22 | open |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R25: worst 0.450 ns at the input of `clkbuf_leaf_27_core_clk`, 28 of 12,349 pins over (func, slow); R22 0.426 ns, 35 pins over | `make clock-check` with sign-off's SPEF, R25 and R22 | open |
-| Flops behind clock gates | >= 90% | 95.31% (5,980 of 6,274), 143 gate cells, none below another | `make gating` on the final netlist of R25 | met |
-| Scan chains | 16, each <= 700 flops, shift through all | 11 core chains of 503 to 514, 4 link chains of 106, 1 ring chain of 216; all shift | `make scan-shift` on the final netlist of R25 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.35% VDD, 0.39% VSS | `signoff` ir, R25 | met |
-| Idle standard-cell power | <= 15% of full load | R25: 20.34% (8.189 of 54.312 mW) with SPEF; R22 20.33%; R07 20.84%; a tree of `sg13g2_buf_4` and `sg13g2_buf_8` (R23) lowered both workloads alike, 17.95% at the tree against 17.94% | `make power-workloads`, R25; R23 at the tree | open |
-| One link at a quarter rate | <= 35% of full load | R25: 33.13% (17.991 of 54.312 mW) with SPEF; R22 33.18%; R07 39.02% | `make power-workloads`, R25 | met |
-| BIST power, each pass | below full load | R25: 24.822 mW (banks), 20.930 mW (links) | `make power-workloads` with SPEF, R25 | met |
-| Routing | no violation | R25: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R25 | met |
-| DRC, LVS | clean | R25: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R25 | met |
-| No TopMetal2 | none | no shape | `make topmetal2`, R25 | met |
-| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R25 | met |
-| Crossings | every crossing listed and proved | every item passes | `signoff` crossings, R25 | met |
+| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R32) | runs R10 to R12 (15510c9 on), R32 | built |
+| Setup slack, every mode, slow corner | >= 0 | R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns, the worst through the window check (-0.423 ns as routed, before the ECO rounds); R25 -2.042 ns; R07 -4.996 ns. The RTL after b279df1 removes R32's worst two groups (R33, global routing: -0.24 ns, TNS -0.62 ns) | `signoff` slack, R32 (b279df1) and R25 | open |
+| Hold slack, every mode | >= 0 | R32: -0.006 ns at the fast corner on one endpoint (`u_merge.ev_pixel[6]` into bank 1's `A_ADDR[6]`), +0.013 ns slow; R25 +0.009 ns fast | `signoff` slack, R32 and R25 | open |
+| Slew, capacitance, fanout | library limits | R32: 2 slew (bank 1's `A_BIST_DIN[8]` and `[9]`, 0.614 ns against 0.595 ns), 0 capacitance, 0 fanout misses (func, slow); `scan_out[11]` meets logic with no buffer; R25 26/2/0 and 9 `scan_in` ports; R07 480/135/25 | `signoff` electrical, R32 and R25 | open |
+| Core clock skew, slow corner | <= 0.6 ns | R32: 1.010 ns (typical 0.719, fast 0.531 ns); R25 0.824 ns; R20 1.433 ns | `make clock-check` with sign-off's SPEF, R32 and R25 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R32: 158.76 ps at `u_link1.u_write_pointer_sync.q[0]`, 6 of 6,278 pins; R25 329.01 ps, 23 pins | `signoff` clocks, R32 and R25 | open |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R32: worst 0.491 ns at the input of `clkbuf_leaf_26_core_clk`, 4 of 12,679 pins over (func, slow); R25 0.450 ns, 28 pins over | `make clock-check` with sign-off's SPEF, R32 and R25 | open |
+| Flops behind clock gates | >= 90% | 95.32% (5,984 of 6,278), 139 gate cells | `make gating` on the final netlist of R32 | met |
+| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift; sign-off's chain check 16 of 16 good, longest 514 | `make scan-shift` on the final netlist of R32 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.38% VDD, 0.39% VSS | `signoff` ir, R32 | met |
+| Idle standard-cell power | <= 15% of full load | R32: 19.59% (7.647 of 39.048 mW of standard cells) with SPEF; R25 20.34%; R07 20.84%; a tree of `sg13g2_buf_4` and `sg13g2_buf_8` (R23) lowered both workloads alike | `make power-workloads`, R32 and R25; R23 at the tree | open |
+| One link at a quarter rate | <= 35% of full load | R32: 35.34% (18.769 of 53.113 mW) with SPEF; R25 33.13% | `make power-workloads`, R32 and R25 | open |
+| BIST power, each pass | below full load | R32: 24.331 mW (banks), 20.464 mW (links) | `make power-workloads` with SPEF, R32 | met |
+| Routing | no violation | R32: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R32 | met |
+| DRC, LVS | clean | R32: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R32 | met |
+| No TopMetal2 | none | no shape | `make topmetal2`, R32 | met |
+| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R32 | met |
+| Crossings | every crossing listed and proved | R32: failed, the reset crossing from the MBIST listed under `u_mbist.bist_hold` while synthesis kept `u_mbist.busy`; after 9deaa51 every item passes on a placed database; R25 passed | `signoff` crossings, R32; `--only crossings` on 9deaa51's placed database | open |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -128,47 +121,39 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- Setup. On R25, as on R22, the worst endpoints run through a buffer that the ECO stage added for a fanout limit
-  (`sg13g2_buf_1`), whose net routes around link 3's SRAM row: 412 fF at 2.60 ns of transition, which the repair,
-  timing new nets from their placement, did not foresee. The second ECO round (after 628a986) repairs the first
-  round's routed result against its extraction; on R22's database it took setup from -2.371 to -1.203 ns (run
-  R26). Behind it lies the merge's head compare (-0.707 ns on R25, -1.265 ns on R22): the one-cycle loop (four
-  48-bit time compares, the choice, the marker check and the pop into every head register) has about 20 logic
-  levels, and the rest of the 8.51 ns goes on wire between the four links' head registers, 950 um apart (R26's
-  record splits R22's path: 3.0 ns of compare, 2.0 ns of choice and pop, 1.2 ns to the far link, 2.4 ns of pop
-  select into 64 head bits). Three placements of the loop did not route (R12, R17, R19). Since release 1.0 the
-  pop is recorded in a flop and selects no head bits (run R28, above); the paths that lead after that change are
-  listed under Since release 1.0.
-- Electrical limits (R25: 26 slew and 2 capacitance misses, the worst at an SRAM address input behind a
-  single-drive gate and at the buffer above). repair_design in the ECO stage times the nets that it examines from
-  their placement and so does not see these; the ECO stage after 628a986 reads them from the timer after repair
-  and mends them (R26: all 22 in the estimate, and none left after the third round's reroute on its own
-  extraction). Nine `scan_in` ports meet a scan flop with no buffer: the chains are stitched after the flow's port
-  buffering (also on R22, with 11 ports). Since 96140cf the flow puts a buffer at each of them after stitching
-  (seen on a placed database and in CI's flow to placement, not yet judged by sign-off).
-- Clock-pin slew (329.01 ps at the typical corner against 150 ps, 23 pins), core clock skew and clock-path slew
-  (R25 figures above).
-- Idle power: 20.34% of full load against 15% (R25). In R25's idle workload, the 294 registers outside every gate
-  and the tree that reaches them (with its balancing delay) take about 4.7 of the 6.2 mW of clock power; the tree
-  up to the gates about 2.5 mW. A tree of `sg13g2_buf_4` and `sg13g2_buf_8` (run R23) saved 6.9 mW at full load
-  and 1.4 mW in idle at the tree but left the ratio where it was. Meeting the ratio needs a change in the RTL's
-  clocking of those registers.
-- The views (`make views`, `make views-read`) were built and read from R25's final database; every check passed
-  (the integration notes give what was read).
+- Setup (R32: -0.646 ns). As routed, before the ECO stage, R32 stood at -0.423 ns. The worst paths were the window
+  check out of each link's SRAM capture register and the marker take into the pulse history and the marker queue;
+  both are changed in the RTL since b279df1 and judged so far at global routing only (run R33). The ECO stage loses
+  setup in each round, because it routes every signal net again from its guide (runs R13 and R20 failed with kept
+  wires), so that untouched nets change their parasitics.
+- Hold at the fast corner (R32: -0.006 ns on one endpoint, after the second ECO round).
+- Electrical limits (R32: 2 slew misses at bank 1's BIST data inputs, `scan_out[11]` without a buffer; the scan
+  stitching buffers every `scan_out` port since 9deaa51).
+- Crossings: fixed in 9deaa51 (above), not yet judged by a full sign-off run.
+- Clock-pin slew (158.76 ps at the typical corner against 150 ps, 6 pins), core clock skew (1.010 ns) and
+  clock-path slew (0.491 ns at the input of `clkbuf_leaf_26_core_clk`, whose net spans 530 um from link 1's band
+  to the rows above it).
+- Idle power: 19.59% of full load against 15% (R32). In the idle workload, the 294 registers outside every gate
+  and the tree that reaches them take about 4.2 of the 5.7 mW of clock power (their clock pins 1.11 mW, the buffers and delay cells
+  above them that reach only registers 3.06 mW). A tree of `sg13g2_buf_4` and
+  `sg13g2_buf_8` (run R23) left the ratio where it was. Meeting it needs a change in the RTL's clocking of those
+  registers.
+- One link at a quarter rate: 35.34% of full load against 35% (R32; R25 33.13%).
+- The views (`make views`, `make views-read`) were built and read from R25's final database, not yet from R32's.
 
 ## Power by workload
 
-Run R25's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+Run R32's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
 named, over its measured window (`make power-workloads`). Every pin took its activity from the simulation. SRAM
 figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 54.312 | 17.889 | 14.066 | 22.358 |
-| Idle | `idle` | 49,303 to 83,340 | 8.189 | 1.979 | 0.004 | 6.206 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 17.991 | 6.101 | 2.318 | 9.573 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.822 | 4.404 | 10.259 | 10.159 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 20.930 | 4.444 | 6.075 | 10.411 |
+| Full load | `workload` | 54,087 to 88,127 | 53.113 | 16.985 | 14.066 | 22.063 |
+| Idle | `idle` | 49,303 to 83,340 | 7.652 | 1.958 | 0.004 | 5.689 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 18.769 | 6.937 | 2.318 | 9.514 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.331 | 4.410 | 10.259 | 9.662 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 20.464 | 4.465 | 6.075 | 9.924 |
 
 ## Layout of the repository
 
