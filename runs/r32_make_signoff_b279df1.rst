@@ -190,5 +190,7 @@ Power at the typical corner with sign-off's SPEF (``make power-workloads``):
 What was not run
 ================
 
-``signoff run --release``, ``make views`` and ``make views-read`` were not
-run on R32; the views still come from R25.
+``signoff run --release`` was not run on R32. ``make views`` and
+``make views-read`` ran on its final database after the sign-off and passed
+every check (50,027 nets in each mode, each corner's model within 0.05 ns at
+its 48 port groups and arcs); the integration notes were not brought to R32.

@@ -77,3 +77,50 @@ with a slew of 1.85 to 2.74 ns (R33b: ``core_rst_n`` into
 0.20 pF in link 2's credit logic). These are among the slew misses that the
 ECO stage repairs.
 
+Detailed routing
+================
+
+R33b went on through detailed routing (4 threads, 3,013 s to 0 violations;
+antenna rounds found 18 and then 1, each rerouted to 0). The ECO stage was
+started on it for its extraction of the routed database and stopped by hand
+in its reroute, so only its first figures are results:
+
+::
+
+   CLOSURE routed func slow setup WNS -0.422 ns TNS -5.442 ns
+   CLOSURE routed func slow hold WNS 0.006 ns TNS 0.000 ns
+   CLOSURE routed func fast hold WNS -0.007 ns TNS -0.013 ns
+   CLOSURE routed func slew 42 capacitance 33 fanout 0
+   CLOSURE repaired func slow setup WNS -0.418 ns TNS -5.032 ns
+   CLOSURE repaired func slew 2 capacitance 0 fanout 0
+
+Against R32 as routed (-0.423 ns, TNS -34.0 ns) the worst slack is the same
+and the total is a sixth. The worst paths as routed (the ECO's extraction,
+func, slow), grouped by end and start:
+
+::
+
+   -0.422  3  u_counters.pending[*]        <- u_link1.bist_dout_low[14]
+   -0.407  1  u_mbist.fail[*]              <- u_mbist.expect_stage3
+   -0.331  1  bank A_WEN                   <- u_merge.ev_valid
+   -0.308 26  u_history.lk_pulse[*]        <- u_merge.ev_time[*]
+   -0.257 15  u_history.lk_prev[*]         <- u_merge.ev_time[*]
+   -0.154  1  bank A_REN                   <- u_merge.ev_valid
+   -0.069  1  u_counters.u_stage_gate GATE <- u_mbist.busy
+   -0.016  2  u_link2.credits[*]           <- u_link0.popped
+
+The window check now takes about 4.4 ns of logic from the capture register to
+the counter, and the path misses because of drive, not depth: the capture
+flop (``sg13g2_sdfrbpq_1``) drives 0.287 pF at 1.80 ns of transition (1.55 ns)
+and a ``sg13g2_buf_1`` after it drives 0.304 pF (1.71 ns). Both transitions are
+inside the library's 2.507 ns limit, so the repairs up to routing leave them;
+the capture word also loads the head queue's entries and the BIST compare.
+The lookup (``lk_pulse``, ``lk_prev``) is slower by the seventeenth position
+that the recorded take adds to the compare.
+
+What was not run
+================
+
+The ECO rounds, finish, sign-off, the own checks and power were not run on
+R33, and R33a was stopped at global routing. The design of b3215e6 and
+9deaa51 has no sign-off figure yet; the next clean ``make signoff`` judges it.

@@ -310,10 +310,10 @@ run reaches global and detailed routing.
      - 2,704,100 at global routing (56%)
    * - R33b split window check and recorded marker take (RTL of b3215e6, flow of b279df1)
      - b3215e6
-     - detailed routing
-     - -0.700 (flow report, a reset net behind a weak buffer); -0.24 with the functional constraints
-     - -5.20; -0.62
-     - -0.129
+     - detailed routing, and the ECO stage's extraction of it (stopped by hand after that)
+     - -0.422 as routed (ECO's extraction); -0.700 at global routing (flow report, a reset net behind a weak buffer); -0.24 at global routing with the functional constraints
+     - -5.44; -5.20; -0.62
+     - -0.007 (fast, as routed)
      - 0
-     - see the run record
+     - 0 after the detailed route and two antenna rounds
      - 2,709,910 at global routing (56%)

@@ -50,6 +50,10 @@ Run R32 judges b279df1. The commits after it have not been through a clean `make
   global routing and detailed routing. With both, the functional constraints at global routing leave 5 endpoints
   at -0.24 ns, TNS -0.62 ns (R32's database, read the same way: 338 endpoints, -0.20 ns, TNS -21.75 ns): the
   marker-take and window-check paths are gone, and the link credit counters behind the merge's issue remain.
+  As routed, on the ECO stage's extraction, setup is -0.422 ns with TNS -5.44 ns (R32 -0.423 ns, TNS -34.0 ns):
+  the worst path is still the window check, now slow by drive rather than depth (the capture flop and a
+  `sg13g2_buf_1` after it each drive about 0.3 pF at 1.8 ns of transition), and the pulse lookup follows at
+  -0.308 ns. The ECO rounds, sign-off and power were not run on it.
 - R32's crossings check failed because synthesis had merged the MBIST's equal `busy` and `bist_hold` registers
   and kept the name `busy`. `bist_hold` is now assigned from `busy` (9deaa51), synthesis names the one register
   after `bist_hold`, and the check passes on that netlist (`signoff run --only crossings` on a placed database).
@@ -59,7 +63,9 @@ Run R32 judges b279df1. The commits after it have not been through a clean `make
   equal to release 1.0's link ingress by `make formal-head-queue`), the buffer-chain step (R30), and the
   clock-crossing step of R29, which is off by default (`CLOCK_CROSSING_LIMIT=none`) after it lost setup on R31's
   placement.
-- The views and the integration notes still describe release 1.0 (run R25).
+- `make views` and `make views-read` were run on R32's final database after its sign-off: every check passed (50,027
+  nets in each mode, no loaded net without parasitics, each corner's model within 0.05 ns at its 48 port groups and
+  arcs). The pin table is unchanged, and the integration notes still give release 1.0's figures (run R25).
 
 ## Release 1.0
 
@@ -123,7 +129,8 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 - Setup (R32: -0.646 ns). As routed, before the ECO stage, R32 stood at -0.423 ns. The worst paths were the window
   check out of each link's SRAM capture register and the marker take into the pulse history and the marker queue;
-  both are changed in the RTL since b279df1 and judged so far at global routing only (run R33). The ECO stage loses
+  both are changed in the RTL since b279df1 (run R33, routed but not yet through the ECO stage or sign-off: -0.422 ns,
+  TNS -5.44 ns, with the window check now slow by the drive of the capture register's output). The ECO stage loses
   setup in each round, because it routes every signal net again from its guide (runs R13 and R20 failed with kept
   wires), so that untouched nets change their parasitics.
 - Hold at the fast corner (R32: -0.006 ns on one endpoint, after the second ECO round).
@@ -139,7 +146,8 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   `sg13g2_buf_8` (run R23) left the ratio where it was. Meeting it needs a change in the RTL's clocking of those
   registers.
 - One link at a quarter rate: 35.34% of full load against 35% (R32; R25 33.13%).
-- The views (`make views`, `make views-read`) were built and read from R25's final database, not yet from R32's.
+- The integration notes still give R25's figures; R32's views were built and read (above), and the notes' timing
+  and power figures were not yet brought to R32.
 
 ## Power by workload
 
