@@ -526,9 +526,11 @@ module tof_link_ingress #(
   logic        back_take;
   logic        back_store;
 
+  // The second entry is shown only when it holds the next event. Otherwise the first stays in view,
+  // so the merge's compares do not switch to a stale word for the cycle after a lone event leaves.
   assign kept        = stored - 3'(popped);
   assign head_valid  = (kept != 3'd0) & ~flush;
-  assign head_data   = popped ? second_data : first_data;
+  assign head_data   = (popped & (stored > 3'd1)) ? second_data : first_data;
   assign back_take   = popped & (stored > 3'd2);
   assign back_store  = kept > 3'd1;
   assign first_load  = (popped & (stored > 3'd1)) | (capture_valid & (kept == 3'd0));
@@ -536,7 +538,7 @@ module tof_link_ingress #(
 
   tof_clock_gate u_head_gate (
     .clk       (core_clk),
-    .enable    (popped | capture_valid),
+    .enable    (first_load | second_load),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (head_clk)
