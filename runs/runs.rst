@@ -317,3 +317,30 @@ run reaches global and detailed routing.
      - 0
      - 0 after the detailed route and two antenna rounds
      - 2,709,910 at global routing (56%)
+   * - R34a c6e5d97 as it stands, for the power comparison
+     - c6e5d97
+     - clock tree with its repair, power at the tree
+     - +0.011
+     - 0.000
+     - +0.013 (fast)
+     - not run
+     - not run
+     - 2,676,501 after the tree (55%)
+   * - R34b gated synchronisers, head queue and FIFO entries
+     - 88ac96b
+     - clock tree with its repair, power at the tree
+     - -0.716
+     - -4.980
+     - +0.030 (fast)
+     - not run
+     - not run
+     - 2,681,414 after the tree (56%)
+   * - R34c R34b with the input and marker data masked
+     - 57af927
+     - clock tree with its repair, power at the tree
+     - -0.144
+     - -0.271
+     - +0.033 (fast)
+     - not run
+     - not run
+     - 2,685,216 after the tree (56%)
