@@ -172,9 +172,13 @@ Verification
   pointer or drop gate holds registers whose inputs equal their outputs; no
   run fires them.
 * ``signoff run --only crossings`` on the tree database of 57af927 (a copy of
-  the configuration pointing at ``4_cts.odb``): 14 of 14 items, with the
-  drop-count and read-pointer synchronisers listing the signals that open
-  their gates.
+  the configuration pointing at ``4_cts.odb``): 14 of 14 items, 40 + 16 + 40
+  crossings through the write-pointer, drop-count and read-pointer
+  synchronisers. The check takes a gated clock as its master's, so the gated
+  synchronisers need no new setting. The drop count has an entry of its own
+  only so that its reason can describe its gate.
+* ``signoff run --early`` on the placed database of 57af927: lock, sdc,
+  constrained and exceptions pass.
 
 Power at the tree
 =================
