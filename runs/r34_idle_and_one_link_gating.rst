@@ -261,6 +261,8 @@ Not run
 
 Global and detailed routing, the ECO stage, extraction and sign-off were not
 run on the gated RTL, so no routed or SPEF power exists for it yet, and the
-pending rows keep R32's figures. The gate-level runs, equivalence and the
-scan-shift and four-state netlist checks were not run on its netlists. The
-ring node's 29 ungated flops (0.12 mW with their tree) were left as they are.
+pending rows keep R32's figures. Sign-off's gate-level runs and equivalence
+were not run on its netlists. On the tree netlist of 57af927, ``make
+scan-shift`` (16 of 16 chains shift) and ``make xprop-netlist`` (0 unknown
+after reset) pass. The ring node's 29 ungated flops (0.12 mW with their tree)
+were left as they are.
