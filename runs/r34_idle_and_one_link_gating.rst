@@ -261,8 +261,11 @@ Not run
 
 Global and detailed routing, the ECO stage, extraction and sign-off were not
 run on the gated RTL, so no routed or SPEF power exists for it yet, and the
-pending rows keep R32's figures. Sign-off's gate-level runs and equivalence
-were not run on its netlists. On the tree netlist of 57af927, ``make
-scan-shift`` (16 of 16 chains shift) and ``make xprop-netlist`` (0 unknown
-after reset) pass. The ring node's 29 ungated flops (0.12 mW with their tree)
-were left as they are.
+pending rows keep R32's figures. On the tree database of 57af927 (the same
+copy of the configuration), sign-off's gate-level runs pass on the
+synthesised and the tree netlist (20 of 20 items, 780 s), and equivalence of
+the tree netlist with the synthesised one and with the RTL passes (6 of 6
+items each, with ``scan_en`` at 0). ``make scan-shift`` (16 of 16 chains
+shift) and ``make xprop-netlist`` (0 unknown after reset) pass on the tree
+netlist. The ring node's 29 ungated flops (0.12 mW with their tree) were left
+as they are.
