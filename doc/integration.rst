@@ -10,11 +10,12 @@ specified in Malanga-TOF interface, and the behaviour and derivations in
 Malanga-TOF plan.
 
 Every figure here names the run that measured it. The views, pins, clock
-arrivals and port checks are those of run R25 (``make signoff`` from a clean
-checkout of commit 628a986 on the frozen outline, 3,833.28 x 1,277.64 um, with
-one round of the ECO stage), the run that judged release 1.0. Figures of run R07, the first full pass to GDS on an earlier
-die of 3,821.76 x 1,273.86 um, are named as such where no later run has
-measured them.
+arrivals and port checks are those of run R32 (``make signoff`` from a clean
+checkout of commit b279df1 on the frozen outline, 3,833.28 x 1,277.64 um, with
+two rounds of the ECO stage), the latest complete layout. Its views were built
+by ``make views`` from the final database after sign-off. Release 1.0
+(commit 628a986) was judged by run R25, and R25's figure is given beside
+R32's where the chip must act on the difference.
 
 Clocks
 ======
@@ -52,7 +53,7 @@ high and every reset inactive. ``test_mode`` and ``scan_en`` are low in
 function and BIST.
 
 Each clock has its own tree inside the block. The table gives each clock's
-mean arrival at the block's registers in run R25, measured by ``make
+mean arrival at the block's registers in run R32, measured by ``make
 views-read`` in the functional mode with the extracted parasitics. It is the
 mean over the registers of the clock, with early and late arrival averaged,
 SRAMs and clock gates left out, and counts from the clock edge at the
@@ -69,29 +70,37 @@ budgets below count from them.
      - typ (ns)
      - fast (ns)
    * - ``core_clk``
-     - 2.271
-     - 1.452
-     - 0.992
+     - 2.468
+     - 1.580
+     - 1.084
    * - ``link0_clk``
-     - 1.180
-     - 0.753
-     - 0.514
+     - 1.259
+     - 0.805
+     - 0.552
    * - ``link1_clk``
-     - 1.141
-     - 0.729
-     - 0.499
+     - 1.202
+     - 0.770
+     - 0.528
    * - ``link2_clk``
-     - 1.315
-     - 0.839
-     - 0.574
+     - 1.149
+     - 0.736
+     - 0.504
    * - ``link3_clk``
-     - 1.013
-     - 0.642
-     - 0.434
+     - 1.038
+     - 0.658
+     - 0.445
    * - ``ring_clk``
-     - 1.442
-     - 0.918
-     - 0.630
+     - 1.495
+     - 0.954
+     - 0.654
+
+Sign-off's clock check reports the same means. Compared with run R25, whose
+figures came with release 1.0, ``core_clk`` arrives 0.197 ns later at the
+slow corner (0.128 ns typical, 0.092 ns fast) and ``link2_clk`` 0.166 ns
+earlier (0.103 ns and 0.070 ns). The other clocks moved by less than
+0.08 ns. A chip tree that was balanced against R25's arrivals must be
+balanced again for these two clocks, because the port budgets below count
+from the table.
 
 Port budgets
 ============
@@ -105,6 +114,9 @@ the pin 3.8 ns before the next edge reaches the block's registers, and holds
 its previous value until that edge. In the constraints each delay is set
 against a reference pin, the clock pin of the register nearest the mean. The
 written SDC views carry the pins chosen with the slow corner's parasitics.
+In run R32 no port register is further than 0.294 ns from its clock's mean
+arrival (``core_clk`` at the slow corner, against sign-off's limit of
+0.5 ns).
 
 Every input is driven by ``sg13g2_buf_4`` (clock ports by ``sg13g2_buf_8``)
 and every output carries 10 fF. Every minimum delay is 0 ns.
