@@ -274,15 +274,15 @@ Pins and layers
 Every signal pin is 0.3 x 1.0 um and touches the die edge. Signals route on
 Metal2 to Metal5 (Metal1 inside the cells). The block's grid uses Metal1,
 Metal5 and TopMetal1, and the block draws nothing on TopMetal2, which belongs
-to the chip. The LEF abstract of run R25 obstructs Metal1 to Metal5 and
-TopMetal1 from x = 0 to 3,829.11 um over the full height, the extent of the
-block's own shapes, so the last 4.17 um at the east edge are free.
+to the chip. The LEF abstract of run R32 obstructs Metal1 to Metal5 and
+TopMetal1 from x = 0 to 3,828.48 um over the full height, the extent of the
+block's own shapes, so the last 4.80 um at the east edge are free.
 
-The table is generated from the LEF abstract of run R25 by ``make
-views-read`` and ``make views-table``, and must not be edited by hand.
-Positions are pin centres in um from the die's lower left corner, x along
-the south and north edges and y along the west edge. Bus pins run in bit
-order from the first position to the last.
+The table is generated from the LEF abstract of run R32 by ``make
+views-read`` and ``make views-table``, and must not be edited by hand. It is
+the same as run R25's table. Positions are pin centres in um from the die's
+lower left corner, x along the south and north edges and y along the west
+edge. Bus pins run in bit order from the first position to the last.
 
 .. pin table start
 
@@ -497,7 +497,7 @@ Supply
 ======
 
 The block's supply pins are its TopMetal1 straps, 4 um wide and over the
-full core height, 49 for ``VDD`` and 50 for ``VSS`` in run R25. The chip
+full core height, 49 for ``VDD`` and 50 for ``VSS`` in run R32. The chip
 feeds each rail from its TopMetal2 grid at five points along the long axis,
 at mid-height, each on the nearest TopMetal1 strap of its net.
 
@@ -530,9 +530,9 @@ width.
 
 The static drop must be at most 2% at 1.25 times full-load power, counted
 from the chip's supply to the cells, so the block and the chip share it.
-Run R25 measured 0.35% on ``VDD`` and 0.39% on ``VSS`` at the full-load
-workload (54.1 mW, sign-off's ``ir`` check) with the ten feed points as ideal
-sources. The drop is linear in current, so the block takes 0.48% at 1.25
+Run R32 measured 0.38% on ``VDD`` and 0.39% on ``VSS`` at the full-load
+workload (52.9 mW, sign-off's ``ir`` check) with the ten feed points as ideal
+sources. The drop is linear in current, so the block takes 0.49% at 1.25
 times full load, and the chip's grid may drop at most 1.51% (18.2 mV at
 1.2 V) from its supply to the feed points at 1.25 times the block's
 full-load current.
@@ -544,10 +544,11 @@ The chip may route over the block on TopMetal2 only. Its lines over the
 block, power straps included, must keep the kit's rule TM2.bR: where a
 TopMetal2 line is wider than 5 um and runs beside another for more than
 50 um, the two must be at least 5 um apart. The block itself has no
-TopMetal2 shape (runs R18, R20, R22 and R25, ``make topmetal2`` on the final GDS).
+TopMetal2 shape (runs R18, R20, R22, R25 and R32, ``make topmetal2`` on the
+final GDS).
 
-The flow places no density fill, and run R07's GDS had no shape on a filler
-datatype. Density was not checked in any run, so the chip's fill must
+The flow places no density fill, and run R32's final GDS has no shape on a
+filler datatype. Density was not checked in any run, so the chip's fill must
 cover the block together with the rest of the die, on every layer, those
 under the block's obstructions included.
 
@@ -562,11 +563,11 @@ run R04 the flow has placed plain fill (``sg13g2_fill_1`` to
 was not recorded.
 
 ``make decap-drc`` tries both cells on a small test layout. Each decap cell
-is abutted to each of the 49 cell types of the final netlist and to both
-decap cells, in two rows with the upper row flipped as in the core, and the
-kit's Metal1 rules (M1.a to M1.i) are run on it. Neither cell gave a marker,
-while a control pair of ``sg13g2_decap_4`` cells 0.1 um apart gave two M1.b
-markers. Abutment alone therefore does not break M1.b, the cause in a routed
+is abutted to each of the 50 cell types of run R32's final netlist and to
+both decap cells, in two rows with the upper row flipped as in the core, and
+the kit's Metal1 rules (M1.a to M1.i) are run on it. Neither cell gave a
+marker, while a control pair of ``sg13g2_decap_4`` cells 0.1 um apart gave
+two M1.b markers. Abutment alone therefore does not break M1.b, the cause in a routed
 layout has not been found, and neither cell has been tried in a routed run
 since. The block's supply is decoupled only by the cells' own capacitance and
 the SRAMs, so any decoupling that the chip needs must be placed outside the
