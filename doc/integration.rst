@@ -638,7 +638,7 @@ arcs (clock to output and the clock tree) the chip's own derates restore
 them, but the chip does not derate a setup or hold arc. We therefore shift
 each input's setup and hold arcs by the difference between the block's own
 slack at that port and the model's, both timed with the functional
-constraints at that corner. The shifts measured on run R25 are listed
+constraints at that corner. The shifts measured on run R32 are listed
 below (a positive shift means the unshifted model was optimistic). The chip
 must time the model with the same 5% derates on cell and net delays.
 
@@ -650,14 +650,14 @@ must time the model with the same 5% derates on cell and net delays.
      - Largest setup shift (ns)
      - Largest hold shift (ns)
    * - slow
-     - +0.216 (``scan_in[3]``)
-     - +0.184 (``pulse_time[17]``)
+     - +0.219 (``out_ready``)
+     - +0.195 (``scan_in[4]``)
    * - typ
-     - +0.133 (``pulse_id[7]``)
-     - +0.123 (``scan_in[5]``)
+     - +0.140 (``out_ready``)
+     - +0.117 (``scan_in[4]``)
    * - fast
-     - +0.085 (``pulse_id[7]``)
-     - +0.085 (``scan_in[5]``)
+     - +0.096 (``out_ready``)
+     - +0.074 (``scan_in[4]``)
 
 The scan and BIST modes have no model, so the chip times them from the
 netlist, the SPEF and the mode's SDC. The reset inputs have model arcs, but
@@ -685,15 +685,15 @@ of these checks.
   mode's SDC. Every net with a load must be fully annotated, and the worst
   setup and hold slack are reported.
 
-On run R25's views every check passed. The inputs agree to 0.001 ns, since
+On run R32's views every check passed. The inputs agree to 0.001 ns, since
 their arcs were shifted to the block's own slack (see Views). The outputs,
-which are not shifted, agree within 0.042 ns at the slow corner, 0.018 ns at
-the typical corner and 0.016 ns at the fast corner. All 49,645 nets of the
-netlist were read. The 480 drivers without parasitics drive no load, and no
+which are not shifted, agree within 0.037 ns at the slow corner, 0.017 ns at
+the typical corner and 0.015 ns at the fast corner. All 50,027 nets of the
+netlist were read. The 455 drivers without parasitics drive no load, and no
 net is partly annotated. With the slow SPEF the functional mode gave the
-worst slacks that sign-off reported for run R25 at the slow corner (setup
--2.042 ns, hold +0.020 ns), the BIST mode the same, and shift +6.283 ns
-setup and +0.086 ns hold.
+worst slacks that sign-off reported for run R32 at the slow corner (setup
+-0.646 ns, hold +0.013 ns), the BIST mode the same, and shift +5.631 ns
+setup and +0.126 ns hold.
 
 These are not read back: the power figures of the workloads, the SDC views
 at the typical and fast corners (only the slow SPEF is read with them), and
