@@ -703,23 +703,32 @@ in sign-off.
 Open items
 ==========
 
-The block is not signed off. These items were open after run R25 and are
+The block is not signed off. These items were open after run R32 and are
 listed with their figures in the sign-off pending list or the README.
 
-* Setup at the slow corner misses by up to 2.042 ns inside the block (196
-  endpoints): the worst behind one buffer that the ECO stage added on a net
-  routed around link 3's SRAM row; the merge's head compare reaches -0.707 ns.
-  The models do not show it. Hold is met at every corner.
-* Electrical limits are exceeded at the slow corner: 26 slew misses (up to
-  0.782 ns against 0.595 ns at bank 2's ``A_ADDR[4]``) and two capacitance
-  misses (412 fF on that buffer); no fanout miss. Nine ``scan_in`` ports
-  meet their chain's first flop with no buffer between, so the chip's scan
-  drivers see that flop's pin and the wire to it.
-* Clock-pin slew at the typical corner reaches 329.01 ps against 150 ps at 23
-  pins, and core clock skew and clock-path slew exceed their limits (README,
-  targets table).
-* Idle power is 20.34% of full load against 15%; one link at a quarter rate
-  is 33.13%, under its 35%.
+* Setup at the slow corner misses by up to 0.646 ns inside the block (648
+  endpoints, TNS -116.7 ns). The worst path runs from link 2's SRAM capture
+  register through the window check into ``u_counters.pending``. Hold
+  misses by 0.006 ns at the fast corner on one endpoint, also inside the
+  block (``u_merge.ev_pixel[6]`` into bank 1's ``A_ADDR[6]``). The models
+  show neither, because in the functional mode every data port has
+  positive setup and hold slack against its budget at every corner.
+* Electrical limits are exceeded at the slow corner by two slew misses
+  (0.614 ns against 0.595 ns at bank 1's ``A_BIST_DIN[8]`` and ``[9]``),
+  with no capacitance or fanout miss. ``scan_out[11]`` is driven by its
+  chain's last flop with no buffer between, so the chip's load on that port
+  adds to the flop's own. Every ``scan_in`` port has its buffer (run R25
+  left nine without one).
+* Clock-pin slew at the typical corner reaches 158.76 ps against 150 ps at 6
+  pins. At the slow corner, core clock skew is 1.010 ns against 0.6 ns and
+  clock-path slew 0.491 ns against the constraints' 0.24 ns.
+* Sign-off's crossing check failed on a register name. Synthesis merged the
+  MBIST's equal ``busy`` and ``bist_hold`` registers and kept ``busy``, so
+  the listed reset crossing into the links' hold synchronisers matched
+  nothing. The RTL after run R32 keeps the name, and the check passes on it
+  at placement.
+* Idle power is 19.59% of full load against 15%, and one link at a quarter
+  rate is 35.34% against 35% (run R25 33.13%).
 * Density fill and decoupling are left to the chip, and the cause of the
   M1.b violation with decap cells is not known (see above).
 * The reset inputs' model arcs are not shifted for the derates, and the SDC
