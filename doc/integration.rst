@@ -14,8 +14,8 @@ arrivals and port checks are those of run R32 (``make signoff`` from a clean
 checkout of commit b279df1 on the frozen outline, 3,833.28 x 1,277.64 um, with
 two rounds of the ECO stage), the latest complete layout. Its views were built
 by ``make views`` from the final database after sign-off. Release 1.0
-(commit 628a986) was judged by run R25, and R25's figure is given beside
-R32's where the chip must act on the difference.
+(commit 628a986) was judged by run R25, whose figures are named where they
+differ from R32's in a way that matters to the chip.
 
 Clocks
 ======
