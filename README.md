@@ -65,7 +65,9 @@ Run R32 judges b279df1. The commits after it have not been through a clean `make
   placement.
 - `make views` and `make views-read` were run on R32's final database after its sign-off: every check passed (50,027
   nets in each mode, no loaded net without parasitics, each corner's model within 0.05 ns at its 48 port groups and
-  arcs). The pin table is unchanged, and the integration notes still give release 1.0's figures (run R25).
+  arcs). The pin table is unchanged, and the integration notes give R32's figures. Against R25, `core_clk` reaches
+  the registers 0.197 ns later at the slow corner and `link2_clk` 0.166 ns earlier, so a chip tree balanced to
+  release 1.0's arrivals must be balanced again.
 
 ## Release 1.0
 
@@ -146,8 +148,6 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   `sg13g2_buf_8` (run R23) left the ratio where it was. Meeting it needs a change in the RTL's clocking of those
   registers.
 - One link at a quarter rate: 35.34% of full load against 35% (R32; R25 33.13%).
-- The integration notes still give R25's figures; R32's views were built and read (above), and the notes' timing
-  and power figures were not yet brought to R32.
 
 ## Power by workload
 
