@@ -567,11 +567,11 @@ is abutted to each of the 50 cell types of run R32's final netlist and to
 both decap cells, in two rows with the upper row flipped as in the core, and
 the kit's Metal1 rules (M1.a to M1.i) are run on it. Neither cell gave a
 marker, while a control pair of ``sg13g2_decap_4`` cells 0.1 um apart gave
-two M1.b markers. Abutment alone therefore does not break M1.b, the cause in a routed
-layout has not been found, and neither cell has been tried in a routed run
-since. The block's supply is decoupled only by the cells' own capacitance and
-the SRAMs, so any decoupling that the chip needs must be placed outside the
-block.
+two M1.b markers. Abutment alone therefore does not break M1.b, the cause in
+a routed layout has not been found, and neither cell has been tried in a
+routed run since. The block's supply is decoupled only by the cells' own
+capacitance and the SRAMs, so any decoupling that the chip needs must be
+placed outside the block.
 
 Views
 =====
