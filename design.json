@@ -52,7 +52,8 @@
       "+test=ring_table",
       "+test=bist",
       "+test=frames_masks",
-      "+test=latency"
+      "+test=latency",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/plan.rst",

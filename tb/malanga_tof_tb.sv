@@ -121,6 +121,7 @@ module malanga_tof_tb;
   int      seed = '0;
   int      error_count = '0;
   real     core_period = 0.0;
+  bit      core_running = 1'b1;
   real     link_period [4] = '{default: 0.0};
   real     link_phase  [4] = '{default: 0.0};
   bit      link_running[4] = '{default: '0};
@@ -151,6 +152,7 @@ module malanga_tof_tb;
   bit      accept_uncertain = '0;
   bit      monitor_enable = '0;
   bit      output_reset_window = '0;
+  bit      output_flushed = '0;
 
   // EVENT RECORDS
   typedef struct {
@@ -240,6 +242,8 @@ module malanga_tof_tb;
     forever begin
       #(core_period / 2.0);
       if (!core_clk) begin
+        if (!core_running)
+          wait (core_running);
         core_edges++;
         core_edge_time = $realtime;
       end
@@ -574,6 +578,10 @@ module malanga_tof_tb;
         shown_valid   = 1'b0;
         continue;
       end
+      if (output_flushed) begin
+        shown_valid    = 1'b0;
+        output_flushed = 1'b0;
+      end
       if (shown_valid && ready_at_edge)
         consume_word(shown_data, edge_time, shown_load, shown_load_edge);
       else if (shown_valid && !output_reset_window && !core_hold) begin
@@ -878,8 +886,7 @@ module malanga_tof_tb;
   endfunction
 
   // RESET DRIVERS
-  // A marker can be placed at core edge marker_edge after the release (1 is the first edge).
-  task automatic core_reset_apply(real low_ns, int marker_edge = 0, logic [15:0] marker_id = 16'h0);
+  function automatic void core_reset_enter();
     core_rst_n = 1'b0;
     core_hold  = 1'b1;
     output_reset_window = 1'b1;
@@ -889,6 +896,21 @@ module malanga_tof_tb;
     history.clear();
     marker_count += marker_queue.size();
     marker_queue.delete();
+  endfunction
+
+  function automatic void core_reset_leave();
+    for (int link = 0; link < 4; link++) begin
+      link_accept_edge[link] = link_edges[link] + LINK_FIRST_EDGE;
+      flush_count[link]      = 0;
+    end
+    core_hold       = 1'b0;
+    out_epoch_start = out_index.size();
+    window_log2     = WINDOW_LOG2_RESET;
+  endfunction
+
+  // A marker can be placed at core edge marker_edge after the release (1 is the first edge).
+  task automatic core_reset_apply(real low_ns, int marker_edge = 0, logic [15:0] marker_id = 16'h0);
+    core_reset_enter();
     #(low_ns);
 
     core_rst_n = 1'b1;
@@ -906,13 +928,7 @@ module malanga_tof_tb;
     end
     @(posedge core_clk);
     #(0.001);
-    for (int link = 0; link < 4; link++) begin
-      link_accept_edge[link] = link_edges[link] + LINK_FIRST_EDGE;
-      flush_count[link]      = 0;
-    end
-    core_hold       = 1'b0;
-    out_epoch_start = out_index.size();
-    window_log2     = WINDOW_LOG2_RESET;
+    core_reset_leave();
     @(posedge core_clk);
     @(negedge core_clk);
     output_reset_window = 1'b0;
@@ -1200,6 +1216,26 @@ module malanga_tof_tb;
     void'(push_event(link, random_pixel(), stamp_now()));
     @(posedge link_clk[link]);
     void'(push_event(link, random_pixel(), stamp_now()));
+  endtask
+
+  // One event on a link edge whose write edge is clear of every core edge, so that V is exact.
+  task automatic timed_event(int link, logic [15:0] pixel, stamp_t stamp, bit ordered, output int index,
+                             output longint visible_edge);
+    realtime write_edge;
+    realtime core_after;
+    realtime last_core;
+    longint  last_count;
+    forever begin
+      @(posedge link_clk[link]);
+      last_core  = core_edge_time;
+      last_count = core_edges;
+      write_edge = $realtime + 2.0 * link_period[link];
+      core_after = last_core + core_period * $ceil((write_edge - last_core) / core_period);
+      if (core_after - write_edge > 0.01 && core_after - write_edge < core_period - 0.01)
+        break;
+    end
+    index        = push_event(link, pixel, stamp, ordered);
+    visible_edge = last_count + longint'((core_after - last_core) / core_period) + 1;
   endtask
 
   // WORKLOAD
@@ -1832,6 +1868,82 @@ module malanga_tof_tb;
     finish_run();
   endtask
 
+  // SCAN RESET
+  // In test mode the reset synchronisers pass core_rst_n straight to the flops' clears, so a pulse with
+  // core_clk stopped must clear the core on its own, counts registered ahead of the adders included.
+  // Called at a falling edge, it holds the next rising edge until test mode has ended again.
+  task automatic scan_reset_pulse();
+    core_running = 1'b0;
+    #(core_period);
+    test_mode = 1'b1;
+    #(core_period);
+
+    core_reset_enter();
+    output_flushed = 1'b1;
+    #(1.0);
+    if (out_valid !== 1'b0)
+      fail("out_valid is not low during a core reset in test mode");
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+
+    // The link-side synchronisers finish their release before test mode ends
+    fork
+      repeat (LINK_RESET_CYCLES) @(posedge link_clk[0]);
+      repeat (LINK_RESET_CYCLES) @(posedge link_clk[1]);
+      repeat (LINK_RESET_CYCLES) @(posedge link_clk[2]);
+      repeat (LINK_RESET_CYCLES) @(posedge link_clk[3]);
+    join
+    test_mode = 1'b0;
+    #(core_period);
+    core_running = 1'b1;
+    wait_core(2);
+    core_reset_leave();
+    marker_accept_edge  = core_edges;
+    output_reset_window = 1'b0;
+  endtask
+
+  // The clock stops after the edge that registers one event's count, before the edge that adds it:
+  // transport at V+3 for LINK_EVENTS, one edge after the frame stage at V+8 for RANGE_COUNT.
+  task automatic scan_count_case(int link, logic [15:0] pixel, int stop_edge, logic [7:0] address, string name);
+    int     index;
+    longint visible_edge;
+    wait_links_idle();
+    wait_core(8);
+    timed_event(link, pixel, stamp_now(), 1'b1, index, visible_edge);
+    while (core_edges < visible_edge + stop_edge)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    scan_reset_pulse();
+    expect_register(address, 32'h0, $sformatf("%s after a core reset in test mode with its count in flight", name));
+  endtask
+
+  task automatic test_scan_reset();
+    bring_up();
+    load_pixel_set(4);
+    stamp_base = {$urandom(), $urandom()};
+    prime_markers();
+    wait_core(40);
+
+    for (int link = 0; link < 4; link++)
+      scan_count_case(link, random_pixel(), 3, REG_LINK_EVENTS + 8'(link), $sformatf("LINK_EVENTS_%0d", link));
+    scan_count_case(2, 16'($urandom_range(16'hFFFF, 16'd2048)), 9, REG_RANGE, "RANGE_COUNT");
+
+    // Under backlog, with words waiting at the port
+    prime_markers();
+    ready_forced_low = 1'b1;
+    all_traffic(0.45, 120);
+    ready_forced_low = 1'b0;
+    wait_core($urandom_range(60, 8));
+    scan_reset_pulse();
+    check_counters();
+    expect_register(REG_PULSE_ID, 32'h0, "PULSE_ID after a core reset in test mode");
+    expect_register(REG_CONTROL, 32'h0000_001E, "CONTROL after a core reset in test mode");
+
+    prime_markers();
+    all_traffic(0.3, 150);
+    finish_run();
+  endtask
+
   // RING AND TABLE
   task automatic expect_frame(logic [63:0] expected, int limit_cycles, longint last_edge, int bound, string what);
     bit          arrived;
@@ -2323,27 +2435,13 @@ module malanga_tof_tb;
   // One event at the minimum latency with the marker's time, and the marker sampled lead core edges after V.
   // The link edge is chosen so that the write edge L1 is not within 10 ps of a core edge, which keeps V exact.
   task automatic marker_lead_case(int link, int lead, stamp_t pulse, output int index);
-    realtime write_edge;
-    realtime core_after;
-    realtime last_core;
-    longint  last_count;
     longint  visible_edge;
     marker_t marker;
     int      ticket;
 
     wait_links_idle();
     wait_core(8);
-    forever begin
-      @(posedge link_clk[link]);
-      last_core  = core_edge_time;
-      last_count = core_edges;
-      write_edge = $realtime + 2.0 * link_period[link];
-      core_after = last_core + core_period * $ceil((write_edge - last_core) / core_period);
-      if (core_after - write_edge > 0.01 && core_after - write_edge < core_period - 0.01)
-        break;
-    end
-    index        = push_event(link, PIXEL_ZERO, pulse, 1'b0);
-    visible_edge = last_count + longint'((core_after - last_core) / core_period) + 1;
+    timed_event(link, PIXEL_ZERO, pulse, 1'b0, index, visible_edge);
 
     marker.time_value     = pulse;
     marker.id             = 16'($urandom_range(16'hFFFE, 0));
@@ -2735,7 +2833,7 @@ module malanga_tof_tb;
     join_none
 
     if (!(test_name inside {"workload", "idle", "one_link", "overflow", "backpressure", "resets", "ring_table", "bist",
-                            "frames_masks", "latency"})) begin
+                            "frames_masks", "latency", "scan_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2804,6 +2902,12 @@ module malanga_tof_tb;
     wait (test_started);
     if (test_name == "latency")
       test_latency();
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "scan_reset")
+      test_scan_reset();
   end
 
 endmodule
