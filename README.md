@@ -58,6 +58,22 @@ Run R32 judges b279df1. The commits after it have not been through a clean `make
   and kept the name `busy`. `bist_hold` is now assigned from `busy` (9deaa51), synthesis names the one register
   after `bist_hold`, and the check passes on that netlist (`signoff run --only crossings` on a placed database).
   The scan stitching now also puts a buffer at every `scan_out` port (R32 left `scan_out[11]` without one).
+- The testbench has an eleventh run, `scan_reset`. Of the four mutations that survived on b3215e6 and 9deaa51, it
+  catches the only one that the ports can show, the counters' increment register without its reset. A functional
+  core reset clears that register anyway at the first edge inside the reset, because the unit gate opens during
+  reset and every increment is then zero. In test mode the reset synchronisers pass `core_rst_n` straight to the
+  clears, so the run stops `core_clk` after the edge that registers a count (an event's transport on each link, and
+  a range drop), pulses the core reset in test mode and reads that counter back as 0 in function mode. A pulse under
+  backlog, with words waiting at the port, follows. On 4506927 the bench passes 19 of 19 items, coverage is 99.34%
+  of lines and 97.48% of branches, and 28 of 30 and 19 of 20 mutants are caught. Outside `signoff`, `scan_reset`
+  also passes on R32's synthesised and final netlists from all ones and three random starts.
+- Three mutations still survive, and none of them changes a port. Bank 2's SRAM gate without its reset term gives
+  that SRAM no clock edge during a core reset, while its `MEN` is low. The compute candidate gate with its reset
+  term inverted is open in every cycle outside reset. The stage after it takes the candidate registers only at the
+  edge after one with the lookup valid flag set, when both versions loaded them from the same inputs, and during
+  reset their asynchronous clear holds them. The MBIST address bit 1 inverted outside the `RUN` step toggles only in
+  the guard and drain steps, an even number of edges each, while every BIST enable is low. `signoff` proves or sets
+  aside such mutations, but its proofs of these three run out of time on this design.
 - Runs R27 to R31 led up to b279df1: the tree step's fix for a clock-gate input that the tree builder left open
   (419ea47), the head queue with its recorded pop and the FIFO's entry gates without `out_ready` (3d158cd, proven
   equal to release 1.0's link ingress by `make formal-head-queue`), the buffer-chain step (R30), and the
@@ -97,10 +113,10 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 18 of 18 items, gate-level 20 of 20 | `signoff` bench and gatesim, R32 (b279df1) | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (4506927), gate-level 20 of 20 (R32) | `signoff` bench on 4506927, gatesim on R32 (b279df1) | met |
 | BIST on the final netlist, through the ring | passes | passes on R32, R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R32 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 27 of 30, 19 of 20 control (caught or hung) | `signoff` mutants, R32 (b279df1); the same on b3215e6 and 9deaa51 | met |
-| Line and branch coverage | >= 90% | 99.34% lines, 96.03% branches | `signoff` coverage, R32 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control (caught or hung); R32 27 of 30, 19 of 20 | `signoff` mutants, 4506927 and R32 (b279df1) | met |
+| Line and branch coverage | >= 90% | 99.34% lines, 97.48% branches | `signoff` coverage, 4506927 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R32) | runs R10 to R12 (15510c9 on), R32 | built |
 | Setup slack, every mode, slow corner | >= 0 | R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns, the worst through the window check (-0.423 ns as routed, before the ECO rounds); R25 -2.042 ns; R07 -4.996 ns. The RTL after b279df1 removes R32's worst two groups (R33, global routing: -0.24 ns, TNS -0.62 ns) | `signoff` slack, R32 (b279df1) and R25 | open |
