@@ -60,7 +60,8 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental
 est::set_parasitics_src placement
 rename design_is_routed routed_design_check
