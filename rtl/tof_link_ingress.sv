@@ -588,11 +588,17 @@ module tof_link_ingress #(
   end
 
   // ASSERTIONS
+  // Checked from the edge after the first sampled core reset, because the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    assert (!(head_pop && !head_valid))
-    else $error("link %0d: head_pop without head_valid", LINK);
-    assert (!(capture_valid && !flush && kept > 3'd4))
-    else $error("link %0d: capture with the head queue full", LINK);
+    reset_seen <= reset_seen | ~core_rst_n;
+    if (core_rst_n && reset_seen) begin
+      assert (!(head_pop && !head_valid))
+      else $error("link %0d: head_pop without head_valid", LINK);
+      assert (!(capture_valid && !flush && kept > 3'd4))
+      else $error("link %0d: capture with the head queue full", LINK);
+    end
   end
 
 endmodule

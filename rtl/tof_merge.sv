@@ -295,11 +295,17 @@ module tof_merge (
   end
 
   // ASSERTIONS
+  // Checked from the edge after the first sampled core reset, because the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    assert (!(queue_write && queue_kept > 3'd3))
-    else $error("marker written with the marker queue full");
-    assert (!(marker_taken && queue_count == 3'd0))
-    else $error("take recorded with the marker queue empty");
+    reset_seen <= reset_seen | ~core_rst_n;
+    if (core_rst_n && reset_seen) begin
+      assert (!(queue_write && queue_kept > 3'd3))
+      else $error("marker written with the marker queue full");
+      assert (!(marker_taken && queue_count == 3'd0))
+      else $error("take recorded with the marker queue empty");
+    end
   end
 
 endmodule

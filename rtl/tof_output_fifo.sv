@@ -115,9 +115,15 @@ module tof_output_fifo (
   end
 
   // ASSERTIONS
+  // Checked from the edge after the first sampled core reset, because the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    assert (!(fifo_write && count == 5'd16))
-    else $error("output FIFO written while full");
+    reset_seen <= reset_seen | ~core_rst_n;
+    if (core_rst_n && reset_seen) begin
+      assert (!(fifo_write && count == 5'd16))
+      else $error("output FIFO written while full");
+    end
   end
 
 endmodule

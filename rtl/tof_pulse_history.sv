@@ -171,9 +171,16 @@ module tof_pulse_history #(
   end
 
   // ASSERTIONS
+  // The core reset synchroniser can hold the reset off for two edges after power-up, and until the
+  // reset has been sampled the state is arbitrary. The checks therefore start at the edge after it.
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    assert (!(ev_valid && marker_taken && !candidate[0]))
-    else $error("event issued with a marker take is older than the marker");
+    reset_seen <= reset_seen | ~core_rst_n;
+    if (core_rst_n && reset_seen) begin
+      assert (!(ev_valid && marker_taken && !candidate[0]))
+      else $error("event issued with a marker take is older than the marker");
+    end
   end
 
   // WINDOW BOUNDS
@@ -222,9 +229,11 @@ module tof_pulse_history #(
 
   // The link check relies on a mask of ones from bit 0 and on an end of base + mask
   always @(posedge core_clk) begin
-    assert (!window_valid || (window_mask[0] && (window_mask & (window_mask + 48'd1)) == '0
-                              && window_end == window_base + window_mask))
-    else $error("window bounds: base %h, mask %h, end %h", window_base, window_mask, window_end);
+    if (core_rst_n && reset_seen) begin
+      assert (!window_valid || (window_mask[0] && (window_mask & (window_mask + 48'd1)) == '0
+                                && window_end == window_base + window_mask))
+      else $error("window bounds: base %h, mask %h, end %h", window_base, window_mask, window_end);
+    end
   end
 
 endmodule
