@@ -207,21 +207,22 @@ module tof_calibration (
     );
 
     tof_sram_1p u_sram (
-      .test_mode (test_mode),
-      .clk       (bank_clk[b]),
-      .men       (bank_read[b] | bank_write[b]),
-      .wen       (bank_write[b]),
-      .ren       (bank_read[b]),
-      .addr      (bank_addr[b]),
-      .din       (tab_wdata),
-      .dout      (bank_dout[b]),
-      .bist_en   (sram_bist_en),
-      .bist_clk  (bist_clk),
-      .bist_men  (sram_men),
-      .bist_wen  (sram_wen),
-      .bist_ren  (sram_ren),
-      .bist_addr (sram_addr),
-      .bist_din  ({64{sram_value}})
+      .test_mode  (test_mode),
+      .clk        (bank_clk[b]),
+      .men        (bank_read[b] | bank_write[b]),
+      .wen        (bank_write[b]),
+      .ren        (bank_read[b]),
+      .addr       (bank_addr[b]),
+      .din        (tab_wdata),
+      .dout       (bank_dout[b]),
+      .bist_en    (sram_bist_en),
+      .bist_clk   (bist_clk),
+      .bist_rst_n (core_rst_n),
+      .bist_men   (sram_men),
+      .bist_wen   (sram_wen),
+      .bist_ren   (sram_ren),
+      .bist_addr  (sram_addr),
+      .bist_din   ({64{sram_value}})
     );
 
     // BIST reads are captured here as well, for the engine to compare one edge later

@@ -14,6 +14,7 @@ module tof_sram_1p (
   // BIST
   input  logic        bist_en,
   input  logic        bist_clk,
+  input  logic        bist_rst_n,              // reset of the registers behind the BIST pins
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
@@ -50,14 +51,22 @@ module tof_sram_1p (
   );
 
   // ENABLE ASSERTIONS
+  // Every instance forms MEN from REN and WEN, so the functional check needs no reset
   always @(posedge clk) begin
     assert (!men_pin || ren || wen)
     else $error("tof_sram_1p %m: A_MEN high without A_REN or A_WEN");
   end
 
+  // The BIST pins come straight from registers that are arbitrary until their reset has been
+  // sampled, so this check starts at the edge after it
+  logic reset_seen = 1'b0;
+
   always @(posedge bist_clk) begin
-    assert (!bist_men_pin || bist_ren || bist_wen)
-    else $error("tof_sram_1p %m: A_BIST_MEN high without A_BIST_REN or A_BIST_WEN");
+    reset_seen <= reset_seen | ~bist_rst_n;
+    if (bist_rst_n && reset_seen) begin
+      assert (!bist_men_pin || bist_ren || bist_wen)
+      else $error("tof_sram_1p %m: A_BIST_MEN high without A_BIST_REN or A_BIST_WEN");
+    end
   end
 
 endmodule

@@ -23,6 +23,7 @@ module tof_sram_2p (
   // BIST
   input  logic        bist_en,
   input  logic        bist_clk,
+  input  logic        bist_rst_n,              // reset of the registers behind the BIST pins
   input  logic        bist_a_men,
   input  logic        bist_a_wen,
   input  logic        bist_a_ren,
@@ -85,6 +86,8 @@ module tof_sram_2p (
   );
 
   // ENABLE ASSERTIONS
+  // Every instance forms MEN from REN and WEN or ties one of them high, so the functional checks
+  // need no reset.
   always @(posedge a_clk) begin
     assert (!a_men_pin || a_ren || a_wen)
     else $error("tof_sram_2p %m: A_MEN high without A_REN or A_WEN");
@@ -95,14 +98,18 @@ module tof_sram_2p (
     else $error("tof_sram_2p %m: B_MEN high without B_REN or B_WEN");
   end
 
-  always @(posedge bist_clk) begin
-    assert (!bist_a_men_pin || bist_a_ren || bist_a_wen)
-    else $error("tof_sram_2p %m: A_BIST_MEN high without A_BIST_REN or A_BIST_WEN");
-  end
+  // The BIST pins come straight from registers that are arbitrary until their reset has been
+  // sampled, so these checks start at the edge after it.
+  logic reset_seen = 1'b0;
 
   always @(posedge bist_clk) begin
-    assert (!bist_b_men_pin || bist_b_ren || bist_b_wen)
-    else $error("tof_sram_2p %m: B_BIST_MEN high without B_BIST_REN or B_BIST_WEN");
+    reset_seen <= reset_seen | ~bist_rst_n;
+    if (bist_rst_n && reset_seen) begin
+      assert (!bist_a_men_pin || bist_a_ren || bist_a_wen)
+      else $error("tof_sram_2p %m: A_BIST_MEN high without A_BIST_REN or A_BIST_WEN");
+      assert (!bist_b_men_pin || bist_b_ren || bist_b_wen)
+      else $error("tof_sram_2p %m: B_BIST_MEN high without B_BIST_REN or B_BIST_WEN");
+    end
   end
 
 endmodule
