@@ -640,6 +640,13 @@ link sides are released through their three-flop synchronisers after the
 synchronised core reset ends at the second core edge, and the first event
 accepted is the one sampled at the fourth link edge after that.
 
+The synchroniser flops power up in any state, so after power-up the core can
+run for up to two edges with its registers in any state before the reset
+reaches them. The assertions in the RTL are therefore checked only at edges
+after one that has sampled the synchronised reset low, and not while it is
+low. The SRAM wrappers take that reset on a port of their own for the checks
+of their BIST pins, which come straight from registers.
+
 Link reset
 ----------
 
