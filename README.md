@@ -67,6 +67,17 @@ Run R32 judges b279df1. The commits after it have not been through a clean `make
   backlog, with words waiting at the port, follows. On 4506927 the bench passes 19 of 19 items, coverage is 99.34%
   of lines and 97.48% of branches, and 28 of 30 and 19 of 20 mutants are caught. Outside `signoff`, `scan_reset`
   also passes on R32's synthesised and final netlists from all ones and three random starts.
+- The RTL's assertions are checked only at core edges after one that has sampled the synchronised core reset low
+  (d531b79, 2ec5ed8). The two synchroniser flops have no clear, so from all ones or random register values the core
+  ran for up to two edges before the reset reached it, and a Verilator run of the testbench stopped at the first core
+  edge (6 ns) on the history's window bounds or take check. Other random starts fired the checks of the link
+  ingress, the merge, the output FIFO and the SRAM wrappers' BIST pins. The wrappers take the reset of their BIST
+  pin registers on a port of their own (`bist_rst_n`). Their functional checks are unchanged, because every instance
+  forms `MEN` from `REN` and `WEN` or ties one of them high. Every run of the testbench now passes from all ones and
+  from three random starts, and `workload` from twenty more. Each changed assertion still fails the testbench on a
+  faulty variant of the RTL, and the three formal targets pass with their variants failing. On 6980a88 the bench
+  passes 19 of 19 items, coverage is 99.35% of lines and 97.53% of branches, and 28 of 30 and 19 of 20 mutants are
+  caught, with the same three survivors as below.
 - Three mutations still survive, and none of them changes a port. Bank 2's SRAM gate without its reset term gives
   that SRAM no clock edge during a core reset, while its `MEN` is low. The compute candidate gate with its reset
   term inverted is open in every cycle outside reset. The stage after it takes the candidate registers only at the
@@ -115,10 +126,10 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (4506927), gate-level 20 of 20 (R32) | `signoff` bench on 4506927, gatesim on R32 (b279df1) | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (6980a88), gate-level 20 of 20 (R32) | `signoff` bench on 6980a88, gatesim on R32 (b279df1) | met |
 | BIST on the final netlist, through the ring | passes | passes on R32, R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R32 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control (caught or hung); R32 27 of 30, 19 of 20 | `signoff` mutants, 4506927 and R32 (b279df1) | met |
-| Line and branch coverage | >= 90% | 99.34% lines, 97.48% branches | `signoff` coverage, 4506927 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control (caught or hung); R32 27 of 30, 19 of 20 | `signoff` mutants, 6980a88 and R32 (b279df1) | met |
+| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, 6980a88 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R32) | runs R10 to R12 (15510c9 on), R32 | built |
 | Setup slack, every mode, slow corner | >= 0 | R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns, the worst through the window check (-0.423 ns as routed, before the ECO rounds); R25 -2.042 ns; R07 -4.996 ns. The RTL after b279df1 removes R32's worst two groups (R33, global routing: -0.24 ns, TNS -0.62 ns) | `signoff` slack, R32 (b279df1) and R25 | open |
