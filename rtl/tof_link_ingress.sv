@@ -363,6 +363,7 @@ module tof_link_ingress #(
     .b_dout      (read_low),
     .bist_en     (sram_bist_en),
     .bist_clk    (bist_clk),
+    .bist_rst_n  (core_rst_n),
     .bist_a_men  (sram_a_men),
     .bist_a_wen  (sram_a_wen),
     .bist_a_ren  (1'b0),
@@ -393,6 +394,7 @@ module tof_link_ingress #(
     .b_dout      (read_high),
     .bist_en     (sram_bist_en),
     .bist_clk    (bist_clk),
+    .bist_rst_n  (core_rst_n),
     .bist_a_men  (sram_a_men),
     .bist_a_wen  (sram_a_wen),
     .bist_a_ren  (1'b0),
@@ -588,11 +590,17 @@ module tof_link_ingress #(
   end
 
   // ASSERTIONS
+  // Checked from the edge after the first sampled core reset, because the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    assert (!(head_pop && !head_valid))
-    else $error("link %0d: head_pop without head_valid", LINK);
-    assert (!(capture_valid && !flush && kept > 3'd4))
-    else $error("link %0d: capture with the head queue full", LINK);
+    reset_seen <= reset_seen | ~core_rst_n;
+    if (core_rst_n && reset_seen) begin
+      assert (!(head_pop && !head_valid))
+      else $error("link %0d: head_pop without head_valid", LINK);
+      assert (!(capture_valid && !flush && kept > 3'd4))
+      else $error("link %0d: capture with the head queue full", LINK);
+    end
   end
 
 endmodule
