@@ -10,11 +10,12 @@ specified in Malanga-TOF interface, and the behaviour and derivations in
 Malanga-TOF plan.
 
 Every figure here names the run that measured it. The views, pins, clock
-arrivals and port checks are those of run R25 (``make signoff`` from a clean
-checkout of commit 628a986 on the frozen outline, 3,833.28 x 1,277.64 um, with
-one round of the ECO stage), the run that judged release 1.0. Figures of run R07, the first full pass to GDS on an earlier
-die of 3,821.76 x 1,273.86 um, are named as such where no later run has
-measured them.
+arrivals and port checks are those of run R32 (``make signoff`` from a clean
+checkout of commit b279df1 on the frozen outline, 3,833.28 x 1,277.64 um, with
+two rounds of the ECO stage), the latest complete layout. Its views were built
+by ``make views`` from the final database after sign-off. Release 1.0
+(commit 628a986) was judged by run R25, whose figures are named where they
+differ from R32's in a way that matters to the chip.
 
 Clocks
 ======
@@ -52,7 +53,7 @@ high and every reset inactive. ``test_mode`` and ``scan_en`` are low in
 function and BIST.
 
 Each clock has its own tree inside the block. The table gives each clock's
-mean arrival at the block's registers in run R25, measured by ``make
+mean arrival at the block's registers in run R32, measured by ``make
 views-read`` in the functional mode with the extracted parasitics. It is the
 mean over the registers of the clock, with early and late arrival averaged,
 SRAMs and clock gates left out, and counts from the clock edge at the
@@ -69,29 +70,37 @@ budgets below count from them.
      - typ (ns)
      - fast (ns)
    * - ``core_clk``
-     - 2.271
-     - 1.452
-     - 0.992
+     - 2.468
+     - 1.580
+     - 1.084
    * - ``link0_clk``
-     - 1.180
-     - 0.753
-     - 0.514
+     - 1.259
+     - 0.805
+     - 0.552
    * - ``link1_clk``
-     - 1.141
-     - 0.729
-     - 0.499
+     - 1.202
+     - 0.770
+     - 0.528
    * - ``link2_clk``
-     - 1.315
-     - 0.839
-     - 0.574
+     - 1.149
+     - 0.736
+     - 0.504
    * - ``link3_clk``
-     - 1.013
-     - 0.642
-     - 0.434
+     - 1.038
+     - 0.658
+     - 0.445
    * - ``ring_clk``
-     - 1.442
-     - 0.918
-     - 0.630
+     - 1.495
+     - 0.954
+     - 0.654
+
+Sign-off's clock check reports the same means. Compared with run R25, whose
+figures came with release 1.0, ``core_clk`` arrives 0.197 ns later at the
+slow corner (0.128 ns typical, 0.092 ns fast) and ``link2_clk`` 0.166 ns
+earlier (0.103 ns and 0.070 ns). The other clocks moved by less than
+0.08 ns. A chip tree that was balanced against R25's arrivals must be
+balanced again for these two clocks, because the port budgets below count
+from the table.
 
 Port budgets
 ============
@@ -105,6 +114,9 @@ the pin 3.8 ns before the next edge reaches the block's registers, and holds
 its previous value until that edge. In the constraints each delay is set
 against a reference pin, the clock pin of the register nearest the mean. The
 written SDC views carry the pins chosen with the slow corner's parasitics.
+In run R32 no port register is further than 0.294 ns from its clock's mean
+arrival (``core_clk`` at the slow corner, against sign-off's limit of
+0.5 ns).
 
 Every input is driven by ``sg13g2_buf_4`` (clock ports by ``sg13g2_buf_8``)
 and every output carries 10 fF. Every minimum delay is 0 ns.
@@ -262,15 +274,15 @@ Pins and layers
 Every signal pin is 0.3 x 1.0 um and touches the die edge. Signals route on
 Metal2 to Metal5 (Metal1 inside the cells). The block's grid uses Metal1,
 Metal5 and TopMetal1, and the block draws nothing on TopMetal2, which belongs
-to the chip. The LEF abstract of run R25 obstructs Metal1 to Metal5 and
-TopMetal1 from x = 0 to 3,829.11 um over the full height, the extent of the
-block's own shapes, so the last 4.17 um at the east edge are free.
+to the chip. The LEF abstract of run R32 obstructs Metal1 to Metal5 and
+TopMetal1 from x = 0 to 3,828.48 um over the full height, the extent of the
+block's own shapes, so the last 4.80 um at the east edge are free.
 
-The table is generated from the LEF abstract of run R25 by ``make
-views-read`` and ``make views-table``, and must not be edited by hand.
-Positions are pin centres in um from the die's lower left corner, x along
-the south and north edges and y along the west edge. Bus pins run in bit
-order from the first position to the last.
+The table is generated from the LEF abstract of run R32 by ``make
+views-read`` and ``make views-table``, and must not be edited by hand. It is
+the same as run R25's table. Positions are pin centres in um from the die's
+lower left corner, x along the south and north edges and y along the west
+edge. Bus pins run in bit order from the first position to the last.
 
 .. pin table start
 
@@ -485,7 +497,7 @@ Supply
 ======
 
 The block's supply pins are its TopMetal1 straps, 4 um wide and over the
-full core height, 49 for ``VDD`` and 50 for ``VSS`` in run R25. The chip
+full core height, 49 for ``VDD`` and 50 for ``VSS`` in run R32. The chip
 feeds each rail from its TopMetal2 grid at five points along the long axis,
 at mid-height, each on the nearest TopMetal1 strap of its net.
 
@@ -518,9 +530,9 @@ width.
 
 The static drop must be at most 2% at 1.25 times full-load power, counted
 from the chip's supply to the cells, so the block and the chip share it.
-Run R25 measured 0.35% on ``VDD`` and 0.39% on ``VSS`` at the full-load
-workload (54.1 mW, sign-off's ``ir`` check) with the ten feed points as ideal
-sources. The drop is linear in current, so the block takes 0.48% at 1.25
+Run R32 measured 0.38% on ``VDD`` and 0.39% on ``VSS`` at the full-load
+workload (52.9 mW, sign-off's ``ir`` check) with the ten feed points as ideal
+sources. The drop is linear in current, so the block takes 0.49% at 1.25
 times full load, and the chip's grid may drop at most 1.51% (18.2 mV at
 1.2 V) from its supply to the feed points at 1.25 times the block's
 full-load current.
@@ -532,10 +544,11 @@ The chip may route over the block on TopMetal2 only. Its lines over the
 block, power straps included, must keep the kit's rule TM2.bR: where a
 TopMetal2 line is wider than 5 um and runs beside another for more than
 50 um, the two must be at least 5 um apart. The block itself has no
-TopMetal2 shape (runs R18, R20, R22 and R25, ``make topmetal2`` on the final GDS).
+TopMetal2 shape (runs R18, R20, R22, R25 and R32, ``make topmetal2`` on the
+final GDS).
 
-The flow places no density fill, and run R07's GDS had no shape on a filler
-datatype. Density was not checked in any run, so the chip's fill must
+The flow places no density fill, and run R32's final GDS has no shape on a
+filler datatype. Density was not checked in any run, so the chip's fill must
 cover the block together with the rest of the die, on every layer, those
 under the block's obstructions included.
 
@@ -550,15 +563,15 @@ run R04 the flow has placed plain fill (``sg13g2_fill_1`` to
 was not recorded.
 
 ``make decap-drc`` tries both cells on a small test layout. Each decap cell
-is abutted to each of the 49 cell types of the final netlist and to both
-decap cells, in two rows with the upper row flipped as in the core, and the
-kit's Metal1 rules (M1.a to M1.i) are run on it. Neither cell gave a marker,
-while a control pair of ``sg13g2_decap_4`` cells 0.1 um apart gave two M1.b
-markers. Abutment alone therefore does not break M1.b, the cause in a routed
-layout has not been found, and neither cell has been tried in a routed run
-since. The block's supply is decoupled only by the cells' own capacitance and
-the SRAMs, so any decoupling that the chip needs must be placed outside the
-block.
+is abutted to each of the 50 cell types of run R32's final netlist and to
+both decap cells, in two rows with the upper row flipped as in the core, and
+the kit's Metal1 rules (M1.a to M1.i) are run on it. Neither cell gave a
+marker, while a control pair of ``sg13g2_decap_4`` cells 0.1 um apart gave
+two M1.b markers. Abutment alone therefore does not break M1.b, the cause in
+a routed layout has not been found, and neither cell has been tried in a
+routed run since. The block's supply is decoupled only by the cells' own
+capacitance and the SRAMs, so any decoupling that the chip needs must be
+placed outside the block.
 
 Views
 =====
@@ -625,7 +638,7 @@ arcs (clock to output and the clock tree) the chip's own derates restore
 them, but the chip does not derate a setup or hold arc. We therefore shift
 each input's setup and hold arcs by the difference between the block's own
 slack at that port and the model's, both timed with the functional
-constraints at that corner. The shifts measured on run R25 are listed
+constraints at that corner. The shifts measured on run R32 are listed
 below (a positive shift means the unshifted model was optimistic). The chip
 must time the model with the same 5% derates on cell and net delays.
 
@@ -637,14 +650,14 @@ must time the model with the same 5% derates on cell and net delays.
      - Largest setup shift (ns)
      - Largest hold shift (ns)
    * - slow
-     - +0.216 (``scan_in[3]``)
-     - +0.184 (``pulse_time[17]``)
+     - +0.219 (``out_ready``)
+     - +0.195 (``scan_in[4]``)
    * - typ
-     - +0.133 (``pulse_id[7]``)
-     - +0.123 (``scan_in[5]``)
+     - +0.140 (``out_ready``)
+     - +0.117 (``scan_in[4]``)
    * - fast
-     - +0.085 (``pulse_id[7]``)
-     - +0.085 (``scan_in[5]``)
+     - +0.096 (``out_ready``)
+     - +0.074 (``scan_in[4]``)
 
 The scan and BIST modes have no model, so the chip times them from the
 netlist, the SPEF and the mode's SDC. The reset inputs have model arcs, but
@@ -672,15 +685,15 @@ of these checks.
   mode's SDC. Every net with a load must be fully annotated, and the worst
   setup and hold slack are reported.
 
-On run R25's views every check passed. The inputs agree to 0.001 ns, since
+On run R32's views every check passed. The inputs agree to 0.001 ns, since
 their arcs were shifted to the block's own slack (see Views). The outputs,
-which are not shifted, agree within 0.042 ns at the slow corner, 0.018 ns at
-the typical corner and 0.016 ns at the fast corner. All 49,645 nets of the
-netlist were read. The 480 drivers without parasitics drive no load, and no
+which are not shifted, agree within 0.037 ns at the slow corner, 0.017 ns at
+the typical corner and 0.015 ns at the fast corner. All 50,027 nets of the
+netlist were read. The 455 drivers without parasitics drive no load, and no
 net is partly annotated. With the slow SPEF the functional mode gave the
-worst slacks that sign-off reported for run R25 at the slow corner (setup
--2.042 ns, hold +0.020 ns), the BIST mode the same, and shift +6.283 ns
-setup and +0.086 ns hold.
+worst slacks that sign-off reported for run R32 at the slow corner (setup
+-0.646 ns, hold +0.013 ns), the BIST mode the same, and shift +5.631 ns
+setup and +0.126 ns hold.
 
 These are not read back: the power figures of the workloads, the SDC views
 at the typical and fast corners (only the slow SPEF is read with them), and
@@ -690,23 +703,32 @@ in sign-off.
 Open items
 ==========
 
-The block is not signed off. These items were open after run R25 and are
+The block is not signed off. These items were open after run R32 and are
 listed with their figures in the sign-off pending list or the README.
 
-* Setup at the slow corner misses by up to 2.042 ns inside the block (196
-  endpoints): the worst behind one buffer that the ECO stage added on a net
-  routed around link 3's SRAM row; the merge's head compare reaches -0.707 ns.
-  The models do not show it. Hold is met at every corner.
-* Electrical limits are exceeded at the slow corner: 26 slew misses (up to
-  0.782 ns against 0.595 ns at bank 2's ``A_ADDR[4]``) and two capacitance
-  misses (412 fF on that buffer); no fanout miss. Nine ``scan_in`` ports
-  meet their chain's first flop with no buffer between, so the chip's scan
-  drivers see that flop's pin and the wire to it.
-* Clock-pin slew at the typical corner reaches 329.01 ps against 150 ps at 23
-  pins, and core clock skew and clock-path slew exceed their limits (README,
-  targets table).
-* Idle power is 20.34% of full load against 15%; one link at a quarter rate
-  is 33.13%, under its 35%.
+* Setup at the slow corner misses by up to 0.646 ns inside the block (648
+  endpoints, TNS -116.7 ns). The worst path runs from link 2's SRAM capture
+  register through the window check into ``u_counters.pending``. Hold
+  misses by 0.006 ns at the fast corner on one endpoint, also inside the
+  block (``u_merge.ev_pixel[6]`` into bank 1's ``A_ADDR[6]``). The models
+  show neither, because in the functional mode every data port has
+  positive setup and hold slack against its budget at every corner.
+* Electrical limits are exceeded at the slow corner by two slew misses
+  (0.614 ns against 0.595 ns at bank 1's ``A_BIST_DIN[8]`` and ``[9]``),
+  with no capacitance or fanout miss. ``scan_out[11]`` is driven by its
+  chain's last flop with no buffer between, so the chip's load on that port
+  adds to the flop's own. Every ``scan_in`` port has its buffer (run R25
+  left nine without one).
+* Clock-pin slew at the typical corner reaches 158.76 ps against 150 ps at 6
+  pins. At the slow corner, core clock skew is 1.010 ns against 0.6 ns and
+  clock-path slew 0.491 ns against the constraints' 0.24 ns.
+* Sign-off's crossing check failed on a register name. Synthesis merged the
+  MBIST's equal ``busy`` and ``bist_hold`` registers and kept ``busy``, so
+  the listed reset crossing into the links' hold synchronisers matched
+  nothing. The RTL after run R32 keeps the name, and the check passes on it
+  at placement.
+* Idle power is 19.59% of full load against 15%, and one link at a quarter
+  rate is 35.34% against 35% (run R25 33.13%).
 * Density fill and decoupling are left to the chip, and the cause of the
   M1.b violation with decap cells is not known (see above).
 * The reset inputs' model arcs are not shifted for the derates, and the SDC

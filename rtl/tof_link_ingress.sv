@@ -397,6 +397,7 @@ module tof_link_ingress #(
     .b_dout      (read_low),
     .bist_en     (sram_bist_en),
     .bist_clk    (bist_clk),
+    .bist_rst_n  (core_rst_n),
     .bist_a_men  (sram_a_men),
     .bist_a_wen  (sram_a_wen),
     .bist_a_ren  (1'b0),
@@ -427,6 +428,7 @@ module tof_link_ingress #(
     .b_dout      (read_high),
     .bist_en     (sram_bist_en),
     .bist_clk    (bist_clk),
+    .bist_rst_n  (core_rst_n),
     .bist_a_men  (sram_a_men),
     .bist_a_wen  (sram_a_wen),
     .bist_a_ren  (1'b0),
@@ -624,21 +626,32 @@ module tof_link_ingress #(
   end
 
   // ASSERTIONS
+  // Checked from the edge after the first sampled core reset, because the state is arbitrary before it
+  logic reset_seen = 1'b0;
+
   always @(posedge core_clk) begin
-    assert (!(head_pop && !head_valid))
-    else $error("link %0d: head_pop without head_valid", LINK);
-    assert (!(capture_valid && !flush && kept > 3'd4))
-    else $error("link %0d: capture with the head queue full", LINK);
-    assert (!core_rst_n || fill[9] || fill[8] || flush
-            || (drop_gray == drop_gray_core && drop_gray_core == drop_gray_previous))
-    else $error("link %0d: drop count changed behind its closed gate", LINK);
+    reset_seen <= reset_seen | ~core_rst_n;
+    if (core_rst_n && reset_seen) begin
+      assert (!(head_pop && !head_valid))
+      else $error("link %0d: head_pop without head_valid", LINK);
+      assert (!(capture_valid && !flush && kept > 3'd4))
+      else $error("link %0d: capture with the head queue full", LINK);
+      assert (fill[9] || fill[8] || flush
+              || (drop_gray == drop_gray_core && drop_gray_core == drop_gray_previous))
+      else $error("link %0d: drop count changed behind its closed gate", LINK);
+    end
   end
 
   // A closed gate must only hold registers whose inputs equal their outputs
+  logic link_reset_seen = 1'b0;
+
   always @(posedge link_clk) begin
-    assert (!link_hold_rst_n || !link_core_rst_n || test_mode || link_valid || input_valid
-            || write_gray != read_gray_link || read_gray == read_gray_link)
-    else $error("link %0d: read pointer changed behind its closed gate", LINK);
+    link_reset_seen <= link_reset_seen | ~link_core_rst_n;
+    if (link_reset_seen) begin
+      assert (!link_hold_rst_n || !link_core_rst_n || test_mode || link_valid || input_valid
+              || write_gray != read_gray_link || read_gray == read_gray_link)
+      else $error("link %0d: read pointer changed behind its closed gate", LINK);
+    end
   end
 
 endmodule
