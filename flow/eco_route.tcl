@@ -177,7 +177,7 @@ if {[env_var_equals ECO_CLOCK_SPLIT 1]} {
 # just inside the cell's limit, so that repair_design had left it. The limit holds for this
 # session's repair only: sign-off judges the constraints' limits, and the report after the
 # ECO counts against the cells' own limit again.
-# With ECO_REPAIR_DESIGN=0 the round leaves repair_design out and mends only the nets whose
+# The round leaves repair_design out (unless ECO_REPAIR_DESIGN is 1) and mends only the nets whose
 # extracted transition passes ECO_DATA_SLEW or whose load passes the library's limit
 # (eco_limits.tcl). On run R32's routed database, repair_design saw 680 slew misses in its
 # placement estimate where the extraction had 13, resized 455 cells and added 378 buffers, and
@@ -186,7 +186,7 @@ if {[env_var_equals ECO_CLOCK_SPLIT 1]} {
 # transition, 0.85 ns of delay on the window check).
 set data_slew [expr {[info exists ::env(ECO_DATA_SLEW)] ? $::env(ECO_DATA_SLEW) : 1.0}]
 source [file join [file dirname [info script]] eco_limits.tcl]
-if {[env_var_equals ECO_REPAIR_DESIGN 0]} {
+if {![env_var_equals ECO_REPAIR_DESIGN 1]} {
   set_max_transition $data_slew [current_design]
   eco_repair_extracted_limits $::env(REPORTS_DIR)/${eco_output}_limits.rpt
   set_max_transition 100 [current_design]
