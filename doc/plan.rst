@@ -1710,7 +1710,7 @@ registers' clock pins and the gate cells), 89% of idle. The one-link share
 had risen from R25's because the output FIFO wrote every word into an entry,
 the head-queue gate clocked both head registers on every pop, and a stale
 second entry reached the merge's compares for a cycle after each lone event.
-The gates and masks of section Clock gating answer these causes. Run R34 took
+The gates and masks of section Clock gating answer these causes. Run R37 took
 the RTL of c6e5d97 and the gated RTL (57af927) through the flow to the clock
 tree and measured both with placement parasitics at the typical corner, so the
 figures are estimates:

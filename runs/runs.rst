@@ -317,7 +317,7 @@ run reaches global and detailed routing.
      - 0
      - 0 after the detailed route and two antenna rounds
      - 2,709,910 at global routing (56%)
-   * - R34a c6e5d97 as it stands, for the power comparison
+   * - R37a c6e5d97 as it stands, for the power comparison
      - c6e5d97
      - clock tree with its repair, power at the tree
      - +0.011
@@ -326,7 +326,7 @@ run reaches global and detailed routing.
      - not run
      - not run
      - 2,676,501 after the tree (55%)
-   * - R34b gated synchronisers, head queue and FIFO entries
+   * - R37b gated synchronisers, head queue and FIFO entries
      - 88ac96b
      - clock tree with its repair, power at the tree
      - -0.716
@@ -335,7 +335,7 @@ run reaches global and detailed routing.
      - not run
      - not run
      - 2,681,414 after the tree (56%)
-   * - R34c R34b with the input and marker data masked
+   * - R37c R37b with the input and marker data masked
      - 57af927
      - clock tree with its repair, power at the tree
      - -0.144

@@ -1,10 +1,10 @@
 =========================================
-R34 idle and one-link power at the tree
+R37 idle and one-link power at the tree
 =========================================
 
 Run R32 left two power targets open: idle standard-cell power at 19.59% of
 full load (limit 15%) and one link at a quarter rate at 35.34% (limit 35%,
-R25 33.13%). Run R34 finds where the power goes in R32's reports, changes the
+R25 33.13%). Run R37 finds where the power goes in R32's reports, changes the
 RTL at the causes, and measures c6e5d97 and the change through the flow to
 the clock tree.
 
