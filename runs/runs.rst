@@ -317,6 +317,33 @@ run reaches global and detailed routing.
      - 0
      - 0 after the detailed route and two antenna rounds
      - 2,709,910 at global routing (56%)
+   * - R34 make signoff of c6e5d97 (stopped in global routing)
+     - c6e5d97
+     - global routing (23 overflows under the centre TopMetal1 straps); the same tree routed again with Metal5 at 0.10
+     - +0.003 after the tree; -0.81 at global routing with Metal5 at 0.10 (flow report); -0.31 with the functional constraints
+     - -9.40; -6.28
+     - +0.050 after the tree
+     - 23, then 0 with Metal5 at 0.10
+     - not run
+     - not recorded
+   * - R35 ECO round mending only extracted misses (on R33b's routed database)
+     - e9ff1b3 (ECO stage), b3215e6 (database)
+     - one ECO round with its routing
+     - -0.300 after the round (its extraction); -0.422 as routed
+     - -4.875; -5.442
+     - -0.013 (fast, after the round)
+     - 0
+     - 0 after the round's detailed routes
+     - not recorded
+   * - R36 data transition limit, Metal5 adjustment, ECO mending (RTL of c6e5d97)
+     - 735faa7, 636ec18, e9ff1b3 (flow), c6e5d97 (RTL)
+     - finish, one ECO round, sign-off's items without drc and mutants
+     - -0.211 (sign-off); -0.136 as routed; -0.02 at global routing (flow report)
+     - -0.606; -0.429; -0.07
+     - -0.071 (fast, sign-off)
+     - 0
+     - 0
+     - 2,730,777 at global routing (57%)
    * - R37a c6e5d97 as it stands, for the power comparison
      - c6e5d97
      - clock tree with its repair, power at the tree

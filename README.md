@@ -7,9 +7,9 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R32](doc/layout.png)
+![Layout of run R36](doc/layout.png)
 
-The picture is the final GDS of run R32 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R36 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
@@ -25,9 +25,46 @@ checks, scan shift, four-state reset, gating share, TopMetal2 and the floorplan 
 against 15%), one link at a quarter rate (35.34% against 35%) and the clock check (core clock skew 1.010 ns,
 clock-path slew 0.491 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
 
+The clean `make signoff` of c6e5d97 (run R34) stopped in global routing on 23 overflows under the centre TopMetal1
+straps; the global router's Metal5 adjustment is 0.10 since 636ec18. Run R36 (not a clean `make signoff`) took the
+RTL of c6e5d97 through the flow with that adjustment, a 1.0 ns data transition limit in the flow's constraints and
+an ECO round that mends only what its extraction shows, to GDS and through sign-off's items other than DRC and
+mutants: setup -0.211 ns on 4 of 14,243 endpoints (TNS -0.606 ns), hold -0.071 ns at the fast corner on 3 SRAM data
+inputs after the one ECO round that time allowed, 2 slew misses, clock-pin slew 192.62 ps; crossings, LVS, the
+gate-level runs, power and IR passed. Its power shares (idle 21.74%, one link 37.44%) are worse than R32's. The RTL
+since then gates the synchronisers and other registers that ran outside every gate (run R37, estimated at the tree
+only).
+
 ## Since release 1.0
 
 Run R32 judges b279df1. The commits after it have not been through a clean `make signoff`.
+
+- Run R34, `make signoff` of c6e5d97, stopped in its first global route: 23 overflows, all in gcells under
+  TopMetal1 straps (x = 1,598 and 1,612 um at the centre, 1,289 um), where the supply via stacks from the Metal1
+  rails take Metal5 tracks and the east-west traffic is heaviest. With the Metal5 adjustment at 0.10 instead of
+  0.15 (636ec18) the same tree routes without overflow.
+- The ECO stage's repair no longer runs `repair_design` on placement estimates (e9ff1b3, default since f43ecc3). On
+  R32 that repair had added 378 buffers and resized 455 cells, among them a `sg13g2_buf_1` that took eight loads of
+  a capture register's `buf_4` and cost the window check 0.85 ns, and the round lost 0.209 ns. The round now mends
+  only the nets that its extraction shows over 1.0 ns or over the library's load limit, by sizing the driver up or
+  adding a `sg13g2_buf_8`. On R33b's routed database (run R35) that round gained 0.122 ns (-0.422 to -0.300 ns).
+- The flow's constraints repair data nets to 1.0 ns of transition at the slow corner (735faa7), where only the ECO
+  stage did before. In run R36 setup after the tree went from -0.507 ns (R33b) to +0.042 ns, at global routing from
+  -0.700 to -0.02 ns (flow report), and as routed from -0.422 to -0.136 ns with 4 endpoints left (the pulse lookup
+  and bank 3's `A_REN`), for 1,927 more cells (54,732 at global routing).
+- Run R36's one ECO round moved setup to -0.211 ns and fast hold to -0.071 ns (bank 1's `A_DIN[48]`, whose hold time
+  is 0.361 ns) in its reroute of every signal net; its repair had estimated +0.030 ns of hold. The stage's second
+  round, which reads that extraction, was not run.
+- Run R37 found where idle and one-link power go (R32's reports): about 6.8 mW in every workload is the tree above the
+  gates and the 294 ungated registers. The write-pointer and reset synchronisers that must see every edge stay
+  outside; the read-pointer and link-side synchronisers, the drop-count synchroniser, the register file's handshake
+  state, the head queue's loads and the FIFO's writes now sit behind registered gates, and the idle links' and the
+  marker port's data are masked with their valid flags. 121 flops stay outside every gate (share 98.09%). At the tree
+  (placement parasitics, typical corner) idle goes from 18.60% to 12.66% and one link from 35.36% to 30.12% against
+  c6e5d97 at the same stage; setup there is -0.144 ns against +0.011 ns. `make formal-gating` proves the FIFO and the
+  register file equal at their ports to c6e5d97, `make formal-head-queue` passes with new invariants, and the bench,
+  coverage, mutants (28 of 30, 19 of 20), crossings, gate-level runs and equivalence pass on it. It has not been
+  routed.
 
 - Run R32. Up to the routed database it repeats run R31 exactly: global
   routing -0.236 ns, TNS -43.2 ns; as routed, on the ECO's extraction, -0.423 ns, TNS -34.0 ns, 13 slew and 25
@@ -116,9 +153,9 @@ Open items of release 1.0, with run R25's figures:
 | Capacitance | `fanout29321` 412 fF and `fanout29319` 308.8 fF at the slow corner (limit 300 fF) | library limits |
 | Port buffers | 9 `scan_in` ports meet a scan flop with no buffer between (the chains are stitched after the port buffers are placed) | a buffer at every input |
 | Clock-pin slew, typical corner | 329.01 ps at `u_link2.capture_valid`, 23 of 6,274 pins | <= 150 ps |
-| Core clock skew, slow corner | 0.824 ns (typical 0.567 ns, fast 0.420 ns) | <= 0.6 ns |
+| Core clock skew, slow corner | <= 0.6 ns | R36: 1.046 ns (typical 0.673, fast 0.483 ns); R32 1.010 ns; R25 0.824 ns | `make clock-check` with sign-off's SPEF, R36 and R32 | open |
 | Clock-path slew, slow corner | 0.450 ns at the input of `clkbuf_leaf_27_core_clk`, 28 of 12,349 pins over | <= 0.24 ns (SDC) |
-| Idle standard-cell power | 20.34% of full load (8.189 of 54.312 mW, typical corner, SPEF) | <= 15% |
+| Idle standard-cell power | <= 15% of full load | R36: 21.74% (8.421 of 38.739 mW) with SPEF; R32 19.59%; R25 20.34%. The gating of R37: 12.66% at the tree (placement parasitics), against 18.60% for c6e5d97 there | `make power-workloads`, R36 and R32; R37 at the tree | open |
 
 ## Targets and results
 
@@ -132,23 +169,23 @@ Open items of release 1.0, with run R25's figures:
 | Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, 6980a88 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R32) | runs R10 to R12 (15510c9 on), R32 | built |
-| Setup slack, every mode, slow corner | >= 0 | R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns, the worst through the window check (-0.423 ns as routed, before the ECO rounds); R25 -2.042 ns; R07 -4.996 ns. The RTL after b279df1 removes R32's worst two groups (R33, global routing: -0.24 ns, TNS -0.62 ns) | `signoff` slack, R32 (b279df1) and R25 | open |
-| Hold slack, every mode | >= 0 | R32: -0.006 ns at the fast corner on one endpoint (`u_merge.ev_pixel[6]` into bank 1's `A_ADDR[6]`), +0.013 ns slow; R25 +0.009 ns fast | `signoff` slack, R32 and R25 | open |
-| Slew, capacitance, fanout | library limits | R32: 2 slew (bank 1's `A_BIST_DIN[8]` and `[9]`, 0.614 ns against 0.595 ns), 0 capacitance, 0 fanout misses (func, slow); `scan_out[11]` meets logic with no buffer; R25 26/2/0 and 9 `scan_in` ports; R07 480/135/25 | `signoff` electrical, R32 and R25 | open |
+| Setup slack, every mode, slow corner | >= 0 | R36: -0.211 ns, 4 of 14,243 endpoints, TNS -0.606 ns (the pulse lookup and bank 3's `A_REN`; -0.136 ns as routed). R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns; R25 -2.042 ns; R07 -4.996 ns | `signoff` slack, R36 (sign-off items, not a clean run) and R32 (b279df1) | open |
+| Hold slack, every mode | >= 0 | R36: -0.071 ns at the fast corner and -0.029 ns at typical (bank 1's `A_DIN[48]`, `[49]`, after one ECO round). R32: -0.006 ns fast on one endpoint; R25 +0.009 ns fast | `signoff` slack, R36 and R32 | open |
+| Slew, capacitance, fanout | library limits | R36: 2 slew (link 0's low buffer `A_DIN[23]` 0.644 ns, bank 1's `A_ADDR[4]` 0.637 ns, against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R32 2/0/0 with `scan_out[11]` unbuffered; R25 26/2/0; R07 480/135/25 | `signoff` electrical, R36 and R32 | open |
 | Core clock skew, slow corner | <= 0.6 ns | R32: 1.010 ns (typical 0.719, fast 0.531 ns); R25 0.824 ns; R20 1.433 ns | `make clock-check` with sign-off's SPEF, R32 and R25 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R32: 158.76 ps at `u_link1.u_write_pointer_sync.q[0]`, 6 of 6,278 pins; R25 329.01 ps, 23 pins | `signoff` clocks, R32 and R25 | open |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R32: worst 0.491 ns at the input of `clkbuf_leaf_26_core_clk`, 4 of 12,679 pins over (func, slow); R25 0.450 ns, 28 pins over | `make clock-check` with sign-off's SPEF, R32 and R25 | open |
-| Flops behind clock gates | >= 90% | 95.32% (5,984 of 6,278), 139 gate cells | `make gating` on the final netlist of R32 | met |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R36: 192.62 ps at `u_link0.u_write_pointer_sync.q[8]`, 24 of 6,326 pins; R32 158.76 ps, 6 pins; R25 329.01 ps, 23 pins | `signoff` clocks, R36 and R32 | open |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R36: 0.341 ns at the input of `clkbuf_5_15__f_u_link1.head_clk`, 25 of 13,744 pins over; R32 0.491 ns, 4 pins; R25 0.450 ns, 28 pins | `make clock-check` with sign-off's SPEF, R36 and R32 | open |
+| Flops behind clock gates | >= 90% | R36: 95.37% (6,033 of 6,326); R32 95.32%. The RTL since R37 leaves 121 flops outside every gate (98.09%, at the tree) | `make gating` on the final netlists of R36 and R32 | met |
 | Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift; sign-off's chain check 16 of 16 good, longest 514 | `make scan-shift` on the final netlist of R32 | met |
 | Static IR drop at full load, five feeds per rail | <= 1.6% | 0.38% VDD, 0.39% VSS | `signoff` ir, R32 | met |
 | Idle standard-cell power | <= 15% of full load | R32: 19.59% (7.647 of 39.048 mW of standard cells) with SPEF; R25 20.34%; R07 20.84%; a tree of `sg13g2_buf_4` and `sg13g2_buf_8` (R23) lowered both workloads alike | `make power-workloads`, R32 and R25; R23 at the tree | open |
-| One link at a quarter rate | <= 35% of full load | R32: 35.34% (18.769 of 53.113 mW) with SPEF; R25 33.13% | `make power-workloads`, R32 and R25 | open |
+| One link at a quarter rate | <= 35% of full load | R36: 37.44% (19.770 of 52.805 mW) with SPEF; R32 35.34%; R25 33.13%. R37: 30.12% at the tree, against 35.36% for c6e5d97 there | `make power-workloads`, R36 and R32; R37 at the tree | open |
 | BIST power, each pass | below full load | R32: 24.331 mW (banks), 20.464 mW (links) | `make power-workloads` with SPEF, R32 | met |
 | Routing | no violation | R32: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R32 | met |
 | DRC, LVS | clean | R32: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R32 | met |
 | No TopMetal2 | none | no shape | `make topmetal2`, R32 | met |
 | Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R32 | met |
-| Crossings | every crossing listed and proved | R32: failed, the reset crossing from the MBIST listed under `u_mbist.bist_hold` while synthesis kept `u_mbist.busy`; after 9deaa51 every item passes on a placed database; R25 passed | `signoff` crossings, R32; `--only crossings` on 9deaa51's placed database | open |
+| Crossings | every crossing listed and proved | R36: 13 of 13 items; R32 failed on a register name (fixed in 9deaa51); the RTL of R37: 14 of 14 at the tree | `signoff` crossings, R36 and R32 | met on R36 |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -156,25 +193,26 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- Setup (R32: -0.646 ns). As routed, before the ECO stage, R32 stood at -0.423 ns. The worst paths were the window
-  check out of each link's SRAM capture register and the marker take into the pulse history and the marker queue;
-  both are changed in the RTL since b279df1 (run R33, routed but not yet through the ECO stage or sign-off: -0.422 ns,
-  TNS -5.44 ns, with the window check now slow by the drive of the capture register's output). The ECO stage loses
-  setup in each round, because it routes every signal net again from its guide (runs R13 and R20 failed with kept
-  wires), so that untouched nets change their parasitics.
-- Hold at the fast corner (R32: -0.006 ns on one endpoint, after the second ECO round).
-- Electrical limits (R32: 2 slew misses at bank 1's BIST data inputs, `scan_out[11]` without a buffer; the scan
-  stitching buffers every `scan_out` port since 9deaa51).
-- Crossings: fixed in 9deaa51 (above), not yet judged by a full sign-off run.
-- Clock-pin slew (158.76 ps at the typical corner against 150 ps, 6 pins), core clock skew (1.010 ns) and
-  clock-path slew (0.491 ns at the input of `clkbuf_leaf_26_core_clk`, whose net spans 530 um from link 1's band
-  to the rows above it).
-- Idle power: 19.59% of full load against 15% (R32). In the idle workload, the 294 registers outside every gate
-  and the tree that reaches them take about 4.2 of the 5.7 mW of clock power (their clock pins 1.11 mW, the buffers and delay cells
-  above them that reach only registers 3.06 mW). A tree of `sg13g2_buf_4` and
-  `sg13g2_buf_8` (run R23) left the ratio where it was. Meeting it needs a change in the RTL's clocking of those
-  registers.
-- One link at a quarter rate: 35.34% of full load against 35% (R32; R25 33.13%).
+- A clean `make signoff` of the current main: the last one that ended is R32 (b279df1); R34 (c6e5d97) stopped in
+  global routing, and the flow changes and the gating RTL since then have not been through one.
+- Setup (R36: -0.211 ns on 4 endpoints). The pulse lookup from `u_merge.ev_time` into `u_history.lk_pulse` and
+  `lk_prev` (-0.123 ns as routed) compares the event time with every history entry and the marker queue's front in
+  one cycle; bank 3's `A_REN` from `u_merge.ev_pixel` (-0.136 ns as routed) crosses the die to the table's north-east
+  bank. The ECO round's reroute of every signal net moved setup by -0.075 ns in R36 (runs R13 and R20 failed with
+  kept wires).
+- Hold (R36: -0.071 ns fast, -0.029 ns typical, on bank 1's data inputs after one ECO round; the second round, the
+  stage's default, was not run).
+- Electrical limits (R36: 2 slew misses at SRAM inputs).
+- Clock-pin slew (R36: 192.62 ps at the typical corner against 150 ps, 24 pins), core clock skew (1.046 ns, between
+  the write-pointer synchroniser of link 0 outside every gate and a link 3 capture register) and clock-path slew
+  (0.341 ns, 25 pins). The tree varies from run to run: R32 had 158.76 ps on 6 pins.
+- Idle power: 21.74% of full load against 15% (R36; R32 19.59%). Clock cells take 6.36 of R36's 8.43 mW in idle, 2.10 mW of it
+  in the buffers above the gates. Run R37's gating is the fourth attempt; it meets
+  the share at the tree (12.66%) and has not been routed.
+- One link at a quarter rate: 37.44% of full load against 35% (R36; R32 35.34%); R37's gating gives 30.12% at the
+  tree.
+- Three mutations survive (bank 2's SRAM gate and the compute candidate gate without their reset term, an MBIST
+  address bit outside the `RUN` step); each changes no port, and `signoff`'s proofs of them run out of time.
 
 ## Power by workload
 
@@ -237,6 +275,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make model` | the Murphi models of the merge |
 | `make formal-head-queue` | the link ingress against release 1.0 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF head queue equivalence) |
 | `make formal-window-check` | the link ingress's window check against the subtract form for any captured word and any bounds that the pulse history holds, and the history's bounds register against that form by induction, in Yosys's SAT solver, each with a variant that must fail (Malanga-TOF plan, Window bounds) |
+| `make formal-gating` | the output FIFO and the register file against their copies of c6e5d97 in SymbiYosys: k-induction and a variant of each that must fail |
 | `make formal-marker-take` | the merge and pulse history against their copies of b279df1 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF marker take equivalence) |
 | `make picture` | `doc/placed.png` from the placed database |
 | `make layout-image` | `doc/layout.png` from the final GDS |
