@@ -163,10 +163,10 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (6980a88), gate-level 20 of 20 (R32) | `signoff` bench on 6980a88, gatesim on R32 (b279df1) | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (4946dfd), gate-level 20 of 20 (R36, c6e5d97's RTL) | `signoff` bench in CI on 4946dfd, gatesim on R36 | met |
 | BIST on the final netlist, through the ring | passes | passes on R32, R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R32 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control (caught or hung); R32 27 of 30, 19 of 20 | `signoff` mutants, 6980a88 and R32 (b279df1) | met |
-| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, 6980a88 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control (caught or hung; survivors: bank 2's SRAM gate reset term, an MBIST address bit); R32 27 of 30, 19 of 20 | `signoff` mutants in CI on 4946dfd, and R32 (b279df1) | met |
+| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage in CI on 4946dfd | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R32) | runs R10 to R12 (15510c9 on), R32 | built |
 | Setup slack, every mode, slow corner | >= 0 | R36: -0.211 ns, 4 of 14,243 endpoints, TNS -0.606 ns (the pulse lookup and bank 3's `A_REN`; -0.136 ns as routed). R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns; R25 -2.042 ns; R07 -4.996 ns | `signoff` slack, R36 (sign-off items, not a clean run) and R32 (b279df1) | open |
@@ -211,8 +211,8 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   the share at the tree (12.66%) and has not been routed.
 - One link at a quarter rate: 37.44% of full load against 35% (R36; R32 35.34%); R37's gating gives 30.12% at the
   tree.
-- Three mutations survive (bank 2's SRAM gate and the compute candidate gate without their reset term, an MBIST
-  address bit outside the `RUN` step); each changes no port, and `signoff`'s proofs of them run out of time.
+- Two mutations survive on 4946dfd (bank 2's SRAM gate without its reset term, an MBIST address bit outside the
+  `RUN` step); each changes no port, and `signoff`'s proofs of them run out of time.
 
 ## Power by workload
 
