@@ -59,7 +59,7 @@ foreach net [$block getNets] {
 # the design is not routed.
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 global_route -start_incremental

@@ -14,9 +14,10 @@ foreach net [[ord::get_db_block] getNets] {
 # The supply via stacks from the Metal1 rails to each TopMetal1 strap take Metal5 tracks in the
 # gcells under the strap. At 0.15 on Metal5, the centre straps (x = 1,598 and 1,612 um), where
 # the east-west traffic is heaviest, kept 23 overflows in the clean run of c6e5d97 (1 to 2
-# tracks a gcell), and global routing stopped the run. 0.10 routed it without overflow.
+# tracks a gcell), and global routing stopped the run. 0.10 routed it without overflow. The same
+# column then kept one Metal3 overflow with the gated RTL of 5ce399a, which 0.45 on Metal3 cleared.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 

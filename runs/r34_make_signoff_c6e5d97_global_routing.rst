@@ -66,6 +66,19 @@ merge's event registers behind ``u_link3.popped`` (``u_link0.credits[2]``
 -0.311 ns). The flow report's worst is the kind of path that R33 showed: a weak
 repair buffer at the end of a long net, inside the library's 2.507 ns limit.
 
+Metal3
+======
+
+Main with the gated RTL of run R37 (5ce399a, the three flow changes of run
+R36) was taken to global routing as a check before the next clean run. Its
+tree met setup (+0.049 ns, hold +0.033 ns), and its first global route ended
+with a single overflow, now on Metal3 in the same gcell column at
+x = 1,612.8 um. With the Metal3 adjustment at 0.45 instead of 0.5 (in the flow
+and the ECO stage), the same tree routed without overflow in its first route
+and in the four full routes after the repair (31.3% of the capacity used). The
+stage ended at 55,651 cells; the flow report gives -0.74 ns, TNS -23.40 ns,
+the worst from the core reset synchroniser into a link's capture registers.
+
 What was not run
 ================
 
