@@ -65,13 +65,12 @@ module tof_link_ingress #(
   logic link_hold_rst_n;     // input register, overflow flag
   logic link_pointer_rst_n;  // read pointer synchroniser
   logic link_core_rst_n;     // write pointer, drop count
-  logic pointer_clk;
 
   // BIST hold is masked in test mode so that scan sees only pin-controlled resets
   assign hold_n = link_rst_n & core_rst_n & (~bist_hold | test_mode);
 
   tof_reset_sync #(.STAGES(3)) u_hold_reset_sync (
-    .clk        (pointer_clk),
+    .clk        (link_clk),
     .rst_n      (hold_n),
     .test_mode  (test_mode),
     .rst_n_sync (link_hold_rst_n)
@@ -80,14 +79,14 @@ module tof_link_ingress #(
   // The read pointer synchroniser is released one edge before the input register,
   // so the first full check after a hold already sees the flushed read pointer.
   tof_reset_sync #(.STAGES(2)) u_pointer_reset_sync (
-    .clk        (pointer_clk),
+    .clk        (link_clk),
     .rst_n      (hold_n),
     .test_mode  (test_mode),
     .rst_n_sync (link_pointer_rst_n)
   );
 
   tof_reset_sync #(.STAGES(3)) u_core_reset_sync (
-    .clk        (pointer_clk),
+    .clk        (link_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (link_core_rst_n)
@@ -116,7 +115,7 @@ module tof_link_ingress #(
   );
 
   // INPUT REGISTER
-  always_ff @(posedge pointer_clk or negedge link_hold_rst_n) begin
+  always_ff @(posedge link_clk or negedge link_hold_rst_n) begin
     if (!link_hold_rst_n) begin
       input_valid <= 1'b0;
     end else begin
@@ -124,13 +123,11 @@ module tof_link_ingress #(
     end
   end
 
-  // The data is masked with the valid flag. A closed gate holds the clock low, which leaves each flop's
-  // master latch open, so an idle link's changing data would otherwise keep switching inside the flops.
   always_ff @(posedge input_clk or negedge link_hold_rst_n) begin
     if (!link_hold_rst_n) begin
       input_data <= '0;
     end else begin
-      input_data <= link_data & {64{link_valid}};
+      input_data <= link_data;
     end
   end
 
@@ -148,21 +145,8 @@ module tof_link_ingress #(
   logic [3:0] drop_gray;
   logic [3:0] drop_binary_next;
 
-  // POINTER GATE
-  // The read pointer never passes the write pointer, and both synchroniser stages hold earlier
-  // values of it. Once the last stage equals the write pointer, the read pointer equals it too and
-  // cannot move before the next write, so every stage would reload its own value. The gate also
-  // opens for the input valid flag and while any link-side reset synchroniser has not released.
-  tof_clock_gate u_pointer_gate (
-    .clk       (link_clk),
-    .enable    (link_valid | input_valid | (write_gray != read_gray_link)),
-    .rst_n     (link_hold_rst_n & link_core_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (pointer_clk)
-  );
-
   tof_sync #(.WIDTH(10), .STAGES(2)) u_read_pointer_sync (
-    .clk   (pointer_clk),
+    .clk   (link_clk),
     .rst_n (link_pointer_rst_n),
     .d     (read_gray),
     .q     (read_gray_link)
@@ -205,20 +189,23 @@ module tof_link_ingress #(
 
   // CORE-SIDE SYNCHRONISERS
   logic [9:0] write_gray_core;
-  logic [9:0] write_binary_core;
   logic [3:0] drop_gray_core;
   logic [3:0] drop_gray_previous;
   logic       link_rst_n_core;
   logic       flush;
-  logic [9:0] read_binary;
-  logic [9:0] fill;
-  logic       drop_clk;
 
   tof_sync #(.WIDTH(10), .STAGES(2)) u_write_pointer_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (write_gray),
     .q     (write_gray_core)
+  );
+
+  tof_sync #(.WIDTH(4), .STAGES(2)) u_drop_count_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (drop_gray),
+    .q     (drop_gray_core)
   );
 
   tof_sync #(.WIDTH(1), .STAGES(2)) u_link_reset_sync (
@@ -228,32 +215,10 @@ module tof_link_ingress #(
     .q     (link_rst_n_core)
   );
 
-  assign flush             = ~link_rst_n_core | bist_hold;
-  assign write_binary_core = gray_to_binary10(write_gray_core);
-  assign fill              = write_binary_core - read_binary;
-
-  // DROP COUNT GATE
-  // The link drops only while its view of the buffer is full, and the core then sees at least
-  // 505 entries (two writes and five reads behind). Reads take one a cycle, so the fill stays above
-  // 255 long after the drop count has crossed, unless a flush empties the buffer. The flush lasts
-  // at least the link reset's minimum length, or the whole BIST, so the gate opens in both cases.
-  tof_clock_gate u_drop_gate (
-    .clk       (core_clk),
-    .enable    (fill[9] | fill[8] | flush),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (drop_clk)
-  );
-
-  tof_sync #(.WIDTH(4), .STAGES(2)) u_drop_count_sync (
-    .clk   (drop_clk),
-    .rst_n (core_rst_n),
-    .d     (drop_gray),
-    .q     (drop_gray_core)
-  );
+  assign flush = ~link_rst_n_core | bist_hold;
 
   // DROP COUNT DELTA
-  always_ff @(posedge drop_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drop_gray_previous <= '0;
     end else begin
@@ -266,6 +231,7 @@ module tof_link_ingress #(
   // CORE-SIDE CLOCK GATES
   // The read pointer and the SRAM read port sit at the SRAM pins in the link band, and the queue
   // control in the core band, so each group has a gate of its own beside it.
+  logic [9:0] read_binary;
   logic [9:0] read_binary_next;
   logic       buffer_empty;
   logic       buffer_read;
@@ -307,7 +273,7 @@ module tof_link_ingress #(
       read_binary <= '0;
       read_gray   <= '0;
     end else if (flush) begin
-      read_binary <= write_binary_core;
+      read_binary <= gray_to_binary10(write_gray_core);
       read_gray   <= write_gray_core;
     end else if (buffer_read) begin
       read_binary <= read_binary_next;
@@ -530,11 +496,9 @@ module tof_link_ingress #(
   logic        back_take;
   logic        back_store;
 
-  // The second entry is shown only when it holds the next event. Otherwise the first stays in view,
-  // so the merge's compares do not switch to a stale word for the cycle after a lone event leaves.
   assign kept        = stored - 3'(popped);
   assign head_valid  = (kept != 3'd0) & ~flush;
-  assign head_data   = (popped & (stored > 3'd1)) ? second_data : first_data;
+  assign head_data   = popped ? second_data : first_data;
   assign back_take   = popped & (stored > 3'd2);
   assign back_store  = kept > 3'd1;
   assign first_load  = (popped & (stored > 3'd1)) | (capture_valid & (kept == 3'd0));
@@ -542,7 +506,7 @@ module tof_link_ingress #(
 
   tof_clock_gate u_head_gate (
     .clk       (core_clk),
-    .enable    (first_load | second_load),
+    .enable    (popped | capture_valid),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (head_clk)
@@ -636,21 +600,6 @@ module tof_link_ingress #(
       else $error("link %0d: head_pop without head_valid", LINK);
       assert (!(capture_valid && !flush && kept > 3'd4))
       else $error("link %0d: capture with the head queue full", LINK);
-      assert (fill[9] || fill[8] || flush
-              || (drop_gray == drop_gray_core && drop_gray_core == drop_gray_previous))
-      else $error("link %0d: drop count changed behind its closed gate", LINK);
-    end
-  end
-
-  // A closed gate must only hold registers whose inputs equal their outputs
-  logic link_reset_seen = 1'b0;
-
-  always @(posedge link_clk) begin
-    link_reset_seen <= link_reset_seen | ~link_core_rst_n;
-    if (link_reset_seen) begin
-      assert (!link_hold_rst_n || !link_core_rst_n || test_mode || link_valid || input_valid
-              || write_gray != read_gray_link || read_gray == read_gray_link)
-      else $error("link %0d: read pointer changed behind its closed gate", LINK);
     end
   end
 

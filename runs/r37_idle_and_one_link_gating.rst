@@ -165,7 +165,7 @@ Verification
   162 s, BMC to cycle 18 443 s, sixth credit fails at cycle 15).
   ``make formal-window-check`` passes (30 s), and ``make formal-marker-take``
   passes on the masked marker port (868 s).
-* ``make formal-gating`` (new) proves the output FIFO and the register file
+* ``make formal-gating``, a target that came with the gated RTL, proved the output FIFO and the register file
   equal at their ports to c6e5d97 by k-induction, and its two fault variants
   fail the BMC at cycles 4 and 5 (52 s in all).
 * The link ingress asserts at every edge in the testbench that a closed
@@ -269,3 +269,18 @@ items each, with ``scan_en`` at 0). ``make scan-shift`` (16 of 16 chains
 shift) and ``make xprop-netlist`` (0 unknown after reset) pass on the tree
 netlist. The ring node's 29 ungated flops (0.12 mW with their tree) were left
 as they are.
+
+Global routing
+==============
+
+The gated RTL, merged with the flow changes of run R36 (5ce399a), was taken to
+global routing at 12 threads. Its tree met setup (+0.049 ns), its first global
+route needed Metal3 at 0.45 to end without overflow (run R34), and the
+functional constraints on the global routes read -1.452 ns, TNS -76.2 ns, from
+``u_link2.stored[1]`` through the head compare into the link credits and the
+merge's event registers (R36, without the gating: -0.05 ns). The head queue's
+second entry, now shown only when it holds the next event, sits on that
+one-cycle path. The gating RTL was therefore taken out of main again; the
+figures above stay as the record of the attempt, and the head-queue part needs
+another form before the gating returns.
+

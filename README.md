@@ -31,9 +31,9 @@ RTL of c6e5d97 through the flow with that adjustment, a 1.0 ns data transition l
 an ECO round that mends only what its extraction shows, to GDS and through sign-off's items other than DRC and
 mutants: setup -0.211 ns on 4 of 14,243 endpoints (TNS -0.606 ns), hold -0.071 ns at the fast corner on 3 SRAM data
 inputs after the one ECO round that time allowed, 2 slew misses, clock-pin slew 192.62 ps; crossings, LVS, the
-gate-level runs, power and IR passed. Its power shares (idle 21.74%, one link 37.44%) are worse than R32's. The RTL
-since then gates the synchronisers and other registers that ran outside every gate (run R37, estimated at the tree
-only).
+gate-level runs, power and IR passed. Its power shares (idle 21.74%, one link 37.44%) are worse than R32's. A gating
+of the synchronisers and other registers that run outside every gate (run R37) met both power shares at the tree but
+cost 1.4 ns of setup at global routing, and is not in this commit.
 
 ## Since release 1.0
 
@@ -61,10 +61,14 @@ Run R32 judges b279df1. The commits after it have not been through a clean `make
   state, the head queue's loads and the FIFO's writes now sit behind registered gates, and the idle links' and the
   marker port's data are masked with their valid flags. 121 flops stay outside every gate (share 98.09%). At the tree
   (placement parasitics, typical corner) idle goes from 18.60% to 12.66% and one link from 35.36% to 30.12% against
-  c6e5d97 at the same stage; setup there is -0.144 ns against +0.011 ns. `make formal-gating` proves the FIFO and the
-  register file equal at their ports to c6e5d97, `make formal-head-queue` passes with new invariants, and the bench,
-  coverage, mutants (28 of 30, 19 of 20), crossings, gate-level runs and equivalence pass on it. It has not been
-  routed.
+  c6e5d97 at the same stage; setup there is -0.144 ns against +0.011 ns. A formal proof showed the FIFO and the
+  register file equal at their ports to c6e5d97, the head-queue proof passed with new invariants, and the bench,
+  coverage, mutants (28 of 30, 19 of 20), crossings, gate-level runs and equivalence passed on it. Merged with
+  the flow changes above (5ce399a), it reached global routing without overflow only with Metal3 at 0.45, and the
+  functional constraints there read -1.452 ns, TNS -76.2 ns (R36 -0.05 ns), from `u_link2.stored[1]` through the
+  head compare into the link credits and the merge's event registers: the head queue now shows its second entry
+  only when that entry holds the next event, which lengthens the merge's one-cycle path. The gating RTL was taken
+  out of main again (its record stays); it needs that head-queue change off the compare path before it returns.
 
 - Run R32. Up to the routed database it repeats run R31 exactly: global
   routing -0.236 ns, TNS -43.2 ns; as routed, on the ECO's extraction, -0.423 ns, TNS -34.0 ns, 13 slew and 25
@@ -163,10 +167,10 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (4946dfd), gate-level 20 of 20 (R36, c6e5d97's RTL) | `signoff` bench in CI on 4946dfd, gatesim on R36 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (6980a88, the RTL of this commit), gate-level 20 of 20 (R36, c6e5d97's RTL) | `signoff` bench on 6980a88, gatesim on R36 | met |
 | BIST on the final netlist, through the ring | passes | passes on R32, R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R32 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control (caught or hung; survivors: bank 2's SRAM gate reset term, an MBIST address bit); R32 27 of 30, 19 of 20 | `signoff` mutants in CI on 4946dfd, and R32 (b279df1) | met |
-| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage in CI on 4946dfd | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control (caught or hung) on 6980a88; R32 27 of 30, 19 of 20 | `signoff` mutants on 6980a88, and R32 (b279df1) | met |
+| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage on 6980a88 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R32) | runs R10 to R12 (15510c9 on), R32 | built |
 | Setup slack, every mode, slow corner | >= 0 | R36: -0.211 ns, 4 of 14,243 endpoints, TNS -0.606 ns (the pulse lookup and bank 3's `A_REN`; -0.136 ns as routed). R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns; R25 -2.042 ns; R07 -4.996 ns | `signoff` slack, R36 (sign-off items, not a clean run) and R32 (b279df1) | open |
@@ -175,7 +179,7 @@ Open items of release 1.0, with run R25's figures:
 | Core clock skew, slow corner | <= 0.6 ns | R32: 1.010 ns (typical 0.719, fast 0.531 ns); R25 0.824 ns; R20 1.433 ns | `make clock-check` with sign-off's SPEF, R32 and R25 | open |
 | Clock-pin slew, sign-off | <= 150 ps at the typical corner | R36: 192.62 ps at `u_link0.u_write_pointer_sync.q[8]`, 24 of 6,326 pins; R32 158.76 ps, 6 pins; R25 329.01 ps, 23 pins | `signoff` clocks, R36 and R32 | open |
 | Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R36: 0.341 ns at the input of `clkbuf_5_15__f_u_link1.head_clk`, 25 of 13,744 pins over; R32 0.491 ns, 4 pins; R25 0.450 ns, 28 pins | `make clock-check` with sign-off's SPEF, R36 and R32 | open |
-| Flops behind clock gates | >= 90% | R36: 95.37% (6,033 of 6,326); R32 95.32%. The RTL since R37 leaves 121 flops outside every gate (98.09%, at the tree) | `make gating` on the final netlists of R36 and R32 | met |
+| Flops behind clock gates | >= 90% | R36: 95.37% (6,033 of 6,326); R32 95.32%. R37's gating left 121 flops outside every gate (98.09%, at the tree) | `make gating` on the final netlists of R36 and R32 | met |
 | Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift; sign-off's chain check 16 of 16 good, longest 514 | `make scan-shift` on the final netlist of R32 | met |
 | Static IR drop at full load, five feeds per rail | <= 1.6% | 0.38% VDD, 0.39% VSS | `signoff` ir, R32 | met |
 | Idle standard-cell power | <= 15% of full load | R32: 19.59% (7.647 of 39.048 mW of standard cells) with SPEF; R25 20.34%; R07 20.84%; a tree of `sg13g2_buf_4` and `sg13g2_buf_8` (R23) lowered both workloads alike | `make power-workloads`, R32 and R25; R23 at the tree | open |
@@ -208,11 +212,11 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   (0.341 ns, 25 pins). The tree varies from run to run: R32 had 158.76 ps on 6 pins.
 - Idle power: 21.74% of full load against 15% (R36; R32 19.59%). Clock cells take 6.36 of R36's 8.43 mW in idle, 2.10 mW of it
   in the buffers above the gates. Run R37's gating is the fourth attempt; it meets
-  the share at the tree (12.66%) and has not been routed.
+  the share at the tree (12.66%) but lengthens the merge's path by 1.4 ns at global routing, and is not in main.
 - One link at a quarter rate: 37.44% of full load against 35% (R36; R32 35.34%); R37's gating gives 30.12% at the
   tree.
-- Two mutations survive on 4946dfd (bank 2's SRAM gate without its reset term, an MBIST address bit outside the
-  `RUN` step); each changes no port, and `signoff`'s proofs of them run out of time.
+- Three mutations survive on 6980a88 (bank 2's SRAM gate and the compute candidate gate without their reset term, an
+  MBIST address bit outside the `RUN` step); each changes no port, and `signoff`'s proofs of them run out of time.
 
 ## Power by workload
 
@@ -275,7 +279,6 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make model` | the Murphi models of the merge |
 | `make formal-head-queue` | the link ingress against release 1.0 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF head queue equivalence) |
 | `make formal-window-check` | the link ingress's window check against the subtract form for any captured word and any bounds that the pulse history holds, and the history's bounds register against that form by induction, in Yosys's SAT solver, each with a variant that must fail (Malanga-TOF plan, Window bounds) |
-| `make formal-gating` | the output FIFO and the register file against their copies of c6e5d97 in SymbiYosys: k-induction and a variant of each that must fail |
 | `make formal-marker-take` | the merge and pulse history against their copies of b279df1 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF marker take equivalence) |
 | `make picture` | `doc/placed.png` from the placed database |
 | `make layout-image` | `doc/layout.png` from the final GDS |
