@@ -14,7 +14,7 @@ hidden): the four table banks along the north edge, the two buffer rows of the f
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
-below). The latest complete layout is run R32, `make signoff` from a clean checkout of b279df1 (the head queue with
+below). The last complete `make signoff` is run R32, from a clean checkout of b279df1 (the head queue with
 its recorded pop, two ECO rounds): the flow from RTL to GDS, the full sign-off run with `--record`, and the own checks
 beside it (`SIGN-OFF FAIL: power-workloads signoff clock-check`). Sign-off ended SIGNOFF FAIL: crossings failed on a register name (fixed since, below), and setup,
 electrical limits and clock-pin slew are open. Setup is -0.646 ns (648 endpoints, TNS -116.7 ns; R25 -2.042 ns),
@@ -26,7 +26,7 @@ against 15%), one link at a quarter rate (35.34% against 35%) and the clock chec
 clock-path slew 0.491 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
 
 The clean `make signoff` of c6e5d97 (run R34) stopped in global routing on 23 overflows under the centre TopMetal1
-straps; the global router's Metal5 adjustment is 0.10 since 636ec18. Run R36 (not a clean `make signoff`) took the
+straps; the global router's Metal5 adjustment is 0.10 since 636ec18, and Metal3's 0.45 since 887d41b. Run R36 (not a clean `make signoff`) took the
 RTL of c6e5d97 through the flow with that adjustment, a 1.0 ns data transition limit in the flow's constraints and
 an ECO round that mends only what its extraction shows, to GDS and through sign-off's items other than DRC and
 mutants: setup -0.211 ns on 4 of 14,243 endpoints (TNS -0.606 ns), hold -0.071 ns at the fast corner on 3 SRAM data
@@ -167,10 +167,10 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (6980a88, the RTL of this commit), gate-level 20 of 20 (R36, c6e5d97's RTL) | `signoff` bench on 6980a88, gatesim on R36 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (7c58e74), gate-level 20 of 20 (R36, c6e5d97's RTL) | `signoff` bench in CI on 7c58e74, gatesim on R36 | met |
 | BIST on the final netlist, through the ring | passes | passes on R32, R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R32 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control (caught or hung) on 6980a88; R32 27 of 30, 19 of 20 | `signoff` mutants on 6980a88, and R32 (b279df1) | met |
-| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage on 6980a88 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control (caught or hung) on 7c58e74 and 6980a88; R32 27 of 30, 19 of 20 | `signoff` mutants in CI on 7c58e74, and R32 (b279df1) | met |
+| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage in CI on 7c58e74 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R32) | runs R10 to R12 (15510c9 on), R32 | built |
 | Setup slack, every mode, slow corner | >= 0 | R36: -0.211 ns, 4 of 14,243 endpoints, TNS -0.606 ns (the pulse lookup and bank 3's `A_REN`; -0.136 ns as routed). R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns; R25 -2.042 ns; R07 -4.996 ns | `signoff` slack, R36 (sign-off items, not a clean run) and R32 (b279df1) | open |
