@@ -163,7 +163,7 @@ if {[env_var_equals ECO_CLOCK_SPLIT 1]} {
   split_slow_clock_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.24}]
 }
 
-# Setup repair is left out unless ECO_SETUP is 1. On run R15's database it stopped at
+# Full setup repair runs only with ECO_SETUP=1. On run R15's database it stopped at
 # -1.787 ns where the extracted figure had been -2.097 ns, but in its own view the total
 # had gone from -83 to -1,157 ns: it estimates the nets that it touches from placement, and
 # incremental global routing stopped in it (GRT-0703, no segment at a moved pin).
@@ -199,8 +199,21 @@ if {![env_var_equals ECO_REPAIR_DESIGN 1]} {
     eco_repair_extracted_limits $::env(REPORTS_DIR)/${eco_output}_limits.rpt
   }
 }
-if {[env_var_equals ECO_SETUP 1]} {
+# SETUP BY SIZING
+# A round that reads an earlier round's extraction sizes the cells of its failing setup paths
+# (ECO_SETUP=size, its default there; 0 leaves setup alone). Sizing adds no net and moves only
+# the resized cells. The first round leaves setup to the second, which sees the first's reroute.
+if {[info exists ::env(ECO_SETUP)]} {
+  set eco_setup $::env(ECO_SETUP)
+} else {
+  set eco_setup [expr {[info exists ::env(ECO_ROUTED_PARASITICS)] ? "size" : 0}]
+}
+if {$eco_setup eq "1"} {
   repair_timing_helper -setup -max_iterations 300
+} elseif {$eco_setup eq "size"} {
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
+    -max_iterations 300 -verbose
+  report_closure sized func
 }
 repair_timing_helper -hold -hold_margin 0.03
 eco_rejoin_diodes $block $diode_guards
