@@ -50,6 +50,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 144 "Clock fanout: $fanout_buffers buffers."
 
+# LEAF DRIVERS ACROSS A MACRO ROW
+# The tree builder moves a buffer that falls on a macro to the macro's nearest edge, and on
+# run R36 some leaf buffers stood in the channel between the link SRAM rows while all their
+# registers lay in the core band above the upper row (clknet_5_12__leaf_u_link1.head_clk:
+# a sg13g2_buf_16 at y 332 um, five registers at y 601 to 608 um, 0.19 ns of clock-pin slew
+# at the typical corner after routing round the row). A leaf buffer whose registers lie
+# across a macro row from it, with a route more than 150 um longer than the straight one,
+# moves to their centre; its input net crosses the row instead, as one load of the level above.
+if {![env_var_equals CLOCK_LEAF_MOVE 0]} {
+  source [file join [file dirname [info script]] clock_leaves.tcl]
+  move_leaf_drivers_to_loads 150
+}
+
 # CLOCK LOADS ACROSS THE SRAM ROWS
 # A load moves only to a net whose driver's arrival is within 0.1 ns of its own driver's, so
 # that the alignment below still holds.
