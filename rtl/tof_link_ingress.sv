@@ -65,12 +65,13 @@ module tof_link_ingress #(
   logic link_hold_rst_n;     // input register, overflow flag
   logic link_pointer_rst_n;  // read pointer synchroniser
   logic link_core_rst_n;     // write pointer, drop count
+  logic pointer_clk;
 
   // BIST hold is masked in test mode so that scan sees only pin-controlled resets
   assign hold_n = link_rst_n & core_rst_n & (~bist_hold | test_mode);
 
   tof_reset_sync #(.STAGES(3)) u_hold_reset_sync (
-    .clk        (link_clk),
+    .clk        (pointer_clk),
     .rst_n      (hold_n),
     .test_mode  (test_mode),
     .rst_n_sync (link_hold_rst_n)
@@ -79,14 +80,14 @@ module tof_link_ingress #(
   // The read pointer synchroniser is released one edge before the input register,
   // so the first full check after a hold already sees the flushed read pointer.
   tof_reset_sync #(.STAGES(2)) u_pointer_reset_sync (
-    .clk        (link_clk),
+    .clk        (pointer_clk),
     .rst_n      (hold_n),
     .test_mode  (test_mode),
     .rst_n_sync (link_pointer_rst_n)
   );
 
   tof_reset_sync #(.STAGES(3)) u_core_reset_sync (
-    .clk        (link_clk),
+    .clk        (pointer_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (link_core_rst_n)
@@ -115,7 +116,7 @@ module tof_link_ingress #(
   );
 
   // INPUT REGISTER
-  always_ff @(posedge link_clk or negedge link_hold_rst_n) begin
+  always_ff @(posedge pointer_clk or negedge link_hold_rst_n) begin
     if (!link_hold_rst_n) begin
       input_valid <= 1'b0;
     end else begin
@@ -145,8 +146,21 @@ module tof_link_ingress #(
   logic [3:0] drop_gray;
   logic [3:0] drop_binary_next;
 
+  // POINTER GATE
+  // The read pointer never passes the write pointer, and both synchroniser stages hold earlier
+  // values of it. Once the last stage equals the write pointer, the read pointer equals it too and
+  // cannot move before the next write, so every stage would reload its own value. The gate also
+  // opens for the input valid flag and while any link-side reset synchroniser has not released.
+  tof_clock_gate u_pointer_gate (
+    .clk       (link_clk),
+    .enable    (link_valid | input_valid | (write_gray != read_gray_link)),
+    .rst_n     (link_hold_rst_n & link_core_rst_n),
+    .test_mode (test_mode),
+    .gated_clk (pointer_clk)
+  );
+
   tof_sync #(.WIDTH(10), .STAGES(2)) u_read_pointer_sync (
-    .clk   (link_clk),
+    .clk   (pointer_clk),
     .rst_n (link_pointer_rst_n),
     .d     (read_gray),
     .q     (read_gray_link)
@@ -601,6 +615,13 @@ module tof_link_ingress #(
       assert (!(capture_valid && !flush && kept > 3'd4))
       else $error("link %0d: capture with the head queue full", LINK);
     end
+  end
+
+  // A closed gate must only hold registers whose inputs equal their outputs
+  always @(posedge link_clk) begin
+    assert (!link_hold_rst_n || !link_core_rst_n || test_mode || link_valid || input_valid
+            || write_gray != read_gray_link || read_gray == read_gray_link)
+    else $error("link %0d: read pointer changed behind its closed gate", LINK);
   end
 
 endmodule
