@@ -203,23 +203,20 @@ module tof_link_ingress #(
 
   // CORE-SIDE SYNCHRONISERS
   logic [9:0] write_gray_core;
+  logic [9:0] write_binary_core;
   logic [3:0] drop_gray_core;
   logic [3:0] drop_gray_previous;
   logic       link_rst_n_core;
   logic       flush;
+  logic [9:0] read_binary;
+  logic [9:0] fill;
+  logic       drop_clk;
 
   tof_sync #(.WIDTH(10), .STAGES(2)) u_write_pointer_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (write_gray),
     .q     (write_gray_core)
-  );
-
-  tof_sync #(.WIDTH(4), .STAGES(2)) u_drop_count_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (drop_gray),
-    .q     (drop_gray_core)
   );
 
   tof_sync #(.WIDTH(1), .STAGES(2)) u_link_reset_sync (
@@ -229,10 +226,32 @@ module tof_link_ingress #(
     .q     (link_rst_n_core)
   );
 
-  assign flush = ~link_rst_n_core | bist_hold;
+  assign flush             = ~link_rst_n_core | bist_hold;
+  assign write_binary_core = gray_to_binary10(write_gray_core);
+  assign fill              = write_binary_core - read_binary;
+
+  // DROP COUNT GATE
+  // The link drops only while its view of the buffer is full, and the core then sees at least
+  // 505 entries (two writes and five reads behind). Reads take one a cycle, so the fill stays above
+  // 255 long after the drop count has crossed, unless a flush empties the buffer. The flush lasts
+  // at least the link reset's minimum length, or the whole BIST, so the gate opens in both cases.
+  tof_clock_gate u_drop_gate (
+    .clk       (core_clk),
+    .enable    (fill[9] | fill[8] | flush),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .gated_clk (drop_clk)
+  );
+
+  tof_sync #(.WIDTH(4), .STAGES(2)) u_drop_count_sync (
+    .clk   (drop_clk),
+    .rst_n (core_rst_n),
+    .d     (drop_gray),
+    .q     (drop_gray_core)
+  );
 
   // DROP COUNT DELTA
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge drop_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drop_gray_previous <= '0;
     end else begin
@@ -245,7 +264,6 @@ module tof_link_ingress #(
   // CORE-SIDE CLOCK GATES
   // The read pointer and the SRAM read port sit at the SRAM pins in the link band, and the queue
   // control in the core band, so each group has a gate of its own beside it.
-  logic [9:0] read_binary;
   logic [9:0] read_binary_next;
   logic       buffer_empty;
   logic       buffer_read;
@@ -287,7 +305,7 @@ module tof_link_ingress #(
       read_binary <= '0;
       read_gray   <= '0;
     end else if (flush) begin
-      read_binary <= gray_to_binary10(write_gray_core);
+      read_binary <= write_binary_core;
       read_gray   <= write_gray_core;
     end else if (buffer_read) begin
       read_binary <= read_binary_next;
@@ -614,6 +632,9 @@ module tof_link_ingress #(
       else $error("link %0d: head_pop without head_valid", LINK);
       assert (!(capture_valid && !flush && kept > 3'd4))
       else $error("link %0d: capture with the head queue full", LINK);
+      assert (fill[9] || fill[8] || flush
+              || (drop_gray == drop_gray_core && drop_gray_core == drop_gray_previous))
+      else $error("link %0d: drop count changed behind its closed gate", LINK);
     end
   end
 
