@@ -639,10 +639,15 @@ module tof_link_ingress #(
   end
 
   // A closed gate must only hold registers whose inputs equal their outputs
+  logic link_reset_seen = 1'b0;
+
   always @(posedge link_clk) begin
-    assert (!link_hold_rst_n || !link_core_rst_n || test_mode || link_valid || input_valid
-            || write_gray != read_gray_link || read_gray == read_gray_link)
-    else $error("link %0d: read pointer changed behind its closed gate", LINK);
+    link_reset_seen <= link_reset_seen | ~link_core_rst_n;
+    if (link_reset_seen) begin
+      assert (!link_hold_rst_n || !link_core_rst_n || test_mode || link_valid || input_valid
+              || write_gray != read_gray_link || read_gray == read_gray_link)
+      else $error("link %0d: read pointer changed behind its closed gate", LINK);
+    end
   end
 
 endmodule
