@@ -85,6 +85,7 @@ module tof_registers (
   logic [31:0] pulse_time_low;
   logic [15:0] pulse_time_high;
 
+  logic        control_clk;
   logic        capture_clk;
   logic        config_clk;
   logic        wdata_lo_clk;
@@ -109,7 +110,16 @@ module tof_registers (
   // The synchroniser leaves reset reading low, so its first two outputs do not count.
   assign start = (state == IDLE) && armed && request_seen;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Once armed and idle, the handshake and the control register change only after a request is seen
+  tof_clock_gate u_control_gate (
+    .clk       (core_clk),
+    .enable    (!armed || request_seen || state != IDLE),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       settle <= '0;
       armed <= 1'b0;
@@ -121,7 +131,7 @@ module tof_registers (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
       ack <= 1'b0;
@@ -290,9 +300,7 @@ module tof_registers (
     end
   end
 
-  // Not gated, so that the non-zero reset value also appears in a simulation
-  // that starts with the reset already low and never sees it fall.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       window_log2 <= WINDOW_RESET;
     end else if (decode_write && request_address == ADDR_CONTROL) begin
