@@ -513,9 +513,14 @@ module tof_link_ingress #(
 
   // HEAD QUEUE
   // A pop is only recorded at its edge, and the entries move up one edge later, so the merge's
-  // late pop drives one flop and never the data selects. Meanwhile the merge sees the second entry.
+  // late pop drives flops only and never the data selects. Meanwhile the merge sees the second entry
+  // if it holds the next event, and otherwise the first, so that the compares do not switch to a
+  // stale word after a lone event leaves. The choice is registered with the pop because the queue
+  // count on the select put it on the merge's one-cycle compare.
   // Entries load from flops alone, and a capture that the window check drops is stored unmarked.
   logic        popped;                     // first entry left at the last edge
+  logic        show_second;                // popped, and the second entry holds the next event
+  logic        second_next;
   logic [2:0]  kept;                       // entries held once the pop is carried out
   logic [63:0] first_data;
   logic [63:0] second_data;
@@ -530,15 +535,16 @@ module tof_link_ingress #(
 
   assign kept        = stored - 3'(popped);
   assign head_valid  = (kept != 3'd0) & ~flush;
-  assign head_data   = popped ? second_data : first_data;
+  assign head_data   = show_second ? second_data : first_data;
+  assign second_next = (kept > 3'd1) | ((kept == 3'd1) & queue_write);
   assign back_take   = popped & (stored > 3'd2);
   assign back_store  = kept > 3'd1;
-  assign first_load  = (popped & (stored > 3'd1)) | (capture_valid & (kept == 3'd0));
+  assign first_load  = show_second | (capture_valid & (kept == 3'd0));
   assign second_load = back_take | (capture_valid & (kept == 3'd1));
 
   tof_clock_gate u_head_gate (
     .clk       (core_clk),
-    .enable    (popped | capture_valid),
+    .enable    (first_load | second_load),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (head_clk)
@@ -597,21 +603,24 @@ module tof_link_ingress #(
 
   always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      popped     <= 1'b0;
-      stored     <= '0;
-      back_read  <= '0;
-      back_write <= '0;
-      credits    <= 3'(QUEUE_DEPTH);
+      popped      <= 1'b0;
+      show_second <= 1'b0;
+      stored      <= '0;
+      back_read   <= '0;
+      back_write  <= '0;
+      credits     <= 3'(QUEUE_DEPTH);
     end else if (flush) begin
-      popped     <= 1'b0;
-      stored     <= '0;
-      back_read  <= '0;
-      back_write <= '0;
-      credits    <= 3'(QUEUE_DEPTH);
+      popped      <= 1'b0;
+      show_second <= 1'b0;
+      stored      <= '0;
+      back_read   <= '0;
+      back_write  <= '0;
+      credits     <= 3'(QUEUE_DEPTH);
     end else begin
-      popped  <= head_pop;
-      stored  <= kept + 3'(queue_write);
-      credits <= credits_held + 3'(head_pop);
+      popped      <= head_pop;
+      show_second <= head_pop & second_next;
+      stored      <= kept + 3'(queue_write);
+      credits     <= credits_held + 3'(head_pop);
       if (back_take) begin
         back_read <= (back_read == 2'd2) ? 2'd0 : back_read + 2'd1;
       end
@@ -632,6 +641,8 @@ module tof_link_ingress #(
       else $error("link %0d: head_pop without head_valid", LINK);
       assert (!(capture_valid && !flush && kept > 3'd4))
       else $error("link %0d: capture with the head queue full", LINK);
+      assert (show_second == (popped && stored > 3'd1))
+      else $error("link %0d: second entry shown without the next event", LINK);
       assert (fill[9] || fill[8] || flush
               || (drop_gray == drop_gray_core && drop_gray_core == drop_gray_previous))
       else $error("link %0d: drop count changed behind its closed gate", LINK);
