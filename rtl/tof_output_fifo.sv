@@ -54,13 +54,15 @@ module tof_output_fifo (
   // ENTRIES
 
   // The entry at the write index is free whenever a word arrives, so it takes the word even when
-  // the word goes straight to the port register. That keeps out_ready off the entry gates.
+  // the word goes straight to the port register. That keeps out_ready off the entry gates. Only
+  // a word that finds the FIFO and the port register both empty is certain to go straight, and
+  // it leaves the entries alone.
   for (genvar k = 0; k < 16; k++) begin : g_entry
     logic entry_clk;
 
     tof_clock_gate u_entry_gate (
       .clk       (core_clk),
-      .enable    (fifo_write && write_index == 4'(k)),
+      .enable    (fifo_write && (stored || out_valid) && write_index == 4'(k)),
       .rst_n     (core_rst_n),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
