@@ -1,4 +1,4 @@
-.PHONY: formal-head-queue formal-marker-take formal-window-check
+.PHONY: formal-head-queue formal-marker-take formal-window-check formal-gating
 
 # SYMBIYOSYS RUNS
 # Tasks run one at a time, and any result other than a pass fails the target, an undecided proof included.
@@ -94,3 +94,26 @@ formal-marker-take:
 	! cmp -s rtl/tof_merge.sv $(FORMAL)/fault/tof_merge.sv
 	sed 's#^rtl/tof_merge.sv#$(FORMAL)/fault/tof_merge.sv#' tests/formal/marker_take.sby > $(FORMAL)/fault/marker_take.sby
 	$(call formal_tasks,marker_take)
+
+# NARROWED GATES
+# The output FIFO and the register file against their copies before the entry and control gates
+# were narrowed, from git and renamed. The fault variants leave out a case in which the gate must
+# open (a word held back by out_ready, a handshake not yet armed) and must fail the BMC.
+GATING_BASE = c6e5d97
+
+formal-gating:
+	mkdir -p $(FORMAL)/fault
+	git show $(GATING_BASE):rtl/tof_output_fifo.sv \
+	  | sed 's/^module tof_output_fifo /module tof_output_fifo_previous /' > $(FORMAL)/tof_output_fifo_previous.sv
+	git show $(GATING_BASE):rtl/tof_registers.sv \
+	  | sed 's/^module tof_registers /module tof_registers_previous /' > $(FORMAL)/tof_registers_previous.sv
+	grep -q '^module tof_output_fifo_previous ' $(FORMAL)/tof_output_fifo_previous.sv
+	grep -q '^module tof_registers_previous ' $(FORMAL)/tof_registers_previous.sv
+	sed 's/(stored || out_valid)/(stored)/' rtl/tof_output_fifo.sv > $(FORMAL)/fault/tof_output_fifo.sv
+	! cmp -s rtl/tof_output_fifo.sv $(FORMAL)/fault/tof_output_fifo.sv
+	sed 's#^rtl/tof_output_fifo.sv#$(FORMAL)/fault/tof_output_fifo.sv#' tests/formal/fifo_gating.sby > $(FORMAL)/fault/fifo_gating.sby
+	sed 's/(!armed || request_seen/(request_seen/' rtl/tof_registers.sv > $(FORMAL)/fault/tof_registers.sv
+	! cmp -s rtl/tof_registers.sv $(FORMAL)/fault/tof_registers.sv
+	sed 's#^rtl/tof_registers.sv#$(FORMAL)/fault/tof_registers.sv#' tests/formal/control_gating.sby > $(FORMAL)/fault/control_gating.sby
+	$(call formal_tasks,fifo_gating)
+	$(call formal_tasks,control_gating)
