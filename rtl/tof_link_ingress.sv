@@ -124,11 +124,13 @@ module tof_link_ingress #(
     end
   end
 
+  // The data is masked with the valid flag. A closed gate holds the clock low, which leaves each flop's
+  // master latch open, so an idle link's changing data would otherwise keep switching inside the flops.
   always_ff @(posedge input_clk or negedge link_hold_rst_n) begin
     if (!link_hold_rst_n) begin
       input_data <= '0;
     end else begin
-      input_data <= link_data;
+      input_data <= link_data & {64{link_valid}};
     end
   end
 

@@ -85,13 +85,15 @@ module tof_merge (
     end
   end
 
+  // Masked with the valid flag, as the link input registers are, so that the marker port's data between
+  // markers does not switch inside the flops behind the closed gate
   always_ff @(posedge port_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       port_time <= '0;
       port_id   <= '0;
     end else begin
-      port_time <= pulse_time;
-      port_id   <= pulse_id;
+      port_time <= pulse_time & {48{pulse_valid}};
+      port_id   <= pulse_id & {16{pulse_valid}};
     end
   end
 
