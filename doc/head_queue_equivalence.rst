@@ -28,8 +28,10 @@ Both copies sit in one wrapper and see the same inputs on every port.
    * - Item
      - Model
    * - ``link_clk``, ``core_clk``
-     - One clock. A solver step is one cycle of it. The change is on the core
-       side only, and the link side is the same logic in both copies.
+     - One clock. A solver step is one cycle of it. The new copy also gates
+       the link side's read-pointer and reset synchronisers and the core
+       side's drop-count synchroniser, so the check covers those gates too,
+       on one clock.
    * - ``sg13g2_slgcp_1``
      - A clock enable. The latch is left out, and the registers behind the gate
        load in the cycles in which ``GATE`` or ``SCE`` is high. A yosys techmap
@@ -46,8 +48,12 @@ Both copies sit in one wrapper and see the same inputs on every port.
 
 Assumptions:
 
-- ``core_rst_n`` is low in the first cycle and free afterwards. ``link_rst_n``,
-  ``bist_hold`` and every other input are free in every cycle.
+- ``core_rst_n`` is low in the first cycle and free afterwards. Every other
+  input is free in every cycle, apart from the rules below.
+- A link reset lasts at least four cycles (the specification's minimum is
+  four link periods), and ``bist_hold``, once high, stays high for at least
+  four cycles or until a core reset (the engine holds the links for its whole
+  run). The drop-count gate relies on the flush that follows each of them.
 - ``test_mode`` is low. In scan mode every gate is open, and each ring entry
   loads the capture register on every edge in both designs, so the queues
   differ by construction.
@@ -76,6 +82,16 @@ The proof task adds invariants that tie the two states together, so that
 k-induction can close:
 
 - every register outside the head queue is equal in both copies
+- the buffer pointers of the new copy keep their order around the buffer:
+  the write pointer, its two synchroniser stages in the core, the read
+  pointer and its two stages on the link side are each at most one step
+  behind the one before, and the whole span is at most 512 entries. The
+  link-side stages are exempt while the link side is held and in the cycle
+  after its release, while the input valid flag is still low
+- a drop count still crossing implies a fill of at least 500 or a flush
+- the link-side reset synchronisers fill with ones from stage 0, the hold and
+  pointer synchronisers agree, and while the core reset still holds the link
+  side, both pointers and the drop count are zero
 - the release ring holds at most four entries and is empty while the front is
   empty
 - the new queue stores at most five entries, a recorded pop implies a stored
@@ -94,7 +110,8 @@ Results
 =======
 
 Run on this machine with z3, one task at a time, by ``make
-formal-head-queue`` (6 min 32 s in all). The window check compares 48-bit
+formal-head-queue`` (11 min 42 s in all, on two cores beside a flow run, with
+the gated synchronisers and their invariants; before them it took 6 min 32 s). The window check compares 48-bit
 values, and z3 is used because the installed Yices can pass a false property
 on wide sums. Yices gave the same results in an earlier run (4 min 39 s). Cycle 0 is
 the reset cycle.
@@ -110,19 +127,19 @@ the reset cycle.
    * - ``cover``
      - 24 cycles
      - every cover reached, the full queue last at cycle 15
-     - 14 s
+     - 18 s
    * - ``prove``
      - k-induction over 6 cycles
      - proven, basecase and induction pass
-     - 9 s
+     - 162 s
    * - ``bmc``
      - cycles 0 to 18 from reset
      - pass
-     - 334 s
+     - 443 s
    * - Sixth credit
      - BMC, cycles 0 to 18
      - fails at cycle 15, as it must
-     - 48 s
+     - 75 s
 
 The BMC grows about threefold with each cycle past cycle 16. With Yices, cycle 18 alone took
 108 s, and a longer run passed cycles 0 to 19 in 593 s before it was stopped
@@ -146,7 +163,11 @@ assumptions.
 Not covered
 ===========
 
-- separate link and core clocks, and the latch timing of the gating cells
+- separate link and core clocks, and the latch timing of the gating cells.
+  With separate clocks, the gated read-pointer and drop-count synchronisers
+  rest on the derivation in Malanga-TOF plan, section Clock gating, and on the
+  module's assertions, which check at every edge in the testbench that a
+  closed gate holds registers whose inputs equal their outputs
 - scan mode
 - the SRAM contents, since read data are free
 - the merge's event register, which now loads whenever its gate opens. Every

@@ -97,6 +97,25 @@ module head_queue_equiv (
     assume (u_release.read_high == u_revised.read_high);
   end
 
+  // A link reset lasts at least four cycles (its minimum of four link periods), and the BIST engine
+  // holds the links for the whole of its run. The gated drop count relies on both.
+  logic [3:0] link_reset_history;
+  logic [3:0] bist_hold_history;
+
+  always_ff @(posedge clk) begin
+    link_reset_history <= {link_reset_history[2:0], ~link_rst_n};
+    bist_hold_history  <= {bist_hold_history[2:0], bist_hold};
+  end
+
+  always_comb begin
+    if (started && link_reset_history[0] && link_rst_n) begin
+      assume (&link_reset_history);
+    end
+    if (started && bist_hold_history[0] && !bist_hold && core_rst_n) begin
+      assume (&bist_hold_history);
+    end
+  end
+
   // PORTS
   // The assertions inside both designs are checked as well, the new one against a capture into a
   // full queue among them
@@ -163,6 +182,69 @@ module head_queue_equiv (
   end
 
 `undef SAME
+
+  // Buffer pointers of the revised copy, in binary. The gated synchronisers rely on their order
+  // around the buffer: link write pointer, its two synchroniser stages in the core, the read
+  // pointer, and its two synchroniser stages on the link side, each at most a few steps behind the
+  // one before and never more than the buffer in all. The link-side stages are apart from that
+  // order while the link side is held and in the cycle after it is released.
+  function automatic logic [9:0] binary(input logic [9:0] gray);
+    for (int i = 9; i >= 0; i--) begin
+      binary[i] = (i == 9) ? gray[9] : binary[i+1] ^ gray[i];
+    end
+  endfunction
+
+  logic [9:0] write_link;
+  logic [9:0] write_first;
+  logic [9:0] write_core;
+  logic [9:0] read_core;
+  logic [9:0] read_first;
+  logic [9:0] read_link;
+  logic       link_running;
+  logic       drop_pending;
+
+  assign write_link   = binary(u_revised.write_gray);
+  assign write_first  = binary(u_revised.u_write_pointer_sync.stage[0]);
+  assign write_core   = u_revised.write_binary_core;
+  assign read_core    = u_revised.read_binary;
+  assign read_first   = binary(u_revised.u_read_pointer_sync.stage[0]);
+  assign read_link    = binary(u_revised.read_gray_link);
+  assign link_running = u_revised.link_hold_rst_n;
+  assign drop_pending = u_revised.drop_gray != u_revised.u_drop_count_sync.stage[0]
+                      || u_revised.u_drop_count_sync.stage[0] != u_revised.drop_gray_core
+                      || u_revised.drop_gray_core != u_revised.drop_gray_previous;
+
+  always_comb begin
+    assert (u_revised.read_gray == (read_core ^ (read_core >> 1)));
+    assert (write_link - write_first <= 10'd1);
+    assert (write_first - write_core <= 10'd1);
+    assert (write_core - read_core <= 10'd512);
+    assert (write_link - read_core <= 10'd512);
+    assert (!link_running || read_core - read_first <= 10'd1);
+    assert (!link_running || read_first - read_link <= 10'd1 || (read_link == '0 && !u_revised.input_valid));
+    assert (!link_running || write_link - read_link <= 10'd512 || (read_link == '0 && !u_revised.input_valid));
+    assert (!drop_pending || u_revised.fill >= 10'd500 || u_revised.flush);
+  end
+
+  // The link-side reset synchronisers fill with ones from stage 0, the hold and pointer
+  // synchronisers see the same input, and while the link side still holds the core reset
+  // both pointers and the drop count are at zero.
+  logic [2:0] hold_stages;
+  logic [1:0] pointer_stages;
+  logic [2:0] core_stages;
+
+  assign hold_stages    = u_revised.u_hold_reset_sync.stage;
+  assign pointer_stages = u_revised.u_pointer_reset_sync.stage;
+  assign core_stages    = u_revised.u_core_reset_sync.stage;
+
+  always_comb begin
+    assert (hold_stages == 3'b000 || hold_stages == 3'b001 || hold_stages == 3'b011 || hold_stages == 3'b111);
+    assert (core_stages == 3'b000 || core_stages == 3'b001 || core_stages == 3'b011 || core_stages == 3'b111);
+    assert (pointer_stages == hold_stages[1:0]);
+    assert (core_stages[2] || (write_link == '0 && write_first == '0 && write_core == '0 && read_core == '0
+                               && u_revised.drop_gray == '0 && !drop_pending));
+    assert ((hold_stages & ~core_stages) == 3'b000);
+  end
 
   // Release queue: the front register, then the ring from its read pointer
   logic [2:0]  release_back_count;
