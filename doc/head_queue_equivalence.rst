@@ -7,7 +7,9 @@ The head queue at the end of each link ingress was rebuilt for timing. Release
 merge's late ``head_pop`` selected the front's next value. The new queue has a
 first and a second register and a ring of three. A pop is recorded in one flop
 (``popped``), the entries move up one edge later, and until then ``head_data``
-is the second entry. Capacity and credits stay at five.
+is the second entry if it holds the next event. A second flop set with the pop
+(``show_second``) makes that choice, so the select is a single register.
+Capacity and credits stay at five.
 
 We check with SymbiYosys that the new ``tof_link_ingress`` behaves at its ports
 exactly as the release module, from reset, with one exception: ``head_data``
@@ -95,8 +97,9 @@ k-induction can close:
 - the release ring holds at most four entries and is empty while the front is
   empty
 - the new queue stores at most five entries, a recorded pop implies a stored
-  entry, and both ring pointers stay below three and differ by the ring count
-  modulo three
+  entry, ``show_second`` is high exactly after a recorded pop with at least two
+  stored entries, and both ring pointers stay below three and differ by the
+  ring count modulo three
 - both queues hold the same number of entries, and entry *i* of one equals
   entry *i* of the other for every *i* below that number
 - credits, entries, the pending read, the valid capture and the pending refund

@@ -290,6 +290,7 @@ module head_queue_equiv (
     assert (u_release.front_valid || release_back_count == 3'd0);
     assert (u_revised.stored <= 3'd5);
     assert (!u_revised.popped || u_revised.stored != 3'd0);
+    assert (u_revised.show_second == (u_revised.popped && u_revised.stored > 3'd1));
     assert (u_revised.back_read <= 2'd2);
     assert (u_revised.back_write <= 2'd2);
     assert ((3'(u_revised.back_read) + revised_ring_count) % 3'd3 == 3'(u_revised.back_write));
