@@ -38,13 +38,11 @@ reason = "Gray write pointer of each link, two-flop synchroniser on core_clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link*.drop_gray"]
-gated_by = ["u_link*.u_write_pointer_sync.q", "u_link*.read_binary", "u_link*.u_link_reset_sync.q", "u_mbist.bist_hold"]
 reason = "Gray drop count of each link, two-flop synchroniser on core_clk behind a gate that opens on a fill of 256 entries or a flush; the link drops only while the core sees at least 505 entries"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link*.read_gray", "u_link*.read_binary[9]"]
-gated_by = ["link*_valid", "u_link*.input_valid", "u_link*.write_gray", "u_link*.u_read_pointer_sync.q", "u_link*.u_hold_reset_sync.stage", "u_link*.u_core_reset_sync.stage"]
 reason = "Gray read pointer, two-flop synchroniser on each link clock; its top bit equals the binary pointer's, and synthesis merges the two registers. Its gate closes only once the last stage equals the write pointer, which the read pointer cannot pass"
 
 [[crossing]]
