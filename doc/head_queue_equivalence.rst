@@ -113,8 +113,9 @@ Results
 =======
 
 Run on this machine with z3, one task at a time, by ``make
-formal-head-queue`` (11 min 42 s in all, on two cores beside a flow run, with
-the gated synchronisers and their invariants; before them it took 6 min 32 s). The window check compares 48-bit
+formal-head-queue`` (11 min 31 s in all, on one core beside a flow run, with
+the gated synchronisers, the registered select and their invariants; before them
+it took 6 min 32 s). The window check compares 48-bit
 values, and z3 is used because the installed Yices can pass a false property
 on wide sums. Yices gave the same results in an earlier run (4 min 39 s). Cycle 0 is
 the reset cycle.
@@ -130,19 +131,19 @@ the reset cycle.
    * - ``cover``
      - 24 cycles
      - every cover reached, the full queue last at cycle 15
-     - 18 s
+     - 11 s
    * - ``prove``
      - k-induction over 6 cycles
      - proven, basecase and induction pass
-     - 162 s
+     - 135 s
    * - ``bmc``
      - cycles 0 to 18 from reset
      - pass
-     - 443 s
+     - 478 s
    * - Sixth credit
      - BMC, cycles 0 to 18
      - fails at cycle 15, as it must
-     - 75 s
+     - 63 s
 
 The BMC grows about threefold with each cycle past cycle 16. With Yices, cycle 18 alone took
 108 s, and a longer run passed cycles 0 to 19 in 593 s before it was stopped
@@ -156,7 +157,7 @@ target, and the second was run by hand.
 - ``QUEUE_DEPTH = 6``. The new copy takes a sixth buffer
   read while the release copy has no credit left, its capture register loads a
   new SRAM word, and ``bist_dout_low`` differs at cycle 15.
-- ``head_data`` with the select of ``popped`` inverted. The first event after
+- ``head_data`` with the select of ``show_second`` inverted. The first event after
   reset shows the empty second entry, and ``head_data`` differs at cycle 11.
 
 With ``test_mode`` left free, the BMC fails at cycle 11 after a pop in scan
