@@ -178,8 +178,8 @@ Link ingress
 Link side
 ---------
 
-* The input register samples ``link<i>_valid`` and ``link<i>_data`` at every
-  link edge.
+* The input register samples ``link<i>_valid`` at every link edge and
+  ``link<i>_data`` at each edge at which the valid is high.
 * The buffer holds 512 events in two ``RM_IHPSG13_2P_512x32_c2_bm_bist``
   macros. The low one holds ``timestamp[31:0]``, the high one
   ``{pixel_id, timestamp[47:32]}``. Port A writes on the link clock, port B
@@ -215,12 +215,16 @@ Core side
 * ``LINK_EVENTS[i]`` counts every event read out at transport, window drops
   included.
 * The head queue holds five entries: a first and a second register at the
-  merge and three behind them. A pop is recorded in one flop at its edge, and
-  the entries move up one edge later. Until then the merge reads the second
-  entry through a 2:1 select on that flop, so the pop, which is settled late
-  in the merge's cycle, drives no data select. Entries load from flops alone,
-  and a capture that the window check drops is written unmarked into the free
-  entry.
+  merge and three behind them. A pop is recorded at its edge, and the entries
+  move up one edge later. Until then the merge reads the second entry through
+  a 2:1 select, so the pop, which is settled late in the merge's cycle, drives
+  no data select. The select is a flop of its own (``show_second``), set with
+  the pop when the second entry will hold the next event. After a lone event
+  leaves, the first entry therefore stays in view while ``head_valid`` is low,
+  which keeps the merge's compares still. The entry count must not feed the
+  select, because the select starts the merge's one-cycle compare across the
+  links. Entries load from flops alone, and a capture that the window check
+  drops is written unmarked into the free entry.
 * A window drop returns its head-queue credit one edge after transport, which
   keeps the window compare off the credit path.
 
@@ -814,8 +818,41 @@ Every gate takes its clock straight from the clock port of its domain
 (``core_clk``, ``link<i>_clk`` or ``ring_clk``), so a register never has more
 than one gate on its clock path. A register group inside a unit has a gate of
 its own, whose enable is the group's enable when that implies the unit's
-activity, or the two combined otherwise. Synchronisers and the few flops that
-compute gate enables may stay ungated.
+activity, or the two combined otherwise.
+
+Of the 6,328 flops of the synthesised netlist, 121 stay outside every gate.
+Most are synchronisers whose source can change at a time that their domain
+cannot know: on the core side of each link the write pointer and the link
+reset (22 flops), the core reset and the ring request (2 flops each). The ring
+node keeps its 29 flops on ``ring_clk`` ungated, because that clock runs at
+20 MHz. The other synchronisers sit behind gates that open whenever their
+source may move.
+
+* The read-pointer synchroniser of each link, its three link-side reset
+  synchronisers and the input valid flag share ``u_pointer_gate`` on the link
+  clock. The read pointer never passes the write pointer, and both
+  synchroniser stages hold earlier values of it, so once the last stage
+  equals the write pointer the read pointer equals it too and cannot move
+  before the next write. The gate is open while a reset synchroniser has not
+  released (through the gate's ``rst_n``), and while ``link_valid`` or the
+  input valid flag is high.
+* The drop-count synchroniser of each link and its previous value share
+  ``u_drop_gate``. A link drops only while its own view of the buffer is full.
+  The core then sees at least 505 entries, because its write pointer is at
+  most two writes behind and the link's read pointer at most five reads
+  behind. Reads take at most one entry a cycle, so the fill stays above 255
+  long after the new count has crossed. The gate opens on a fill of 256 or
+  more and during a flush, which lasts at least the link reset's minimum
+  length or the whole BIST.
+* The register file's handshake state and ``CONTROL`` register sit behind
+  ``u_control_gate``. Once armed and idle they change only after a request
+  has been seen.
+
+A closed gate holds its clock low, which leaves the master latch of every flop
+behind it open, so data that changes at a flop's input still switches inside
+it. The link input registers and the marker port register therefore take
+their data ANDed with the valid flag, and the data that the ports carry between
+events and markers stops at those gates.
 
 An enable is built from flops, or from a shallow function of flops and input
 ports (a valid flag, a pointer compare, an address decode). It never waits for
@@ -857,6 +894,10 @@ is given.
    * - ``u_link<i>.u_link_gate`` (``link<i>_clk``)
      - Input valid or overflow flag
      - Write pointer, drop count, overflow flag, SRAM write ports
+   * - ``u_link<i>.u_pointer_gate`` (``link<i>_clk``)
+     - ``link_valid``, input valid, write pointer unequal to the synchronised
+       read pointer, or a link-side reset synchroniser not released
+     - Input valid, read-pointer synchroniser, link-side reset synchronisers
    * - ``u_link<i>.u_read_gate``
      - Buffer not empty or read pending
      - Read pointer, read pending, SRAM read ports
@@ -870,8 +911,12 @@ is given.
      - Buffer not empty, read or capture pending, credit refund, queue not empty,
        BIST capture
      - Capture valid, credit refund, queue pointers, credits, entry count, pop
+   * - ``u_link<i>.u_drop_gate``
+     - Fill of 256 entries or more, or a flush
+     - Drop-count synchroniser and its previous value
    * - ``u_link<i>.u_head_gate``
-     - A pop recorded or capture valid
+     - A load of the first or second entry (from ``show_second``,
+       ``popped``, the entry count and capture valid)
      - First and second entries, loaded as the entries move up or on a write
    * - ``u_link<i>.gen_entry[k].u_entry_gate``
      - Capture valid, first two entries full and write pointer at *k*
@@ -923,8 +968,9 @@ is given.
      - Write, load, port handshake or credit
      - Pointers, output valid, credit
    * - ``u_fifo.u_port_gate``, ``u_fifo.g_entry[k].u_entry_gate``
-     - Load, a write with the write index at *k* (also when the word goes
-       straight to the port register, so ``out_ready`` stays off the gates)
+     - Load, a write with the write index at *k* while the FIFO or the port
+       register holds a word (also when the word then goes straight to the
+       port register, so ``out_ready`` stays off the gates)
      - Output data, entry *k*
    * - ``u_counters.u_stage_gate``
      - Any event read, loss, pipeline drop, marker loss or pending increment
@@ -932,7 +978,10 @@ is given.
    * - ``u_counters.g_counter[k].u_gate``
      - Pending increment of counter *k*
      - Counter *k*
-   * - ``u_registers``, six gates
+   * - ``u_registers.u_control_gate``
+     - Not yet armed, request seen, or state not idle
+     - Handshake state, ``ack``, ``tab_req``, ``CONTROL``
+   * - ``u_registers``, six more gates
      - Request start, decode and table-read strobes
      - Request, staging, read data and answer registers
    * - ``u_ring``, twelve gates (``ring_clk``)
@@ -1655,6 +1704,51 @@ the registers (1.97 mW), other cells of that tree ahead of the registers
 reset synchronisers) and the tree builder's delay buffers ahead of ungated
 registers (0.48 mW). The trees below the gates take 0.02 mW in idle and the
 143 gate cells 0.23 mW.
+
+Run R32 measured 19.59% for idle and 35.34% for one link. About 6.8 mW is
+spent alike in every workload (the tree above the gates, the ungated
+registers' clock pins and the gate cells), 89% of idle. The one-link share
+had risen from R25's because the output FIFO wrote every word into an entry,
+the head-queue gate clocked both head registers on every pop, and a stale
+second entry reached the merge's compares for a cycle after each lone event.
+The gates and masks of section Clock gating answer these causes. Runs R37 and
+R39 took the RTL of c6e5d97 and the gated RTL through the flow to the clock
+tree and measured each with placement parasitics at the typical corner, so
+the figures are estimates. R37's gated RTL (57af927) chose the shown head
+entry from the entry count, and R39's (2edfa2a) from a registered flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - c6e5d97 (mW)
+     - 57af927 (mW)
+     - 2edfa2a (mW)
+   * - Full load
+     - 46.998
+     - 44.975
+     - 45.493
+   * - Idle
+     - 6.129
+     - 3.916
+     - 4.001
+   * - One link
+     - 16.620
+     - 13.546
+     - 13.754
+   * - Idle standard-cell power / full load's (limit 15%)
+     - 18.60%
+     - 12.66%
+     - 12.72%
+   * - One link / full load (limit 35%)
+     - 35.36%
+     - 30.12%
+     - 30.23%
+
+R32's routed shares lie 1.0 point (idle) and 0.0 points (one link) above the
+first column, on the RTL of b279df1, which differs from c6e5d97 in the window
+check, the marker take and the BIST hold register. The routed shares of the
+gated RTL can be expected about as far above those at the tree.
 
 Size
 ====
