@@ -371,3 +371,12 @@ run reaches global and detailed routing.
      - not run
      - not run
      - 2,685,216 after the tree (56%)
+   * - R39 R37's gating with the head select registered
+     - 2edfa2a
+     - global routing
+     - +0.053 after the tree; -0.03 at global routing (flow report); -0.144 with the functional constraints
+     - 0.000; -0.03; -0.35
+     - +0.027 after the tree
+     - 0
+     - not run
+     - 2,738,778 at global routing (57%)
