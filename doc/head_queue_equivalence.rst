@@ -7,7 +7,9 @@ The head queue at the end of each link ingress was rebuilt for timing. Release
 merge's late ``head_pop`` selected the front's next value. The new queue has a
 first and a second register and a ring of three. A pop is recorded in one flop
 (``popped``), the entries move up one edge later, and until then ``head_data``
-is the second entry. Capacity and credits stay at five.
+is the second entry if it holds the next event. A second flop set with the pop
+(``show_second``) makes that choice, so the select is a single register.
+Capacity and credits stay at five.
 
 We check with SymbiYosys that the new ``tof_link_ingress`` behaves at its ports
 exactly as the release module, from reset, with one exception: ``head_data``
@@ -28,8 +30,10 @@ Both copies sit in one wrapper and see the same inputs on every port.
    * - Item
      - Model
    * - ``link_clk``, ``core_clk``
-     - One clock. A solver step is one cycle of it. The change is on the core
-       side only, and the link side is the same logic in both copies.
+     - One clock. A solver step is one cycle of it. The new copy also gates
+       the link side's read-pointer and reset synchronisers and the core
+       side's drop-count synchroniser, so the check covers those gates too,
+       on one clock.
    * - ``sg13g2_slgcp_1``
      - A clock enable. The latch is left out, and the registers behind the gate
        load in the cycles in which ``GATE`` or ``SCE`` is high. A yosys techmap
@@ -46,8 +50,12 @@ Both copies sit in one wrapper and see the same inputs on every port.
 
 Assumptions:
 
-- ``core_rst_n`` is low in the first cycle and free afterwards. ``link_rst_n``,
-  ``bist_hold`` and every other input are free in every cycle.
+- ``core_rst_n`` is low in the first cycle and free afterwards. Every other
+  input is free in every cycle, apart from the rules below.
+- A link reset lasts at least four cycles (the specification's minimum is
+  four link periods), and ``bist_hold``, once high, stays high for at least
+  four cycles or until a core reset (the engine holds the links for its whole
+  run). The drop-count gate relies on the flush that follows each of them.
 - ``test_mode`` is low. In scan mode every gate is open, and each ring entry
   loads the capture register on every edge in both designs, so the queues
   differ by construction.
@@ -76,11 +84,22 @@ The proof task adds invariants that tie the two states together, so that
 k-induction can close:
 
 - every register outside the head queue is equal in both copies
+- the buffer pointers of the new copy keep their order around the buffer:
+  the write pointer, its two synchroniser stages in the core, the read
+  pointer and its two stages on the link side are each at most one step
+  behind the one before, and the whole span is at most 512 entries. The
+  link-side stages are exempt while the link side is held and in the cycle
+  after its release, while the input valid flag is still low
+- a drop count still crossing implies a fill of at least 500 or a flush
+- the link-side reset synchronisers fill with ones from stage 0, the hold and
+  pointer synchronisers agree, and while the core reset still holds the link
+  side, both pointers and the drop count are zero
 - the release ring holds at most four entries and is empty while the front is
   empty
 - the new queue stores at most five entries, a recorded pop implies a stored
-  entry, and both ring pointers stay below three and differ by the ring count
-  modulo three
+  entry, ``show_second`` is high exactly after a recorded pop with at least two
+  stored entries, and both ring pointers stay below three and differ by the
+  ring count modulo three
 - both queues hold the same number of entries, and entry *i* of one equals
   entry *i* of the other for every *i* below that number
 - credits, entries, the pending read, the valid capture and the pending refund
@@ -94,7 +113,9 @@ Results
 =======
 
 Run on this machine with z3, one task at a time, by ``make
-formal-head-queue`` (6 min 32 s in all). The window check compares 48-bit
+formal-head-queue`` (11 min 31 s in all, on one core beside a flow run, with
+the gated synchronisers, the registered select and their invariants; before them
+it took 6 min 32 s). The window check compares 48-bit
 values, and z3 is used because the installed Yices can pass a false property
 on wide sums. Yices gave the same results in an earlier run (4 min 39 s). Cycle 0 is
 the reset cycle.
@@ -110,19 +131,19 @@ the reset cycle.
    * - ``cover``
      - 24 cycles
      - every cover reached, the full queue last at cycle 15
-     - 14 s
+     - 11 s
    * - ``prove``
      - k-induction over 6 cycles
      - proven, basecase and induction pass
-     - 9 s
+     - 135 s
    * - ``bmc``
      - cycles 0 to 18 from reset
      - pass
-     - 334 s
+     - 478 s
    * - Sixth credit
      - BMC, cycles 0 to 18
      - fails at cycle 15, as it must
-     - 48 s
+     - 63 s
 
 The BMC grows about threefold with each cycle past cycle 16. With Yices, cycle 18 alone took
 108 s, and a longer run passed cycles 0 to 19 in 593 s before it was stopped
@@ -136,7 +157,7 @@ target, and the second was run by hand.
 - ``QUEUE_DEPTH = 6``. The new copy takes a sixth buffer
   read while the release copy has no credit left, its capture register loads a
   new SRAM word, and ``bist_dout_low`` differs at cycle 15.
-- ``head_data`` with the select of ``popped`` inverted. The first event after
+- ``head_data`` with the select of ``show_second`` inverted. The first event after
   reset shows the empty second entry, and ``head_data`` differs at cycle 11.
 
 With ``test_mode`` left free, the BMC fails at cycle 11 after a pop in scan
@@ -146,7 +167,11 @@ assumptions.
 Not covered
 ===========
 
-- separate link and core clocks, and the latch timing of the gating cells
+- separate link and core clocks, and the latch timing of the gating cells.
+  With separate clocks, the gated read-pointer and drop-count synchronisers
+  rest on the derivation in Malanga-TOF plan, section Clock gating, and on the
+  module's assertions, which check at every edge in the testbench that a
+  closed gate holds registers whose inputs equal their outputs
 - scan mode
 - the SRAM contents, since read data are free
 - the merge's event register, which now loads whenever its gate opens. Every
