@@ -380,3 +380,12 @@ run reaches global and detailed routing.
      - 0
      - not run
      - 2,738,778 at global routing (57%)
+   * - R40 clock leaves and early groups by place (R36's placement)
+     - e27caa4
+     - global routing
+     - +0.046 after the tree; -0.049 at global routing (flow report)
+     - 0.000; -0.079
+     - -0.019 at global routing
+     - 0
+     - not run
+     - 54,827 cells at global routing
