@@ -1,7 +1,7 @@
 # ECO AFTER ROUTING
 # The routed and filled database is repaired against extracted parasitics (electrical limits,
-# hold, and setup when ECO_SETUP is 1); the changed nets are routed again globally, and every
-# signal net in detail from its guide. That takes as long as the detailed route itself, so
+# hold, and in the second round setup by sizing, with ECO_SETUP_MARGIN); the changed nets are
+# routed again globally, and every signal net in detail from its guide. That takes as long as the detailed route itself, so
 # the stage is not part of make finish.
 # The first round (5_4_eco) times the nets that it adds from their placement, and a buffer
 # whose net then routes round an SRAM row is not seen until the round's own extraction

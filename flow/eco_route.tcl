@@ -211,8 +211,9 @@ if {[info exists ::env(ECO_SETUP)]} {
 if {$eco_setup eq "1"} {
   repair_timing_helper -setup -max_iterations 300
 } elseif {$eco_setup eq "size"} {
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
-    -max_iterations 300 -verbose
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -skip_pin_swap -max_iterations 300 -verbose
   report_closure sized func
 }
 repair_timing_helper -hold -hold_margin 0.03
@@ -314,16 +315,15 @@ detailed_route {*}$route_args
 # set again before each round, and a round that still stops ends the rounds; the router then
 # routes once more from the guides it has. In variant r27 that left the stopped round's 117
 # nets without guides and so without wires (the check below); this is not solved yet.
+# repair_antennas returns true after a round that found no violation, and each such round
+# routed every net again in detail (three times in R36's second round), so the check decides.
+# Its own allowance flag is needed too: without it, the command clears the allowance.
 set rounds 0
-while {[incr rounds] <= 3} {
-  grt::set_allow_congestion 1
-  if {[catch {repair_antennas} found]} {
+while {[incr rounds] <= 3 && [check_antennas] > 0} {
+  if {[catch {repair_antennas -allow_congestion} found]} {
     utl::warn FLW 154 "Antenna round $rounds stopped: $found"
     clear_congested_guides $block
     detailed_route {*}$route_args
-    break
-  }
-  if {!$found} {
     break
   }
   clear_congested_guides $block
