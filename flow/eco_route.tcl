@@ -211,7 +211,9 @@ if {[info exists ::env(ECO_SETUP)]} {
 if {$eco_setup eq "1"} {
   repair_timing_helper -setup -max_iterations 300
 } elseif {$eco_setup eq "size"} {
-  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+  # The round's own reroute moves every signal net, and it took R38's sized paths from +0.028
+  # to -0.084 ns; sized to a margin of 0.3 ns, the same round ended at +0.034 ns (run R41).
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -skip_pin_swap -max_iterations 300 -verbose
   report_closure sized func

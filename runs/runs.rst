@@ -389,3 +389,12 @@ run reaches global and detailed routing.
      - 0
      - not run
      - 54,827 cells at global routing
+   * - R41 setup by sizing in the ECO's second round (R36 and R38 databases)
+     - b035bf5, de96f7a
+     - ECO round 2 (and finish for the margin trial)
+     - +0.003 (R36, margin 0); -0.084 (R38's own round); +0.034 (R38, margin 0.3), each on the round's extraction
+     - 0.000; -0.084; 0.000
+     - +0.019; -0.001; +0.006 (fast)
+     - 0
+     - 0
+     - not counted

@@ -7,37 +7,51 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R36](doc/layout.png)
+![Layout of run R38](doc/layout.png)
 
-The picture is the final GDS of run R36 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R38 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
-below). The last complete `make signoff` is run R32, from a clean checkout of b279df1 (the head queue with
-its recorded pop, two ECO rounds): the flow from RTL to GDS, the full sign-off run with `--record`, and the own checks
-beside it (`SIGN-OFF FAIL: power-workloads signoff clock-check`). Sign-off ended SIGNOFF FAIL: crossings failed on a register name (fixed since, below), and setup,
-electrical limits and clock-pin slew are open. Setup is -0.646 ns (648 endpoints, TNS -116.7 ns; R25 -2.042 ns),
-hold -0.006 ns at the fast corner on one endpoint, 2 slew misses, 0 capacitance misses and one `scan_out` port
-without a buffer, clock-pin slew 158.76 ps on 6 pins (R25 329.01 ps on 23). Routing, antenna, parasitics, DRC, LVS
-(SRAMs as black boxes), the gate-level runs, bench, coverage, mutants, power, IR and equivalence passed. Among the own
-checks, scan shift, four-state reset, gating share, TopMetal2 and the floorplan check passed; idle power (19.59%
-against 15%), one link at a quarter rate (35.34% against 35%) and the clock check (core clock skew 1.010 ns,
-clock-path slew 0.491 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
+below). The last complete `make signoff` is run R38, from a clean checkout of 4589cdd that was moved to b035bf5
+before its second ECO round (b035bf5 changes only that round, so R38 is what a clean run of b035bf5 gives). Setup
+is -0.084 ns on one endpoint of 14,243 (TNS -0.084 ns, the pulse lookup into `u_history.lk_pulse[4]`; R32 -0.646 ns
+on 648), hold -0.001 ns at the fast corner on one scan data pin, 6 slew misses at SRAM BIST data inputs (0.608 ns
+against 0.595 ns), and clock-pin slew 234.33 ps at the typical corner on 5 of 6,326 pins. SIGNOFF_VERDICT_LINE
+Among the own checks, scan shift, four-state reset, gating share (95.37%), TopMetal2 and the floorplan check
+passed; idle power (21.12% against 15%), one link at a quarter rate (36.98% against 35%) and the clock check
+(CLOCK_CHECK_LINE) fail. The misses stand in `signoff/pending` with their figures and causes.
 
-The clean `make signoff` of c6e5d97 (run R34) stopped in global routing on 23 overflows under the centre TopMetal1
-straps; the global router's Metal5 adjustment is 0.10 since 636ec18, and Metal3's 0.45 since 887d41b. Run R36 (not a clean `make signoff`) took the
-RTL of c6e5d97 through the flow with that adjustment, a 1.0 ns data transition limit in the flow's constraints and
-an ECO round that mends only what its extraction shows, to GDS and through sign-off's items other than DRC and
-mutants: setup -0.211 ns on 4 of 14,243 endpoints (TNS -0.606 ns), hold -0.071 ns at the fast corner on 3 SRAM data
-inputs after the one ECO round that time allowed, 2 slew misses, clock-pin slew 192.62 ps; crossings, LVS, the
-gate-level runs, power and IR passed. Its power shares (idle 21.74%, one link 37.44%) are worse than R32's. A gating
-of the synchronisers and other registers that run outside every gate (run R37) met both power shares at the tree but
-cost 1.4 ns of setup at global routing, and is not in this commit.
+Main has moved on since b035bf5, and none of this has been through a clean `make signoff` yet (see Since run R38):
+the gating of run R39, which met both power shares at the clock tree, the clock-tree steps of run R40, and a
+sizing margin and shorter antenna rounds in the ECO stage (run R41).
+
+## Since run R38
+
+- The gating of run R39 is in main (f7ef25c). It is run R37's: the read-pointer and link-side synchronisers, the
+  drop-count synchroniser, the register file's handshake state, the head queue's loads and the FIFO's writes behind
+  registered gates, and the idle links' and the marker port's data masked with their valid flags. The head queue
+  now chooses its shown entry with a flop (`show_second`) loaded with the pop, so the entry count stays off the
+  merge's one-cycle compare, where R37's select had cost 1.45 ns. At the clock tree (placement parasitics, typical
+  corner) idle is 12.72% and one link 30.23% of full load (main's RTL there: 18.60% and 35.36%). Setup at global
+  routing reads -0.144 ns on 6 endpoints with the functional constraints (R36 -0.05 ns), all from
+  `u_link1.show_second` through the merge's compare. Bench 19 of 19, coverage 99.35% and 97.53%, mutants 29 of 30
+  and 19 of 20, the four formal targets, four-state reset and crossings at the tree (14 of 14) passed. 121 flops
+  stay outside every gate (98.09%).
+- The clock tree's steps (e27caa4, run R40): the early-pin alignment groups registers by place too (one band
+  between macro rows, 150 um), and a leaf buffer whose registers lie together across a macro row moves to them.
+  On R36's placement at global routing, core clock skew went from 0.984 to 0.720 ns, register clock pins over
+  150 ps at the typical corner from 22 to 6, and clock-path pins over 0.24 ns from 29 to 12, while the worst
+  clock-path slew rose from 0.382 to 0.455 ns at the inputs of `u_link1.head_clk`'s leaf buffers, whose parent
+  net still crosses the row. Setup there went from -0.024 to -0.049 ns.
+- The ECO stage's second round sizes cells on its failing setup paths (b035bf5, run R41), and its antenna rounds
+  end when `check_antennas` finds nothing (de96f7a): `repair_antennas` had returned true after rounds that found
+  no violation, so every round ran three extra detailed routes of the whole block. SIZING_MARGIN_LINE
 
 ## Since release 1.0
 
-Run R32 judges b279df1. The commits after it have not been through a clean `make signoff`.
+Runs R32 (b279df1) and R38 (b035bf5) are the complete sign-offs since the release. The items below led up to R38.
 
 - Run R34, `make signoff` of c6e5d97, stopped in its first global route: 23 overflows, all in gcells under
   TopMetal1 straps (x = 1,598 and 1,612 um at the centre, 1,289 um), where the supply via stacks from the Metal1
@@ -68,7 +82,7 @@ Run R32 judges b279df1. The commits after it have not been through a clean `make
   functional constraints there read -1.452 ns, TNS -76.2 ns (R36 -0.05 ns), from `u_link2.stored[1]` through the
   head compare into the link credits and the merge's event registers: the head queue now shows its second entry
   only when that entry holds the next event, which lengthens the merge's one-cycle path. The gating RTL was taken
-  out of main again (its record stays); it needs that head-queue change off the compare path before it returns.
+  out of main again (its record stays), and returned with the select registered as run R39 (above).
 
 - Run R32. Up to the routed database it repeats run R31 exactly: global
   routing -0.236 ns, TNS -43.2 ns; as routed, on the ECO's extraction, -0.423 ns, TNS -34.0 ns, 13 slew and 25
