@@ -91,6 +91,12 @@ violations, and the check then found none.
 What was not run
 ================
 
-The margin trial was taken through finish and sign-off's timing items only
-(see below); a full ``make signoff`` with it has not been run. The trials ran
+The margin trial was taken through ``make do-finish do-gds`` and ``signoff run
+--only lock,design,parasitics,corners,slack,electrical,clocks``. Slack passed
+in every mode and corner (setup +0.034 ns at the slow corner on
+``u_history.lk_pulse[4]``, hold +0.006 ns at the fast corner), and sign-off
+asked for the pending slack row to go. Electrical kept 3 slew pins (link 0's
+high buffer ``A_BIST_DIN[14]`` and ``[15]``, 0.607 ns against 0.595 ns), and
+clocks stayed open as in R38. A full ``make signoff`` with the margin has not
+been run, so the pending row stays for main. The trials ran
 at 4 threads beside other jobs, so their times say little.

@@ -398,3 +398,21 @@ run reaches global and detailed routing.
      - 0
      - 0
      - not counted
+   * - R38 make signoff of b035bf5 (clean checkout)
+     - b035bf5
+     - sign-off (SIGNOFF OPEN: slack, clocks, electrical)
+     - -0.106 at global routing; -0.084 at sign-off
+     - -0.52; -0.084
+     - -0.001 (fast, sign-off)
+     - 0
+     - 0
+     - 54,282 cells at finish (56.5%)
+   * - R42 main at global routing
+     - de96f7a
+     - global routing
+     - +0.053 after the tree; -0.080 at global routing (flow report); -0.171 with the functional constraints
+     - 0.000; -0.083; -0.33
+     - -0.017 at global routing
+     - 0
+     - not run
+     - 55,540 cells at global routing

@@ -18,10 +18,12 @@ below). The last complete `make signoff` is run R38, from a clean checkout of 45
 before its second ECO round (b035bf5 changes only that round, so R38 is what a clean run of b035bf5 gives). Setup
 is -0.084 ns on one endpoint of 14,243 (TNS -0.084 ns, the pulse lookup into `u_history.lk_pulse[4]`; R32 -0.646 ns
 on 648), hold -0.001 ns at the fast corner on one scan data pin, 6 slew misses at SRAM BIST data inputs (0.608 ns
-against 0.595 ns), and clock-pin slew 234.33 ps at the typical corner on 5 of 6,326 pins. SIGNOFF_VERDICT_LINE
+against 0.595 ns), and clock-pin slew 234.33 ps at the typical corner on 5 of 6,326 pins.
+Sign-off ended SIGNOFF OPEN (27 items passed; slack, clocks and electrical open), DRC and LVS (SRAMs as black boxes)
+included.
 Among the own checks, scan shift, four-state reset, gating share (95.37%), TopMetal2 and the floorplan check
 passed; idle power (21.12% against 15%), one link at a quarter rate (36.98% against 35%) and the clock check
-(CLOCK_CHECK_LINE) fail. The misses stand in `signoff/pending` with their figures and causes.
+(core clock skew 0.966 ns, clock-path slew 0.297 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
 
 Main has moved on since b035bf5, and none of this has been through a clean `make signoff` yet (see Since run R38):
 the gating of run R39, which met both power shares at the clock tree, the clock-tree steps of run R40, and a
@@ -47,7 +49,14 @@ sizing margin and shorter antenna rounds in the ECO stage (run R41).
   net still crosses the row. Setup there went from -0.024 to -0.049 ns.
 - The ECO stage's second round sizes cells on its failing setup paths (b035bf5, run R41), and its antenna rounds
   end when `check_antennas` finds nothing (de96f7a): `repair_antennas` had returned true after rounds that found
-  no violation, so every round ran three extra detailed routes of the whole block. SIZING_MARGIN_LINE
+  no violation, so every round ran three extra detailed routes of the whole block.
+  Since 3aca569 the sizing works to a margin of 0.3 ns. On R38's first-round result that round ended at +0.034 ns
+  after its reroute, where R38's own round without margin ended at -0.084 ns, and sign-off's slack items then
+  passed in every mode and corner (hold +0.006 ns at the fast corner); 3 slew misses at SRAM BIST inputs remained.
+- Run R42 took main (de96f7a) to global routing: setup -0.080 ns in the flow's report and -0.171 ns on the own read,
+  every register clock pin under 150 ps at the typical corner, 7 clock-path pins over 0.24 ns (worst 0.305 ns),
+  core clock skew 0.978 ns at the slow corner, and idle 12.73% and one link 30.24% of full load at the tree.
+
 
 ## Since release 1.0
 
@@ -181,29 +190,29 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items (7c58e74), gate-level 20 of 20 (R36, c6e5d97's RTL) | `signoff` bench in CI on 7c58e74, gatesim on R36 | met |
-| BIST on the final netlist, through the ring | passes | passes on R32, R25 and R22; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R32 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control (caught or hung) on 7c58e74 and 6980a88; R32 27 of 30, 19 of 20 | `signoff` mutants in CI on 7c58e74, and R32 (b279df1) | met |
-| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage in CI on 7c58e74 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R38); bench 19 of 19 on R39's gating RTL | `signoff` bench and gatesim, R38 (b035bf5) | met |
+| BIST on the final netlist, through the ring | passes | passes on R38, R32 and R25; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R38 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control on R38; 29 of 30, 19 of 20 on the gating RTL of R39 (main) | `signoff` mutants, R38, and R39's check run | met |
+| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R38 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
-| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.4% of the core with cells and macros (R32) | runs R10 to R12 (15510c9 on), R32 | built |
-| Setup slack, every mode, slow corner | >= 0 | R36: -0.211 ns, 4 of 14,243 endpoints, TNS -0.606 ns (the pulse lookup and bank 3's `A_REN`; -0.136 ns as routed). R32: -0.646 ns, 648 of 14,147 endpoints, TNS -116.7 ns; R25 -2.042 ns; R07 -4.996 ns | `signoff` slack, R36 (sign-off items, not a clean run) and R32 (b279df1) | open |
-| Hold slack, every mode | >= 0 | R36: -0.071 ns at the fast corner and -0.029 ns at typical (bank 1's `A_DIN[48]`, `[49]`, after one ECO round). R32: -0.006 ns fast on one endpoint; R25 +0.009 ns fast | `signoff` slack, R36 and R32 | open |
-| Slew, capacitance, fanout | library limits | R36: 2 slew (link 0's low buffer `A_DIN[23]` 0.644 ns, bank 1's `A_ADDR[4]` 0.637 ns, against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R32 2/0/0 with `scan_out[11]` unbuffered; R25 26/2/0; R07 480/135/25 | `signoff` electrical, R36 and R32 | open |
-| Core clock skew, slow corner | <= 0.6 ns | R32: 1.010 ns (typical 0.719, fast 0.531 ns); R25 0.824 ns; R20 1.433 ns | `make clock-check` with sign-off's SPEF, R32 and R25 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R36: 192.62 ps at `u_link0.u_write_pointer_sync.q[8]`, 24 of 6,326 pins; R32 158.76 ps, 6 pins; R25 329.01 ps, 23 pins | `signoff` clocks, R36 and R32 | open |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R36: 0.341 ns at the input of `clkbuf_5_15__f_u_link1.head_clk`, 25 of 13,744 pins over; R32 0.491 ns, 4 pins; R25 0.450 ns, 28 pins | `make clock-check` with sign-off's SPEF, R36 and R32 | open |
-| Flops behind clock gates | >= 90% | R36: 95.37% (6,033 of 6,326); R32 95.32%. R37's gating left 121 flops outside every gate (98.09%, at the tree) | `make gating` on the final netlists of R36 and R32 | met |
-| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift; sign-off's chain check 16 of 16 good, longest 514 | `make scan-shift` on the final netlist of R32 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.38% VDD, 0.39% VSS | `signoff` ir, R32 | met |
-| Idle standard-cell power | <= 15% of full load | R32: 19.59% (7.647 of 39.048 mW of standard cells) with SPEF; R25 20.34%; R07 20.84%; a tree of `sg13g2_buf_4` and `sg13g2_buf_8` (R23) lowered both workloads alike | `make power-workloads`, R32 and R25; R23 at the tree | open |
-| One link at a quarter rate | <= 35% of full load | R36: 37.44% (19.770 of 52.805 mW) with SPEF; R32 35.34%; R25 33.13%. R37: 30.12% at the tree, against 35.36% for c6e5d97 there | `make power-workloads`, R36 and R32; R37 at the tree | open |
-| BIST power, each pass | below full load | R32: 24.331 mW (banks), 20.464 mW (links) | `make power-workloads` with SPEF, R32 | met |
-| Routing | no violation | R32: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R32 | met |
-| DRC, LVS | clean | R32: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R32 | met |
-| No TopMetal2 | none | no shape | `make topmetal2`, R32 | met |
-| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R32 | met |
-| Crossings | every crossing listed and proved | R36: 13 of 13 items; R32 failed on a register name (fixed in 9deaa51); the RTL of R37: 14 of 14 at the tree | `signoff` crossings, R36 and R32 | met on R36 |
+| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.5% of the core with cells and macros (R38) | runs R10 to R12 (15510c9 on), R38 | built |
+| Setup slack, every mode, slow corner | >= 0 | R38: -0.084 ns, 1 of 14,243 endpoints (the pulse lookup into `u_history.lk_pulse[4]`). R41's ECO round with a 0.3 ns sizing margin on R38's first-round result: +0.034 ns at sign-off (not a full run). R36 -0.211 ns; R32 -0.646 ns on 648; R07 -4.996 ns | `signoff` slack, R38 (b035bf5); R41 | open |
+| Hold slack, every mode | >= 0 | R38: -0.001 ns at the fast corner on one scan data pin (`u_link1.second_data[59]/SCD`). R41's trial +0.006 ns. R36 -0.071 ns; R32 -0.006 ns | `signoff` slack, R38; R41 | open |
+| Slew, capacitance, fanout | library limits | R38: 6 slew (link 0's high buffer `A_BIST_DIN[14]`, `[15]` 0.608 ns against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R36 2/0/0; R32 2/0/0; R07 480/135/25 | `signoff` electrical, R38 | open |
+| Core clock skew, slow corner | <= 0.6 ns | R38: 0.966 ns (typical 0.624, fast 0.440); R36 1.046 ns; R32 1.010 ns; R25 0.824 ns | `make clock-check` with sign-off's SPEF, R38 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R38: 234.33 ps at `u_link1.u_write_pointer_sync.q[9]`, 5 of 6,326 pins; R36 192.62 ps on 24; R32 158.76 ps on 6. R42 (main at global routing): 0 pins over | `signoff` clocks, R38 | open |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R38: 0.297 ns at `wire28962/A`, 7 pins over in func at the slow corner, 24 over all modes and corners; R36 0.341 ns; R32 0.491 ns | `make clock-check` with sign-off's SPEF, R38 | open |
+| Flops behind clock gates | >= 90% | R38: 95.37%; main's gating (R39): 98.09% at synthesis | `make gating` on R38's final netlist | met |
+| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift; sign-off's chain check 16 of 16 good, longest 520 | `make scan-shift` and `signoff` placement, R38 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.369% VDD, 0.365% VSS | `signoff` ir, R38 | met |
+| Idle standard-cell power | <= 15% of full load | R38: 21.12% (7.977 of 37.779 mW) with SPEF; R36 21.74%; R32 19.59%. Main's gating (R39, R42): 12.73% at the tree, not yet routed | `make power-workloads`, R38; R42 at the tree | open |
+| One link at a quarter rate | <= 35% of full load | R38: 36.98% (19.170 of 51.845 mW) with SPEF; R36 37.44%; R32 35.34%. Main's gating: 30.24% at the tree (R42) | `make power-workloads`, R38; R42 at the tree | open |
+| BIST power, each pass | below full load | R38: 24.571 mW (banks), 20.777 mW (links) | `make power-workloads` with SPEF, R38 | met |
+| Routing | no violation | R38: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R38 | met |
+| DRC, LVS | clean | R38: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R38 | met |
+| No TopMetal2 | none | no shape | `make topmetal2`, R38 | met |
+| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R38 | met |
+| Crossings | every crossing listed and proved | R38: 13 of 13 items; R39's gating RTL: 14 of 14 at the tree | `signoff` crossings, R38 | met |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -211,40 +220,38 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- A clean `make signoff` of the current main: the last one that ended is R32 (b279df1); R34 (c6e5d97) stopped in
-  global routing, and the flow changes and the gating RTL since then have not been through one.
-- Setup (R36: -0.211 ns on 4 endpoints). The pulse lookup from `u_merge.ev_time` into `u_history.lk_pulse` and
-  `lk_prev` (-0.123 ns as routed) compares the event time with every history entry and the marker queue's front in
-  one cycle; bank 3's `A_REN` from `u_merge.ev_pixel` (-0.136 ns as routed) crosses the die to the table's north-east
-  bank. The ECO round's reroute of every signal net moved setup by -0.075 ns in R36 (runs R13 and R20 failed with
-  kept wires).
-- Hold (R36: -0.071 ns fast, -0.029 ns typical, on bank 1's data inputs after one ECO round; the second round, the
-  stage's default, was not run).
-- Electrical limits (R36: 2 slew misses at SRAM inputs).
-- Clock-pin slew (R36: 192.62 ps at the typical corner against 150 ps, 24 pins), core clock skew (1.046 ns, between
-  the write-pointer synchroniser of link 0 outside every gate and a link 3 capture register) and clock-path slew
-  (0.341 ns, 25 pins). The tree varies from run to run: R32 had 158.76 ps on 6 pins.
-- Idle power: 21.74% of full load against 15% (R36; R32 19.59%). Clock cells take 6.36 of R36's 8.43 mW in idle, 2.10 mW of it
-  in the buffers above the gates. Run R37's gating is the fourth attempt; it meets
-  the share at the tree (12.66%) but lengthens the merge's path by 1.4 ns at global routing, and is not in main.
-- One link at a quarter rate: 37.44% of full load against 35% (R36; R32 35.34%); R37's gating gives 30.12% at the
-  tree.
-- Three mutations survive on 6980a88 (bank 2's SRAM gate and the compute candidate gate without their reset term, an
-  MBIST address bit outside the `RUN` step); each changes no port, and `signoff`'s proofs of them run out of time.
+- A clean `make signoff` of the current main. The last one, R38, judged b035bf5; the gating of R39, the clock-tree
+  steps of R40 and the ECO's sizing margin of R41 have not been through one (R42 took main to global routing).
+- Setup (R38: -0.084 ns on one endpoint, the pulse lookup). The ECO round's reroute of every signal net moves each
+  net of a path by a few fF, 0.31 ns on the lookup in R38's first round (runs R13 and R20 failed with kept wires).
+  R41's sizing to a 0.3 ns margin closed it at sign-off on R38's database; at global routing main reads -0.171 ns
+  from `u_link1.show_second` through the merge's compare (R42).
+- Hold (R38: -0.001 ns fast on one scan data pin; +0.006 ns in R41's trial).
+- Electrical limits (R38: 6 slew misses at SRAM BIST data inputs, 0.608 ns against 0.595 ns; 3 in R41's trial). The
+  ECO mends what its extraction shows, and its own reroute leaves new misses a few ps over.
+- Clock-pin slew (R38: 234.33 ps at the typical corner against 150 ps, 5 pins), core clock skew (0.966 ns) and
+  clock-path slew (0.297 ns, 7 pins in func at the slow corner). The R40 steps answer the nets across the link SRAM
+  row at global routing; the skew between the ungated synchronisers and the gated FIFO entries is still near 1 ns
+  in R42.
+- Idle power: 21.12% of full load against 15% (R38). Main's gating (R39) estimates 12.73% at the tree (R42).
+- One link at a quarter rate: 36.98% of full load against 35% (R38); main's gating estimates 30.24% at the tree.
+- Two mutations survive on main's gating RTL (bank 2's SRAM gate without its reset term, an MBIST address bit outside
+  the `RUN` step), three on R38's RTL (also the compute candidate gate); each changes no port, and `signoff`'s
+  proofs of them run out of time.
 
 ## Power by workload
 
-Run R32's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+Run R38's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
 named, over its measured window (`make power-workloads`). Every pin took its activity from the simulation. SRAM
 figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 53.113 | 16.985 | 14.066 | 22.063 |
-| Idle | `idle` | 49,303 to 83,340 | 7.652 | 1.958 | 0.004 | 5.689 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 18.769 | 6.937 | 2.318 | 9.514 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.331 | 4.410 | 10.259 | 9.662 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 20.464 | 4.465 | 6.075 | 9.924 |
+| Full load | `workload` | 54,087 to 88,127 | 51.845 | 16.355 | 14.066 | 21.424 |
+| Idle | `idle` | 49,303 to 83,340 | 7.981 | 1.986 | 0.004 | 5.991 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 19.170 | 6.982 | 2.318 | 9.871 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.571 | 4.389 | 10.259 | 9.923 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 20.777 | 4.466 | 6.075 | 10.237 |
 
 ## Layout of the repository
 
