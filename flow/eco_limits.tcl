@@ -24,9 +24,40 @@ proc eco_limit_violator_pins {file} {
   return [lsort -unique $pins]
 }
 
-proc eco_repair_extracted_limits {report} {
+# MACRO INPUTS WITH A MARGIN
+# Each round routes every signal net again after its mending, and on run R38 the last round's
+# reroute took six SRAM data and BIST inputs that had passed before it 1 to 13 ps past the
+# SRAMs' limit of 0.595 ns at the slow corner (link 0's high buffer A_BIST_DIN[14] and [15]:
+# one sg13g2_buf_1 driving 72 fF over 220 um, 0.608 ns). Macro input pins are therefore also
+# mended when their extracted transition passes ECO_MACRO_SLEW (0.55 ns by default; none
+# leaves it out): the design's limit is lowered to it for one listing, and of that listing
+# only pins of macros are kept. The design's limit is data_slew again afterwards.
+proc eco_macro_margin_pins {report data_slew} {
+  set macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.55}]
+  if {$macro_slew eq "none"} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set_max_transition $macro_slew [current_design]
+  set pins {}
+  foreach name [eco_limit_violator_pins $report] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend pins $name
+    }
+  }
+  set_max_transition $data_slew [current_design]
+  utl::info FLW 166 "Macro input pins over $macro_slew ns as extracted: [llength $pins]."
+  return $pins
+}
+
+proc eco_repair_extracted_limits {report {data_slew ""}} {
   set block [ord::get_db_block]
   set pins [eco_limit_violator_pins $report]
+  if {$data_slew ne ""} {
+    set pins [lsort -unique [concat $pins [eco_macro_margin_pins ${report}.macro $data_slew]]]
+  }
   set nets {}
   foreach name $pins {
     set pin [get_pins -quiet $name]

@@ -188,7 +188,7 @@ set data_slew [expr {[info exists ::env(ECO_DATA_SLEW)] ? $::env(ECO_DATA_SLEW) 
 source [file join [file dirname [info script]] eco_limits.tcl]
 if {![env_var_equals ECO_REPAIR_DESIGN 1]} {
   set_max_transition $data_slew [current_design]
-  eco_repair_extracted_limits $::env(REPORTS_DIR)/${eco_output}_limits.rpt
+  eco_repair_extracted_limits $::env(REPORTS_DIR)/${eco_output}_limits.rpt $data_slew
   set_max_transition 100 [current_design]
 } else {
   set_max_transition $data_slew [current_design]
@@ -196,7 +196,7 @@ if {![env_var_equals ECO_REPAIR_DESIGN 1]} {
   set_max_transition 100 [current_design]
   # Misses that repair_design did not see (eco_limits.tcl); ECO_EXTRACTED_LIMITS=0 leaves them.
   if {![env_var_equals ECO_EXTRACTED_LIMITS 0]} {
-    eco_repair_extracted_limits $::env(REPORTS_DIR)/${eco_output}_limits.rpt
+    eco_repair_extracted_limits $::env(REPORTS_DIR)/${eco_output}_limits.rpt $data_slew
   }
 }
 # SETUP BY SIZING
