@@ -416,3 +416,12 @@ run reaches global and detailed routing.
      - 0
      - not run
      - 55,540 cells at global routing
+   * - R43 make signoff of 26a31da (clean checkout)
+     - 26a31da
+     - sign-off (SIGNOFF FAIL on two pending rows to remove; electrical open)
+     - -0.080 at global routing; +0.031 at sign-off
+     - -0.083; 0.000
+     - +0.026 (fast, sign-off)
+     - 0
+     - 0
+     - 55,715 cells at finish (56.8%)
