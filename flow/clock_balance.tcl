@@ -11,7 +11,8 @@
 
 proc clock_chain_element {inst} {
   set name [$inst getName]
-  return [expr {[string match clock_delay_* $name] || [string match delaybuf_* $name]}]
+  return [expr {[string match clock_delay_* $name] || [string match delaybuf_* $name]
+    || [string match clock_balance_* $name]}]
 }
 
 proc clock_is_sink {master} {
@@ -143,6 +144,7 @@ proc balance_clock_chains {clock_name} {
   set removed 0
   set added 0
   set changed 0
+  set index 1
   foreach item $work {
     lassign $item chain middle step
     set count [expr {int(round(($target - $middle) / $step))}]
@@ -170,11 +172,15 @@ proc balance_clock_chains {clock_name} {
       $input disconnect
       set net $input_net
       for {set i 0} {$i < $count} {incr i} {
-        set buffer [odb::dbInst_create $block $master clock_balance_[incr added]]
+        while {[$block findInst clock_balance_$index] ne "NULL"} {
+          incr index
+        }
+        set buffer [odb::dbInst_create $block $master clock_balance_$index]
+        incr added
         $buffer setLocation {*}[$first getLocation]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block clock_balance_${added}_out]
+        set net [odb::dbNet_create $block clock_balance_${index}_out]
         $net setSigType CLOCK
         [$buffer findITerm X] connect $net
       }

@@ -37,10 +37,6 @@ proc ::global_route {args} {
   if {"-end_incremental" ni $args} {
     set result [::global_route_once {*}$args]
     grt::set_allow_congestion 1
-    if {"-start_incremental" ni $args && ![info exists ::clock_chains_balanced]} {
-      set ::clock_chains_balanced 1
-      balance_clock_chains_after_route
-    }
     return $result
   }
   ::global_route_once {*}$args -allow_congestion
@@ -53,22 +49,3 @@ proc ::global_route {args} {
   grt::set_allow_congestion 1
 }
 
-# CLOCK CHAINS
-# After the first route, the delay chains of the core clock's subtrees are set again from
-# the global-route parasitics (clock_balance.tcl), and the changed nets are routed before
-# repair. CLOCK_BALANCE=0 leaves the chains as the tree step built them.
-source [file join [file dirname [info script]] clock_balance.tcl]
-proc balance_clock_chains_after_route {} {
-  if {[env_var_equals CLOCK_BALANCE 0]} {
-    return
-  }
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  ::global_route -start_incremental
-  balance_clock_chains core_clk
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  ::global_route -end_incremental
-  estimate_parasitics -global_routing
-}

@@ -157,3 +157,6 @@ Before and after
      - 0.352%
 
 The pending rows for slack, clocks, idle power and one-link power are removed.
+With the new pending file, ``signoff run ... --only slack,clocks,electrical``
+on R43's build (``--out build/signoff_r43_rows``) passed slack (57 of 57) and
+clocks (60 of 60) and left electrical open on the same pin.

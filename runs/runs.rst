@@ -425,3 +425,12 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 55,715 cells at finish (56.8%)
+   * - R44 clock delay chains set again at global routing (R42's database)
+     - 9c128eb, then the hook after global routing
+     - global routing
+     - -0.172 (trial), -0.098 (flow), own read
+     - -0.29; -0.29
+     - -0.030 (trial)
+     - 0
+     - not run
+     - 55,532 cells at global routing (R42's 55,540, 50 removed, 42 added)

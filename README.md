@@ -7,29 +7,40 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R38](doc/layout.png)
+![Layout of run R43](doc/layout.png)
 
-The picture is the final GDS of run R38 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R43 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
-below). The last complete `make signoff` is run R38, from a clean checkout of 4589cdd that was moved to b035bf5
-before its second ECO round (b035bf5 changes only that round, so R38 is what a clean run of b035bf5 gives). Setup
-is -0.084 ns on one endpoint of 14,243 (TNS -0.084 ns, the pulse lookup into `u_history.lk_pulse[4]`; R32 -0.646 ns
-on 648), hold -0.001 ns at the fast corner on one scan data pin, 6 slew misses at SRAM BIST data inputs (0.608 ns
-against 0.595 ns), and clock-pin slew 234.33 ps at the typical corner on 5 of 6,326 pins.
-Sign-off ended SIGNOFF OPEN (27 items passed; slack, clocks and electrical open), DRC and LVS (SRAMs as black boxes)
-included.
-Among the own checks, scan shift, four-state reset, gating share (95.37%), TopMetal2 and the floorplan check
-passed; idle power (21.12% against 15%), one link at a quarter rate (36.98% against 35%) and the clock check
-(core clock skew 0.966 ns, clock-path slew 0.297 ns) fail. The misses stand in `signoff/pending` with their figures and causes.
+below). The last complete `make signoff` is run R43, from a clean checkout of 26a31da. Setup (+0.031 ns at the slow
+corner) and hold (+0.026 ns at the fast corner) pass in every mode and corner, and so does clock-pin slew (132.11 ps
+at the typical corner against 150 ps). One slew miss remains, at bank 3's `A_DIN[55]` (0.606 ns against 0.595 ns).
+Sign-off ended SIGNOFF FAIL only because the pending rows of slack and clocks no longer had a miss under them; those
+rows are removed, and electrical stays open on that one pin. DRC and LVS (SRAMs as black boxes) passed with the 26
+other items. Among the own checks, idle power (14.58% of full load against 15%), one link at a quarter rate (31.54%
+against 35%), scan shift, four-state reset, gating share (98.09%), TopMetal2 and the floorplan check passed. The clock
+check fails: core clock skew 1.092 ns at the slow corner against 0.6 ns (0.656 typical, 0.457 fast) and clock-path
+slew 0.263 ns on 7 pins at the slow corner against 0.24 ns. The misses stand in `signoff/pending` with their figures
+and causes.
 
-Main has moved on since b035bf5, and none of this has been through a clean `make signoff` yet (see Since run R38):
-the gating of run R39, which met both power shares at the clock tree, the clock-tree steps of run R40, and a
-sizing margin and shorter antenna rounds in the ECO stage (run R41).
+## Since run R43
 
-## Since run R38
+- The ECO stage mends every macro input whose extracted transition passes 0.55 ns (`ECO_MACRO_SLEW`), besides the
+  misses against the limits (f16a8cd). Each round routes every signal net again after its mending, and in R38 and
+  R43 that reroute took SRAM inputs that had passed a few ps past their 0.595 ns limit. On R38's final database the
+  listing finds 26 pins, its six misses among them. Not yet in a full run.
+- After global routing and its repairs, the core clock's delay chains can be set again from the global-route
+  parasitics (`flow/clock_balance.tcl`, `CLOCK_BALANCE=1`, run R44). Each gated subtree arrives within about 0.1 ns,
+  but on R42's database, which R43 repeats, the subtrees arrived from 2.65 to 3.31 ns at the slow corner: their
+  chains had been sized on the placement estimate. One pass changed 75 of 124 chains (50 buffers removed, 42 added)
+  and took core clock skew from 0.978 to 0.643 ns at the slow corner and from 0.682 to 0.432 ns at the typical corner
+  on that database. In the flow's global-route stage it gave 0.677 and 0.450 ns, but the full route after the
+  incremental one routed a leaf net across the link SRAM row again and left six register clock pins over 150 ps
+  (worst 239 ps at the typical corner), so the step is off by default. Not yet routed in detail.
+
+## From run R38 to run R43
 
 - The gating of run R39 is in main (f7ef25c). It is run R37's: the read-pointer and link-side synchronisers, the
   drop-count synchroniser, the register file's handshake state, the head queue's loads and the FIFO's writes behind
@@ -180,9 +191,9 @@ Open items of release 1.0, with run R25's figures:
 | Capacitance | `fanout29321` 412 fF and `fanout29319` 308.8 fF at the slow corner (limit 300 fF) | library limits |
 | Port buffers | 9 `scan_in` ports meet a scan flop with no buffer between (the chains are stitched after the port buffers are placed) | a buffer at every input |
 | Clock-pin slew, typical corner | 329.01 ps at `u_link2.capture_valid`, 23 of 6,274 pins | <= 150 ps |
-| Core clock skew, slow corner | <= 0.6 ns | R36: 1.046 ns (typical 0.673, fast 0.483 ns); R32 1.010 ns; R25 0.824 ns | `make clock-check` with sign-off's SPEF, R36 and R32 | open |
-| Clock-path slew, slow corner | 0.450 ns at the input of `clkbuf_leaf_27_core_clk`, 28 of 12,349 pins over | <= 0.24 ns (SDC) |
-| Idle standard-cell power | <= 15% of full load | R36: 21.74% (8.421 of 38.739 mW) with SPEF; R32 19.59%; R25 20.34%. The gating of R37: 12.66% at the tree (placement parasitics), against 18.60% for c6e5d97 there | `make power-workloads`, R36 and R32; R37 at the tree | open |
+| Core clock skew, slow corner | <= 0.6 ns | R43: 1.092 ns (typical 0.656, fast 0.457); R38 0.966 ns; R36 1.046 ns; R25 0.824 ns. Chains set again at global routing (R44, `CLOCK_BALANCE=1`): 0.643 to 0.677 ns, not routed | `make clock-check` with sign-off's SPEF, R43; R44 at global routing | open |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R43: 0.263 ns at `clkbuf_leaf_25_core_clk/A`, 7 pins over in each mode at the slow corner, none at typical and fast; R38 0.297 ns; R36 0.341 ns | `make clock-check` with sign-off's SPEF, R43 | open |
+| Idle standard-cell power | <= 15% of full load | R43: 14.58% (5.205 of 35.700 mW) with SPEF; R38 21.12%; R36 21.74%; R32 19.59% | `make power-workloads`, R43 | met |
 
 ## Targets and results
 
@@ -190,29 +201,29 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R38); bench 19 of 19 on R39's gating RTL | `signoff` bench and gatesim, R38 (b035bf5) | met |
-| BIST on the final netlist, through the ring | passes | passes on R38, R32 and R25; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R38 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 19 of 20 control on R38; 29 of 30, 19 of 20 on the gating RTL of R39 (main) | `signoff` mutants, R38, and R39's check run | met |
-| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R38 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R43) | `signoff` bench and gatesim, R43 (26a31da) | met |
+| BIST on the final netlist, through the ring | passes | passes on R43, R38, R32 and R25; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R43 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control on R43 | `signoff` mutants, R43 | met |
+| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R43 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
-| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.5% of the core with cells and macros (R38) | runs R10 to R12 (15510c9 on), R38 | built |
-| Setup slack, every mode, slow corner | >= 0 | R38: -0.084 ns, 1 of 14,243 endpoints (the pulse lookup into `u_history.lk_pulse[4]`). R41's ECO round with a 0.3 ns sizing margin on R38's first-round result: +0.034 ns at sign-off (not a full run). R36 -0.211 ns; R32 -0.646 ns on 648; R07 -4.996 ns | `signoff` slack, R38 (b035bf5); R41 | open |
-| Hold slack, every mode | >= 0 | R38: -0.001 ns at the fast corner on one scan data pin (`u_link1.second_data[59]/SCD`). R41's trial +0.006 ns. R36 -0.071 ns; R32 -0.006 ns | `signoff` slack, R38; R41 | open |
-| Slew, capacitance, fanout | library limits | R38: 6 slew (link 0's high buffer `A_BIST_DIN[14]`, `[15]` 0.608 ns against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R36 2/0/0; R32 2/0/0; R07 480/135/25 | `signoff` electrical, R38 | open |
+| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.8% of the core with cells and macros (R43) | runs R10 to R12 (15510c9 on), R43 | built |
+| Setup slack, every mode, slow corner | >= 0 | R43: +0.031 ns (func and BIST), +5.978 ns (shift). R38 -0.084 ns on 1 endpoint; R36 -0.211 ns; R32 -0.646 ns on 648; R07 -4.996 ns | `signoff` slack, R43 (26a31da) | met |
+| Hold slack, every mode | >= 0 | R43: +0.026 ns at the fast corner, +0.042 ns at the slow corner. R38 -0.001 ns; R36 -0.071 ns | `signoff` slack, R43 | met |
+| Slew, capacitance, fanout | library limits | R43: 1 slew (bank 3's `A_DIN[55]` 0.606 ns against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R38 6/0/0; R36 2/0/0; R07 480/135/25 | `signoff` electrical, R43 | open |
 | Core clock skew, slow corner | <= 0.6 ns | R38: 0.966 ns (typical 0.624, fast 0.440); R36 1.046 ns; R32 1.010 ns; R25 0.824 ns | `make clock-check` with sign-off's SPEF, R38 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R38: 234.33 ps at `u_link1.u_write_pointer_sync.q[9]`, 5 of 6,326 pins; R36 192.62 ps on 24; R32 158.76 ps on 6. R42 (main at global routing): 0 pins over | `signoff` clocks, R38 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R43: 132.11 ps, none over; R38 234.33 ps on 5 pins; R36 192.62 ps on 24 | `signoff` clocks, R43 | met |
 | Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R38: 0.297 ns at `wire28962/A`, 7 pins over in func at the slow corner, 24 over all modes and corners; R36 0.341 ns; R32 0.491 ns | `make clock-check` with sign-off's SPEF, R38 | open |
-| Flops behind clock gates | >= 90% | R38: 95.37%; main's gating (R39): 98.09% at synthesis | `make gating` on R38's final netlist | met |
-| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift; sign-off's chain check 16 of 16 good, longest 520 | `make scan-shift` and `signoff` placement, R38 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.369% VDD, 0.365% VSS | `signoff` ir, R38 | met |
+| Flops behind clock gates | >= 90% | R43: 98.09% (6,207 of 6,328) | `make gating` on R43's final netlist | met |
+| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift | `make scan-shift` and `signoff` placement, R43 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.352% | `signoff` ir, R43 | met |
 | Idle standard-cell power | <= 15% of full load | R38: 21.12% (7.977 of 37.779 mW) with SPEF; R36 21.74%; R32 19.59%. Main's gating (R39, R42): 12.73% at the tree, not yet routed | `make power-workloads`, R38; R42 at the tree | open |
-| One link at a quarter rate | <= 35% of full load | R38: 36.98% (19.170 of 51.845 mW) with SPEF; R36 37.44%; R32 35.34%. Main's gating: 30.24% at the tree (R42) | `make power-workloads`, R38; R42 at the tree | open |
-| BIST power, each pass | below full load | R38: 24.571 mW (banks), 20.777 mW (links) | `make power-workloads` with SPEF, R38 | met |
-| Routing | no violation | R38: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R38 | met |
-| DRC, LVS | clean | R38: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R38 | met |
-| No TopMetal2 | none | no shape | `make topmetal2`, R38 | met |
-| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R38 | met |
-| Crossings | every crossing listed and proved | R38: 13 of 13 items; R39's gating RTL: 14 of 14 at the tree | `signoff` crossings, R38 | met |
+| One link at a quarter rate | <= 35% of full load | R43: 31.54% (15.694 of 49.765 mW) with SPEF; R38 36.98%; R36 37.44% | `make power-workloads`, R43 | met |
+| BIST power, each pass | below full load | R43: 23.644 mW (banks), 19.849 mW (links) | `make power-workloads` with SPEF, R43 | met |
+| Routing | no violation | R43: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R43 | met |
+| DRC, LVS | clean | R43: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R43 | met |
+| No TopMetal2 | none | no shape | `make topmetal2`, R43 | met |
+| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R43 | met |
+| Crossings | every crossing listed and proved | R43: 14 of 14 items | `signoff` crossings, R43 | met |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -220,38 +231,29 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- A clean `make signoff` of the current main. The last one, R38, judged b035bf5; the gating of R39, the clock-tree
-  steps of R40 and the ECO's sizing margin of R41 have not been through one (R42 took main to global routing).
-- Setup (R38: -0.084 ns on one endpoint, the pulse lookup). The ECO round's reroute of every signal net moves each
-  net of a path by a few fF, 0.31 ns on the lookup in R38's first round (runs R13 and R20 failed with kept wires).
-  R41's sizing to a 0.3 ns margin closed it at sign-off on R38's database; at global routing main reads -0.171 ns
-  from `u_link1.show_second` through the merge's compare (R42).
-- Hold (R38: -0.001 ns fast on one scan data pin; +0.006 ns in R41's trial).
-- Electrical limits (R38: 6 slew misses at SRAM BIST data inputs, 0.608 ns against 0.595 ns; 3 in R41's trial). The
-  ECO mends what its extraction shows, and its own reroute leaves new misses a few ps over.
-- Clock-pin slew (R38: 234.33 ps at the typical corner against 150 ps, 5 pins), core clock skew (0.966 ns) and
-  clock-path slew (0.297 ns, 7 pins in func at the slow corner). The R40 steps answer the nets across the link SRAM
-  row at global routing; the skew between the ungated synchronisers and the gated FIFO entries is still near 1 ns
-  in R42.
-- Idle power: 21.12% of full load against 15% (R38). Main's gating (R39) estimates 12.73% at the tree (R42).
-- One link at a quarter rate: 36.98% of full load against 35% (R38); main's gating estimates 30.24% at the tree.
-- Two mutations survive on main's gating RTL (bank 2's SRAM gate without its reset term, an MBIST address bit outside
-  the `RUN` step), three on R38's RTL (also the compute candidate gate); each changes no port, and `signoff`'s
-  proofs of them run out of time.
+- Electrical limits (R43: 1 slew miss at bank 3's `A_DIN[55]`, 0.606 ns against 0.595 ns). The ECO's last reroute
+  moved that net after its mending; the margin on macro inputs (f16a8cd) has not been through a full run.
+- Core clock skew (R43: 1.092 ns at the slow corner) and clock-path slew (0.263 ns on 7 pins at the slow corner).
+  The chains set again at global routing (R44, off by default) give 0.643 to 0.677 ns there; the rest is the spread inside the subtrees and
+  the 5% derates on about 2.8 ns of unshared latency. The clock-path misses are inputs of leaf and subtree buffers
+  on `sg13g2_buf_16` nets of 700 to 1,200 um.
+- Two mutations survive (R43: 29 of 30 and 19 of 20): bank 2's SRAM gate without its reset term and an
+  MBIST address bit outside the `RUN` step on main's RTL. Each changes no port, and `signoff`'s proofs of them run
+  out of time.
 
 ## Power by workload
 
-Run R38's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+Run R43's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
 named, over its measured window (`make power-workloads`). Every pin took its activity from the simulation. SRAM
 figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 51.845 | 16.355 | 14.066 | 21.424 |
-| Idle | `idle` | 49,303 to 83,340 | 7.981 | 1.986 | 0.004 | 5.991 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 19.170 | 6.982 | 2.318 | 9.871 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 24.571 | 4.389 | 10.259 | 9.923 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 20.777 | 4.466 | 6.075 | 10.237 |
+| Full load | `workload` | 54,087 to 88,127 | 49.765 | 15.535 | 14.066 | 20.165 |
+| Idle | `idle` | 49,303 to 83,340 | 5.208 | 0.952 | 0.004 | 4.253 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 15.694 | 5.339 | 2.318 | 8.037 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 23.644 | 4.095 | 10.259 | 9.290 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 19.849 | 4.175 | 6.075 | 9.599 |
 
 ## Layout of the repository
 
