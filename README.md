@@ -42,6 +42,8 @@ and causes.
 
 ## From run R38 to run R43
 
+The items below went through run R43 together. Their "not yet" notes are those of the time before it.
+
 - The gating of run R39 is in main (f7ef25c). It is run R37's: the read-pointer and link-side synchronisers, the
   drop-count synchroniser, the register file's handshake state, the head queue's loads and the FIFO's writes behind
   registered gates, and the idle links' and the marker port's data masked with their valid flags. The head queue
