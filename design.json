@@ -38,7 +38,7 @@
   ],
   "bench": {
     "top": "malanga_tof_tb",
-    "files": ["model/tof_model_pkg.sv", "tb/malanga_tof_tb.sv"],
+    "files": ["model/tof_model_pkg.sv", "tb/sram_bist_watch_pkg.sv", "tb/malanga_tof_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -2318,6 +2318,56 @@ module malanga_tof_tb;
   endtask
 
   // BIST
+  // Every SRAM must see one whole March C- run at its pins, the banks together and then the link SRAMs together.
+  task automatic check_march_pins();
+    realtime bank_rise;
+    realtime bank_fall;
+    realtime link_rise;
+    int      banks;
+    int      links;
+    int      errors_before;
+
+    errors_before = error_count;
+    sram_bist_watch_pkg::watching = 1'b0;
+    foreach (sram_bist_watch_pkg::messages[k])
+      fail($sformatf("BIST pins of %s", sram_bist_watch_pkg::messages[k]));
+
+    banks = 0;
+    links = 0;
+    foreach (sram_bist_watch_pkg::srams[place]) begin
+      sram_bist_watch_pkg::sram_t sram;
+
+      sram = sram_bist_watch_pkg::srams[place];
+      if (sram.runs != 1)
+        fail($sformatf("%s saw %0d whole March C- runs at its BIST pins, expected 1", sram.place, sram.runs));
+      if (!sram.two_port) begin
+        if (banks == 0) begin
+          bank_rise = sram.rise_time;
+          bank_fall = sram.fall_time;
+        end
+        if (sram.rise_time != bank_rise)
+          fail($sformatf("%s BIST_EN rose at %0.3f ns, another bank at %0.3f ns", sram.place, sram.rise_time, bank_rise));
+        if (sram.fall_time > bank_fall)
+          bank_fall = sram.fall_time;
+        banks++;
+      end else begin
+        if (links == 0)
+          link_rise = sram.rise_time;
+        if (sram.rise_time != link_rise)
+          fail($sformatf("%s BIST_EN rose at %0.3f ns, another link SRAM at %0.3f ns", sram.place, sram.rise_time,
+                         link_rise));
+        links++;
+      end
+    end
+    if (banks != 4 || links != 8)
+      fail($sformatf("%0d single-port and %0d two-port SRAMs report their BIST pins, expected 4 and 8", banks, links));
+    else if (link_rise <= bank_fall)
+      fail($sformatf("link SRAMs entered BIST at %0.3f ns, before the banks left it at %0.3f ns", link_rise, bank_fall));
+    if (error_count == errors_before)
+      note($sformatf("March C- at the pins of %0d banks from %0.3f ns and %0d link SRAMs from %0.3f ns", banks, bank_rise,
+                     links, link_rise));
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     logic [31:0] address_before;
@@ -2346,6 +2396,7 @@ module malanga_tof_tb;
         wait_core(50);
 
         // Start with the other links streaming
+        sram_bist_watch_pkg::watch_start();
         accept_uncertain = 1'b1;
         start_time = $realtime;
         ring_write(REG_CONTROL, 32'h100 | 32'(window_log2));
@@ -2403,6 +2454,7 @@ module malanga_tof_tb;
     if (shortest > real'(BIST_CYCLES + 1) || longest < real'(BIST_CYCLES - 1))
       fail($sformatf("BIST_BUSY lasted %0.0f to %0.0f core cycles, expected %0d", shortest, longest, BIST_CYCLES));
     expect_register(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
+    check_march_pins();
     expect_register(REG_CONTROL, 32'(window_log2), "CONTROL after BIST");
 
     // No word until new traffic arrives, and the table holds zeros
