@@ -1,4 +1,4 @@
-.PHONY: formal-head-queue formal-marker-take formal-window-check formal-gating
+.PHONY: formal-head-queue formal-marker-take formal-window-check formal-gating formal-gate-reset
 
 # SYMBIYOSYS RUNS
 # Tasks run one at a time, and any result other than a pass fails the target, an undecided proof included.
@@ -117,3 +117,27 @@ formal-gating:
 	sed 's#^rtl/tof_registers.sv#$(FORMAL)/fault/tof_registers.sv#' tests/formal/control_gating.sby > $(FORMAL)/fault/control_gating.sby
 	$(call formal_tasks,fifo_gating)
 	$(call formal_tasks,control_gating)
+
+# GATE RESET TERMS
+# The compute stages against a copy whose candidate gate has its reset term inverted, so that it is
+# open in every cycle outside reset, and every table bank's MEN against its SRAM gate's enable, which
+# shows that the gate's reset term adds only edges at which the SRAM does nothing. The fault variants
+# close the candidate gate outside reset and leave the waiting ring access out of a bank gate's
+# enable, and must fail the BMC.
+formal-gate-reset:
+	mkdir -p $(FORMAL)/fault
+	sed 's/^module tof_clock_gate /module tof_clock_gate_variant /; s/assign open = enable | ~rst_n;/assign open = enable | rst_n;/' \
+	  rtl/tof_clock_gate.sv > $(FORMAL)/tof_clock_gate_variant.sv
+	grep -q 'assign open = enable | rst_n;' $(FORMAL)/tof_clock_gate_variant.sv
+	sed 's/^module tof_compute /module tof_compute_variant /; s/^  tof_clock_gate u_candidate_gate (/  tof_clock_gate_variant u_candidate_gate (/' \
+	  rtl/tof_compute.sv > $(FORMAL)/tof_compute_variant.sv
+	grep -q '^  tof_clock_gate_variant u_candidate_gate ($$' $(FORMAL)/tof_compute_variant.sv
+	sed 's/assign open = enable | rst_n;/assign open = ~rst_n;/' $(FORMAL)/tof_clock_gate_variant.sv > $(FORMAL)/fault/tof_clock_gate_variant.sv
+	! cmp -s $(FORMAL)/tof_clock_gate_variant.sv $(FORMAL)/fault/tof_clock_gate_variant.sv
+	sed 's#^build/formal/tof_clock_gate_variant.sv#$(FORMAL)/fault/tof_clock_gate_variant.sv#' tests/formal/candidate_gate.sby > $(FORMAL)/fault/candidate_gate.sby
+	sed 's/bank_due\[b\]   = event_bank\[b\] | (access_waiting & access_bank\[b\]);/bank_due[b]   = event_bank[b];/' \
+	  rtl/tof_calibration.sv > $(FORMAL)/fault/tof_calibration.sv
+	! cmp -s rtl/tof_calibration.sv $(FORMAL)/fault/tof_calibration.sv
+	sed 's#^rtl/tof_calibration.sv#$(FORMAL)/fault/tof_calibration.sv#' tests/formal/bank_gate.sby > $(FORMAL)/fault/bank_gate.sby
+	$(call formal_tasks,candidate_gate)
+	$(call formal_tasks,bank_gate)
