@@ -1,4 +1,5 @@
-.PHONY: formal-head-queue formal-marker-take formal-window-check formal-gating formal-gate-reset
+.PHONY: formal-head-queue formal-marker-take formal-window-check formal-gating formal-gate-reset \
+  formal-mbist-address
 
 # SYMBIYOSYS RUNS
 # Tasks run one at a time, and any result other than a pass fails the target, an undecided proof included.
@@ -141,3 +142,17 @@ formal-gate-reset:
 	sed 's#^rtl/tof_calibration.sv#$(FORMAL)/fault/tof_calibration.sv#' tests/formal/bank_gate.sby > $(FORMAL)/fault/bank_gate.sby
 	$(call formal_tasks,candidate_gate)
 	$(call formal_tasks,bank_gate)
+
+# MBIST ADDRESS OUTSIDE RUN
+# The engine against a copy whose address toggles bit 1 at every guard and drain edge. Every output
+# must be equal, the SRAM addresses whenever their enables are high. The fault variant toggles in
+# the run step instead, which reorders the accesses, and must fail the BMC.
+formal-mbist-address:
+	mkdir -p $(FORMAL)/fault
+	sed 's/^module tof_mbist /module tof_mbist_variant /; s/^          case (step)$$/          if (step != RUN) address <= address ^ 9'"'"'d2;\n          case (step)/' \
+	  rtl/tof_mbist.sv > $(FORMAL)/tof_mbist_variant.sv
+	grep -q 'if (step != RUN) address <= address ^ 9'"'"'d2;' $(FORMAL)/tof_mbist_variant.sv
+	sed 's/if (step != RUN) address/if (step == RUN) address/' $(FORMAL)/tof_mbist_variant.sv > $(FORMAL)/fault/tof_mbist_variant.sv
+	! cmp -s $(FORMAL)/tof_mbist_variant.sv $(FORMAL)/fault/tof_mbist_variant.sv
+	sed 's#^build/formal/tof_mbist_variant.sv#$(FORMAL)/fault/tof_mbist_variant.sv#' tests/formal/mbist_address.sby > $(FORMAL)/fault/mbist_address.sby
+	$(call formal_tasks,mbist_address)
