@@ -39,6 +39,15 @@ and causes.
   on that database. In the flow's global-route stage it gave 0.677 and 0.450 ns, but the full route after the
   incremental one routed a leaf net across the link SRAM row again and left six register clock pins over 150 ps
   (worst 239 ps at the typical corner), so the step is off by default. Not yet routed in detail.
+- The `bist` run checks March C- at the BIST pins of all twelve SRAMs (element order, addresses, operations, write
+  data, idle edges, the two passes). The SRAMs' `[[macro]]` models in `tb/sram_models.sv` wrap the kit's
+  behavioural cores and hand the pins to the testbench, which may not reach inside the design, so the check runs on
+  the RTL and on every netlist. It failed on twelve faulty variants of the engine and the SRAM wrappers, eight of
+  them seen by no other check of the run, and on a synthesised netlist with two BIST address pins swapped, and it
+  passes on the RTL of 26a31da and on its synthesised netlist from all four starts. The mutants check gives the same
+  scores before and after it (29 of 30 and 19 of 20) with the same two survivors, because neither changes an SRAM
+  access. `make formal-gate-reset` and `make formal-mbist-address` prove that the two survivors of R43 and the
+  candidate-gate survivor of R38 change no port (Malanga-TOF surviving mutations). Not yet in a full run.
 
 ## From run R38 to run R43
 
@@ -205,7 +214,7 @@ Open items of release 1.0, with run R25's figures:
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
 | Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R43) | `signoff` bench and gatesim, R43 (26a31da) | met |
 | BIST on the final netlist, through the ring | passes | passes on R43, R38, R32 and R25; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R43 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control on R43 | `signoff` mutants, R43 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control on R43, and the same with the BIST pin check; the survivors are proved to change no port | `signoff` mutants, R43, and `--only lock,design,bench,coverage,mutants` on the check | met |
 | Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R43 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.8% of the core with cells and macros (R43) | runs R10 to R12 (15510c9 on), R43 | built |
@@ -262,7 +271,7 @@ figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `malanga_tof` |
-| `tb/`, `model/` | top-level testbench, reference model, Murphi models of the merge |
+| `tb/`, `model/` | top-level testbench with the SRAM models that report the BIST pins, reference model, Murphi models of the merge |
 | `doc/` | plan (the specification), interface, design review, integration notes, model checking |
 | `constraints/` | SDC by mode (`func.sdc`, `bist.sdc`, `shift.sdc`) and the flow's own SDC |
 | `flow/` | OpenROAD-flow-scripts setup and the floorplan, grid, scan, clock and ECO scripts |
@@ -275,8 +284,8 @@ figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard 
 The project needs the sign-off command `signoff`, which judges the design, together with OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog 13, KLayout's Python
 module (`$PYTHON_EXE`), jq, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur
-(`apt-get install rumur`) and a C compiler, `make formal-head-queue` SymbiYosys with z3, and
-`make formal-marker-take` SymbiYosys with Yices and z3.
+(`apt-get install rumur`) and a C compiler, `make formal-head-queue`, `make formal-gate-reset` and
+`make formal-mbist-address` SymbiYosys with z3, and `make formal-marker-take` SymbiYosys with Yices and z3.
 
 ## Commands
 
@@ -305,6 +314,8 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make formal-head-queue` | the link ingress against release 1.0 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF head queue equivalence) |
 | `make formal-window-check` | the link ingress's window check against the subtract form for any captured word and any bounds that the pulse history holds, and the history's bounds register against that form by induction, in Yosys's SAT solver, each with a variant that must fail (Malanga-TOF plan, Window bounds) |
 | `make formal-marker-take` | the merge and pulse history against their copies of b279df1 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF marker take equivalence) |
+| `make formal-gate-reset` | the compute stages against a copy with the candidate gate's reset term inverted, and each table bank's `MEN` against its SRAM gate's enable, in SymbiYosys, each with a variant that must fail (Malanga-TOF surviving mutations) |
+| `make formal-mbist-address` | the MBIST against a copy whose address toggles bit 1 in the guard and drain steps, at every output and at each SRAM address while its enable is high, with a variant that must fail (Malanga-TOF surviving mutations) |
 | `make picture` | `doc/placed.png` from the placed database |
 | `make layout-image` | `doc/layout.png` from the final GDS |
 | `make views` | hand-off views in `build/views` from the final database: GDS, LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
