@@ -61,8 +61,8 @@ The items below went through run R43 together. Their "not yet" notes are those o
   corner) idle is 12.72% and one link 30.23% of full load (main's RTL there: 18.60% and 35.36%). Setup at global
   routing reads -0.144 ns on 6 endpoints with the functional constraints (R36 -0.05 ns), all from
   `u_link1.show_second` through the merge's compare. Bench 19 of 19, coverage 99.35% and 97.53%, mutants 29 of 30
-  and 19 of 20, the four formal targets, four-state reset and crossings at the tree (14 of 14) passed. 121 flops
-  stay outside every gate (98.09%).
+  and 19 of 20, the four formal targets of that time (head queue, window check, marker take and gating), four-state
+  reset and crossings at the tree (14 of 14) passed. 121 flops stay outside every gate (98.09%).
 - The clock tree's steps (e27caa4, run R40): the early-pin alignment groups registers by place too (one band
   between macro rows, 150 um), and a leaf buffer whose registers lie together across a macro row moves to them.
   On R36's placement at global routing, core clock skew went from 0.984 to 0.720 ns, register clock pins over
@@ -250,7 +250,7 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
   on `sg13g2_buf_16` nets of 700 to 1,200 um.
 - Two mutations survive (R43: 29 of 30 and 19 of 20): bank 2's SRAM gate without its reset term and an
   MBIST address bit outside the `RUN` step on main's RTL. Each changes no port, and `signoff`'s proofs of them run
-  out of time.
+  out of time. `make formal-gate-reset` and `make formal-mbist-address` give those proofs outside `signoff`.
 
 ## Power by workload
 
@@ -285,7 +285,8 @@ The project needs the sign-off command `signoff`, which judges the design, toget
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog 13, KLayout's Python
 module (`$PYTHON_EXE`), jq, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur
 (`apt-get install rumur`) and a C compiler, `make formal-head-queue`, `make formal-gate-reset` and
-`make formal-mbist-address` SymbiYosys with z3, and `make formal-marker-take` SymbiYosys with Yices and z3.
+`make formal-mbist-address` SymbiYosys with z3, and `make formal-marker-take` and `make formal-gating` SymbiYosys
+with Yices and z3. `make formal-window-check` needs only Yosys.
 
 ## Commands
 
@@ -314,8 +315,9 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make formal-head-queue` | the link ingress against release 1.0 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF head queue equivalence) |
 | `make formal-window-check` | the link ingress's window check against the subtract form for any captured word and any bounds that the pulse history holds, and the history's bounds register against that form by induction, in Yosys's SAT solver, each with a variant that must fail (Malanga-TOF plan, Window bounds) |
 | `make formal-marker-take` | the merge and pulse history against their copies of b279df1 in SymbiYosys: k-induction, BMC from reset, coverage, and a variant that must fail (Malanga-TOF marker take equivalence) |
+| `make formal-gating` | the output FIFO and the register file against their copies of c6e5d97, from before their entry and control gates were narrowed, in SymbiYosys: k-induction, BMC from reset, coverage, and a variant of each that must fail (run R37) |
 | `make formal-gate-reset` | the compute stages against a copy with the candidate gate's reset term inverted, and each table bank's `MEN` against its SRAM gate's enable, in SymbiYosys, each with a variant that must fail (Malanga-TOF surviving mutations) |
-| `make formal-mbist-address` | the MBIST against a copy whose address toggles bit 1 in the guard and drain steps, at every output and at each SRAM address while its enable is high, with a variant that must fail (Malanga-TOF surviving mutations) |
+| `make formal-mbist-address` | the MBIST against a copy whose address toggles bit 1 in the guard and drain steps, at every output and at each SRAM address while its enable is high, in SymbiYosys, with a variant that must fail (Malanga-TOF surviving mutations) |
 | `make picture` | `doc/placed.png` from the placed database |
 | `make layout-image` | `doc/layout.png` from the final GDS |
 | `make views` | hand-off views in `build/views` from the final database: GDS, LEF abstract, Liberty and SPEF per corner, netlist, SDC per mode |
