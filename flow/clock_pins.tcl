@@ -222,7 +222,12 @@ proc clock_split_groups {loads} {
   list $groups $centres
 }
 
-proc split_slow_clock_leaves {limit} {
+# With feed "repeat", the far group's buffer is fed from the net itself and placed halfway
+# between the driver and the group's centre, so that the net above keeps its loads and each
+# of the two nets spans about half the distance. With the copy fed from the net above, the
+# copy's own input wire spanned the distance instead: on run R43's final database the split of
+# clknet_3_4_0_core_clk moved its 0.263 ns to clock_split_3/A (0.269 ns).
+proc split_slow_clock_leaves {limit {feed copy}} {
   set block [ord::get_db_block]
   set candidates {}
   foreach net [$block getNets] {
@@ -259,7 +264,9 @@ proc split_slow_clock_leaves {limit} {
     if {$input ne "NULL"} {
       lassign [net_driver_and_loads $input] parent parent_loads
     }
-    if {$parent eq "NULL" || $parent_loads >= 8 || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
+    if {$feed eq "repeat"} {
+      set input $net
+    } elseif {$parent eq "NULL" || $parent_loads >= 8 || ![string match sg13g2_buf_* [[$parent getMaster] getName]]} {
       incr skipped
       utl::info FLW 150 [format "Clock net %s: worst load slew %.3f ns, not split (the net above has eight loads or no buffer driving it)." \
         [$net getName] $worst]
@@ -291,8 +298,13 @@ proc split_slow_clock_leaves {limit} {
       $iterm connect $copy_net
     }
     lassign [lindex $centres $far] cx cy
+    if {$feed eq "repeat"} {
+      set cx [expr {($cx + $dx) / 2.0}]
+      set cy [expr {($cy + $dy) / 2.0}]
+    }
     $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
     $copy setPlacementStatus PLACED
+    lappend ::clock_split_nets $net $copy_net $input
     incr split
     utl::info FLW 150 [format "Clock net %s: worst load slew %.3f ns, %d of %d loads moved to %s." \
       [$net getName] $worst [llength [lindex $groups $far]] [llength $loads] $name]

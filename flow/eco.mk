@@ -13,7 +13,8 @@
 # after a change of ECO_ROUNDS alone, remove 5_route.odb's copy by hand). 5_3_fillcell.odb
 # stays as routed.
 ECO_ROUNDS ?= 2
-ECO_SCRIPTS = flow/eco_route.tcl flow/eco_limits.tcl flow/extract.tcl flow/guides.tcl flow/clock_pins.tcl
+ECO_SCRIPTS = flow/eco_route.tcl flow/eco_limits.tcl flow/extract.tcl flow/guides.tcl flow/clock_pins.tcl \
+  flow/clock_trim.tcl flow/clock_balance.tcl
 ifeq ($(ECO_ROUNDS),1)
 ECO_ROUTE = $(RESULTS)/5_4_eco.odb
 else

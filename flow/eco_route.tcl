@@ -28,6 +28,15 @@ set ::clock_tree_built 1
 read_sdc $::env(MALANGA_CONSTRAINTS)/func.sdc
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+# The clock trim below estimates each net that it changes on its own
+# (est::estimate_parasitic_net), which stopped a session whose parasitics had only been read
+# (signal 11 in computeAverageCutResistance). An estimate of every net ahead of the extracted
+# parasitics sets the estimator up; the SPEF then replaces it on every net that it holds (on
+# R43's final database the slack and the clock arrivals read the same as sign-off's).
+if {![env_var_equals ECO_CLOCK_TRIM 0]
+    || ([info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT) ne "0")} {
+  estimate_parasitics -placement
+}
 read_corner_parasitics $routed_parasitics
 report_closure routed func
 
@@ -159,8 +168,27 @@ proc eco_rejoin_diodes {block diode_guards} {
 source [file join [file dirname [info script]] clock_pins.tcl]
 reconnect_floating_gate_clocks
 balance_joined_gates sg13g2_buf_4
-if {[env_var_equals ECO_CLOCK_SPLIT 1]} {
-  split_slow_clock_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.24}]
+set clock_split [expr {[info exists ::env(ECO_CLOCK_SPLIT)] ? $::env(ECO_CLOCK_SPLIT) : 0}]
+if {$clock_split eq "1" || $clock_split eq "repeat"} {
+  set ::clock_split_nets {}
+  split_slow_clock_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.24}] \
+    [expr {$clock_split eq "repeat" ? "repeat" : "copy"}]
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  foreach net [lsort -unique $::clock_split_nets] {
+    clock_trim_estimate $net
+  }
+}
+
+# CLOCK TRIM
+# The core clock's arrivals are set again from the extracted parasitics (clock_trim.tcl):
+# on run R43's final database with sign-off's SPEF, the late arrivals went from 2.491 to
+# 3.376 ns to 2.779 to 2.978 ns and the core clock skew from 1.092 to 0.460 ns at the slow
+# corner, with the changed nets estimated from placement. The repairs below time the new
+# tree. ECO_CLOCK_TRIM=0 leaves it out.
+if {![env_var_equals ECO_CLOCK_TRIM 0]} {
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  trim_clock_tree core_clk
+  report_closure trimmed func
 }
 
 # Full setup repair runs only with ECO_SETUP=1. On run R15's database it stopped at
