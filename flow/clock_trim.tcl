@@ -29,8 +29,10 @@ proc clock_trim_is_buffer {master} {
   return [string match sg13g2_buf_* [$master getName]]
 }
 
-# Estimates one net from placement, found through its driver.
+# Estimates one net from placement, found through its driver, and notes its name for
+# clock_trim_settle.
 proc clock_trim_estimate {net} {
+  lappend ::clock_trim_touched [$net getName]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set pin [sta::find_pin [clock_pin_name $iterm]]
@@ -42,6 +44,53 @@ proc clock_trim_estimate {net} {
   }
 }
 
+# SETUP ROOM
+# Made earlier, a register captures earlier; made later, it launches later. On R43's routed
+# database, before its ECO rounds, a trim without regard to slack took setup from -0.098 to
+# -0.352 ns at the slow corner, since some late subtrees had been helping paths into them.
+# A subtree therefore moves earlier by no more than its registers' worst capture slack less
+# CLOCK_TRIM_SETUP_MARGIN (0.1 ns), and later by no more than their worst launch slack less
+# the margin; a subtree whose slack is already under the margin does not move that way.
+# Hold is left to the round's hold repair.
+proc clock_trim_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+# {capture launch}: the worst setup slack into and out of one sink
+proc clock_trim_sink_slacks {clock_iterm} {
+  set capture 1e6
+  set launch 1e6
+  set inst [$clock_iterm getInst]
+  foreach iterm [$inst getITerms] {
+    if {$iterm eq $clock_iterm || [$iterm getNet] eq "NULL"
+        || [[$iterm getMTerm] getSigType] in {POWER GROUND}
+        || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set pin [sta::find_pin [clock_pin_name $iterm]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set launch [expr {min($launch, [clock_trim_slack $pin])}]
+    } elseif {[$iterm isInputSignal]} {
+      set capture [expr {min($capture, [clock_trim_slack $pin])}]
+    }
+  }
+  set ::clock_trim_sink([clock_pin_name $clock_iterm]) [list $capture $launch]
+  return [list $capture $launch]
+}
+
+# How far a subtree may move: {earlier later}
+proc clock_trim_room {capture launch} {
+  set margin [expr {[info exists ::env(CLOCK_TRIM_SETUP_MARGIN)] ? $::env(CLOCK_TRIM_SETUP_MARGIN) : 0.1}]
+  return [list [expr {max(0.0, $capture - $margin)}] [expr {max(0.0, $launch - $margin)}]]
+}
+
 # Walks the tree below a net. For each instance that passes the clock on, ::clock_trim_node
 # holds {hi lo has_gate below_gate}: the latest and earliest late arrival of the sinks below
 # it, whether a gate lies at or below it, and whether one lies above it. Returns
@@ -50,6 +99,8 @@ proc clock_trim_walk {net below_gate} {
   set hi -1e9
   set lo 1e9
   set has_gate 0
+  set capture 1e6
+  set launch 1e6
   foreach iterm [clock_net_loads $net] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
@@ -57,6 +108,9 @@ proc clock_trim_walk {net below_gate} {
       set arrival [clock_late_arrival $iterm]
       set hi [expr {max($hi, $arrival)}]
       set lo [expr {min($lo, $arrival)}]
+      lassign [clock_trim_sink_slacks $iterm] c l
+      set capture [expr {min($capture, $c)}]
+      set launch [expr {min($launch, $l)}]
       continue
     }
     set output [clock_output_net $inst]
@@ -64,14 +118,16 @@ proc clock_trim_walk {net below_gate} {
       continue
     }
     set gate [clock_trim_is_gate $master]
-    lassign [clock_trim_walk $output [expr {$below_gate || $gate}]] h l g
+    lassign [clock_trim_walk $output [expr {$below_gate || $gate}]] h l g c la
     set g [expr {$g || $gate}]
-    set ::clock_trim_node([$inst getName]) [list $h $l $g $below_gate]
+    set ::clock_trim_node([$inst getName]) [list $h $l $g $below_gate $c $la]
     set hi [expr {max($hi, $h)}]
     set lo [expr {min($lo, $l)}]
     set has_gate [expr {$has_gate || $g}]
+    set capture [expr {min($capture, $c)}]
+    set launch [expr {min($launch, $la)}]
   }
-  return [list $hi $lo $has_gate]
+  return [list $hi $lo $has_gate $capture $launch]
 }
 
 # Leaf chains: {chain sinks} for every chain whose subtree holds no other chain, and the
@@ -158,10 +214,11 @@ proc clock_trim_raise {block net target tolerance step master inserted_name chan
     if {![info exists ::clock_trim_node($name)]} {
       continue
     }
-    lassign $::clock_trim_node($name) hi lo has_gate below_gate
+    lassign $::clock_trim_node($name) hi lo has_gate below_gate capture launch
     set master_here [$inst getMaster]
     if {[clock_trim_is_buffer $master_here] && ($below_gate || !$has_gate) && $hi > -1e8} {
-      set count [expr {int(floor(($target + $tolerance - $hi) / $step))}]
+      set later [lindex [clock_trim_room $capture $launch] 1]
+      set count [expr {int(floor(min($target + $tolerance - $hi, $later) / $step))}]
       if {$count >= 1} {
         lappend changed {*}[clock_trim_insert_ahead $block $inst $master $count]
         incr inserted $count
@@ -188,9 +245,11 @@ proc clock_trim_raise_sinks {block net target tolerance step master inserted_nam
     set inst [$iterm getInst]
     if {[clock_is_sink [$inst getMaster]]} {
       set arrival [clock_late_arrival $iterm]
-      if {$target + $tolerance - $arrival >= $step} {
+      lassign [clock_trim_sink_slacks $iterm] capture launch
+      set gap [expr {min($target + $tolerance - $arrival, [lindex [clock_trim_room $capture $launch] 1])}]
+      if {$gap >= $step} {
         lappend early $iterm
-        set latest [expr {max($latest, $arrival)}]
+        set latest [expr {max($latest, $target + $tolerance - $gap)}]
       }
       continue
     }
@@ -276,15 +335,21 @@ proc trim_clock_tree {clock_name} {
   foreach item $leaf_chains {
     lassign $item chain sinks
     set hi -1e9
+    set capture 1e6
+    set launch 1e6
     foreach iterm $sinks {
       set hi [expr {max($hi, [clock_late_arrival $iterm])}]
+      lassign [clock_trim_sink_slacks $iterm] c l
+      set capture [expr {min($capture, $c)}]
+      set launch [expr {min($launch, $l)}]
     }
     set start [clock_late_arrival [[lindex $chain 0] findITerm A]]
     set end [get_property [sta::find_pin [[lindex $chain end] getName]/X] arrival_max_rise]
     set step [expr {($end - $start) / [llength $chain]}]
     lappend steps $step
-    lappend work [list $chain $hi $step]
-    set lowest [expr {$hi - ([llength $chain] - 1) * $step}]
+    lassign [clock_trim_room $capture $launch] earlier later
+    lappend work [list $chain $hi $step $earlier $later]
+    set lowest [expr {$hi - min(([llength $chain] - 1) * $step, $earlier)}]
     if {$lowest > $target} {
       set target $lowest
       set floor_chain [[lindex $chain 0] getName]
@@ -305,12 +370,13 @@ proc trim_clock_tree {clock_name} {
   set added 0
   set chains_changed 0
   foreach item $work {
-    lassign $item chain hi chain_step
+    lassign $item chain hi chain_step earlier later
     set count 0
     if {$hi > $target + $tolerance} {
-      set count [expr {-min([llength $chain] - 1, int(ceil(($hi - $target - $tolerance) / $chain_step)))}]
+      set count [expr {-min([llength $chain] - 1, int(ceil(($hi - $target - $tolerance) / $chain_step)),
+                            int(floor($earlier / $chain_step)))}]
     } else {
-      set count [expr {int(floor(($target + $tolerance - $hi) / $chain_step))}]
+      set count [expr {int(floor(min($target + $tolerance - $hi, $later) / $chain_step))}]
     }
     if {$count < 0} {
       lappend changed {*}[clock_trim_remove_start $chain [expr {-$count}]]
@@ -364,4 +430,30 @@ proc trim_clock_tree {clock_name} {
   utl::info FLW 170 [format "Clock %s trim: %d leaf chains changed (%d buffers removed, %d added), %d buffers ahead of early subtrees, %d ahead of early registers; late arrivals %.3f to %.3f ns (before %.3f to %.3f ns)." \
     $clock_name $chains_changed $removed $added $inserted $sink_buffers $lo_after $hi_after $lo_before $hi_before]
   return [expr {$removed + $added + $inserted + $sink_buffers}]
+}
+
+# SETTLING THE PARASITICS
+# Once the estimator has been set up, every edit of the database marks its nets, and the next
+# repair stops on the marks (EST-0104, inconsistent parasitics state) until a full estimate
+# clears them. So the trim ends with a full estimate and reads the extracted parasitics again.
+# The nets that the trim or the split changed are renamed first (NAME_trim), so that the SPEF,
+# which holds them with their old pins, does not replace their estimate.
+proc clock_trim_settle {stem} {
+  set block [ord::get_db_block]
+  set renamed 0
+  if {[info exists ::clock_trim_touched]} {
+    foreach name [lsort -unique $::clock_trim_touched] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [string match clock_trim_* $name] || [string match clock_balance_* $name]
+          || [string match clock_split_* $name] || [string match *_trim $name]} {
+        continue
+      }
+      $net rename ${name}_trim
+      incr renamed
+    }
+  }
+  set ::clock_trim_touched {}
+  estimate_parasitics -placement
+  read_corner_parasitics $stem
+  utl::info FLW 171 "Clock trim: $renamed changed nets renamed and estimated from placement, every other net read again from $stem."
 }

@@ -177,6 +177,9 @@ if {$clock_split eq "1" || $clock_split eq "repeat"} {
   foreach net [lsort -unique $::clock_split_nets] {
     clock_trim_estimate $net
   }
+  if {[env_var_equals ECO_CLOCK_TRIM 0]} {
+    clock_trim_settle $routed_parasitics
+  }
 }
 
 # CLOCK TRIM
@@ -188,6 +191,7 @@ if {$clock_split eq "1" || $clock_split eq "repeat"} {
 if {![env_var_equals ECO_CLOCK_TRIM 0]} {
   source [file join [file dirname [info script]] clock_trim.tcl]
   trim_clock_tree core_clk
+  clock_trim_settle $routed_parasitics
   report_closure trimmed func
 }
 
