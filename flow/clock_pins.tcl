@@ -305,6 +305,7 @@ proc split_slow_clock_leaves {limit {feed copy}} {
     $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
     $copy setPlacementStatus PLACED
     lappend ::clock_split_nets $net $copy_net $input
+    lappend ::clock_trim_created [$copy_net getName]
     incr split
     utl::info FLW 150 [format "Clock net %s: worst load slew %.3f ns, %d of %d loads moved to %s." \
       [$net getName] $worst [llength [lindex $groups $far]] [llength $loads] $name]

@@ -169,6 +169,7 @@ proc clock_trim_new_buffer {block master near {prefix clock_trim}} {
   $buffer setLocation {*}[$near getLocation]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${prefix}_${::clock_trim_index}_out]
+  lappend ::clock_trim_created [$net getName]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   return $buffer
@@ -437,15 +438,15 @@ proc trim_clock_tree {clock_name} {
 # repair stops on the marks (EST-0104, inconsistent parasitics state) until a full estimate
 # clears them. So the trim ends with a full estimate and reads the extracted parasitics again.
 # The nets that the trim or the split changed are renamed first (NAME_trim), so that the SPEF,
-# which holds them with their old pins, does not replace their estimate.
+# which holds them with their old pins, does not replace their estimate. Nets made in this
+# session are in no SPEF yet.
 proc clock_trim_settle {stem} {
   set block [ord::get_db_block]
   set renamed 0
   if {[info exists ::clock_trim_touched]} {
     foreach name [lsort -unique $::clock_trim_touched] {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [string match clock_trim_* $name] || [string match clock_balance_* $name]
-          || [string match clock_split_* $name] || [string match *_trim $name]} {
+      if {$net eq "NULL" || ([info exists ::clock_trim_created] && $name in $::clock_trim_created)} {
         continue
       }
       $net rename ${name}_trim
