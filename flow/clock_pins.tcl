@@ -287,6 +287,9 @@ proc split_slow_clock_leaves {limit {feed copy}} {
       set far 0
     }
     set name clock_split_[incr ::clock_split_count]
+    while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+      set name clock_split_[incr ::clock_split_count]
+    }
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
     set copy_net [odb::dbNet_create $block $name]
     $copy_net setSigType CLOCK

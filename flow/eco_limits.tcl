@@ -31,19 +31,20 @@ proc eco_limit_violator_pins {file} {
 # one sg13g2_buf_1 driving 72 fF over 220 um, 0.608 ns). Macro input pins are therefore also
 # mended when their extracted transition passes ECO_MACRO_SLEW (0.55 ns by default; none
 # leaves it out): the design's limit is lowered to it for one listing, and of that listing
-# only pins of macros are kept. The design's limit is data_slew again afterwards.
+# only pins of macros are kept. The design's limit is data_slew again afterwards. The listing
+# names instances without the database's escapes, so each pin is found through the timer: run
+# R45's second round, which looked the names up in the database, kept only the 8 pins of link
+# SRAMs of 33, and bank 3's A_DIN[33] (0.560 ns as extracted) ended at 0.629 ns.
 proc eco_macro_margin_pins {report data_slew} {
   set macro_slew [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.55}]
   if {$macro_slew eq "none"} {
     return {}
   }
-  set block [ord::get_db_block]
   set_max_transition $macro_slew [current_design]
   set pins {}
   foreach name [eco_limit_violator_pins $report] {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend pins $name
     }
   }
