@@ -165,8 +165,9 @@ proc reconnect_floating_gate_clocks {} {
 # left as it is and counted. In run R21's first full try the split of u_link2.link_unit_clk
 # loaded a clock gate's own output (sg13g2_slgcp_1, 1.35 ns at 294 fF) and the splits of
 # two-load nets moved half their registers' clock: hold fell to -1.325 ns at the slow corner,
-# which the ECO's hold repair, timing the new nets from placement, did not see. The split
-# therefore runs only with ECO_CLOCK_SPLIT=1.
+# which the ECO's hold repair, timing the new nets from placement, did not see. The split now
+# estimates each net it changes (clock_trim_estimate) before the repairs, and by default feeds
+# a repeater from the net itself (see below).
 proc clock_split_groups {loads} {
   # Two groups by location: seeded with the two loads farthest apart, then five rounds of
   # moving each load to the nearer centre.

@@ -33,8 +33,8 @@ sta::set_gated_clk_checks_enabled 1
 # (signal 11 in computeAverageCutResistance). An estimate of every net ahead of the extracted
 # parasitics sets the estimator up; the SPEF then replaces it on every net that it holds (on
 # R43's final database the slack and the clock arrivals read the same as sign-off's).
-if {![env_var_equals ECO_CLOCK_TRIM 0]
-    || ([info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT) ne "0")} {
+if {[env_var_equals ECO_CLOCK_TRIM 1]
+    || ![env_var_equals ECO_CLOCK_SPLIT 0]} {
   estimate_parasitics -placement
 }
 read_corner_parasitics $routed_parasitics
@@ -162,33 +162,38 @@ proc eco_rejoin_diodes {block diode_guards} {
 # A setup iteration takes over a second against extracted parasitics. On R08's database
 # the worst slack stopped improving after about 260, so the round is held to 300.
 # A clock-gate input that the tree builder left unconnected joins the ungated tree again,
-# with buffers behind the gate to the arrival of its siblings; with ECO_CLOCK_SPLIT=1, clock
-# nets whose loads see more than the SDC's clock-path slew (ECO_CLOCK_SLEW, 0.24 ns at the
-# slow corner) are split (clock_pins.tcl). The new nets are routed with the other changed nets.
+# with buffers behind the gate to the arrival of its siblings. A clock net whose loads see more
+# than ECO_CLOCK_SLEW (0.22 ns at the slow corner, against the SDC's 0.24 ns) gets a repeater
+# for its far loads (clock_pins.tcl, ECO_CLOCK_SPLIT=repeat, the default; 1 feeds a copy of the
+# driver from the net above, 0 leaves the nets). On R45's and R43's routed databases four nets
+# were split, and in run R46's rounds the worst clock-path slew at the slow corner went from
+# 0.260 to 0.211 ns. The new nets are routed with the other changed nets.
 source [file join [file dirname [info script]] clock_pins.tcl]
 reconnect_floating_gate_clocks
 balance_joined_gates sg13g2_buf_4
-set clock_split [expr {[info exists ::env(ECO_CLOCK_SPLIT)] ? $::env(ECO_CLOCK_SPLIT) : 0}]
+set clock_split [expr {[info exists ::env(ECO_CLOCK_SPLIT)] ? $::env(ECO_CLOCK_SPLIT) : "repeat"}]
 if {$clock_split eq "1" || $clock_split eq "repeat"} {
   set ::clock_split_nets {}
-  split_slow_clock_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.24}] \
+  split_slow_clock_leaves [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.22}] \
     [expr {$clock_split eq "repeat" ? "repeat" : "copy"}]
   source [file join [file dirname [info script]] clock_trim.tcl]
   foreach net [lsort -unique $::clock_split_nets] {
     clock_trim_estimate $net
   }
-  if {[env_var_equals ECO_CLOCK_TRIM 0]} {
+  if {![env_var_equals ECO_CLOCK_TRIM 1]} {
     clock_trim_settle $routed_parasitics
   }
 }
 
 # CLOCK TRIM
-# The core clock's arrivals are set again from the extracted parasitics (clock_trim.tcl):
-# on run R43's final database with sign-off's SPEF, the late arrivals went from 2.491 to
-# 3.376 ns to 2.779 to 2.978 ns and the core clock skew from 1.092 to 0.460 ns at the slow
-# corner, with the changed nets estimated from placement. The repairs below time the new
-# tree. ECO_CLOCK_TRIM=0 leaves it out.
-if {![env_var_equals ECO_CLOCK_TRIM 0]} {
+# With ECO_CLOCK_TRIM=1 the core clock's arrivals are set again from the extracted parasitics
+# (clock_trim.tcl), and the repairs below time the new tree. On run R43's final database with
+# sign-off's SPEF it took the late arrivals from 2.491 to 3.376 ns to 2.710 to 2.977 ns and the
+# skew from 1.092 to 0.525 ns at the slow corner, as estimated. In run R46 the registers that
+# the first round delayed arrived up to 0.17 ns later once routed than estimated, the second
+# round's target rose with them (2.964 to 3.061 ns), and link 3's low buffer SRAM stayed at
+# 2.589 ns, held by the setup slack of its read path. It is therefore off by default.
+if {[env_var_equals ECO_CLOCK_TRIM 1]} {
   source [file join [file dirname [info script]] clock_trim.tcl]
   trim_clock_tree core_clk
   clock_trim_settle $routed_parasitics
