@@ -287,12 +287,15 @@ proc split_slow_clock_leaves {limit {feed copy}} {
     if {abs($c0x - $dx) + abs($c0y - $dy) > abs($c1x - $dx) + abs($c1y - $dy)} {
       set far 0
     }
+    # The net takes a name of its own: a Verilog module's instances and nets share one name
+    # space, and in run R46 the netlist with instance and net both named clock_split_3 failed
+    # to build for the power workloads.
     set name clock_split_[incr ::clock_split_count]
-    while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_out] ne "NULL"} {
       set name clock_split_[incr ::clock_split_count]
     }
     set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block ${name}_out]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm X] connect $copy_net
