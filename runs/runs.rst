@@ -434,3 +434,21 @@ run reaches global and detailed routing.
      - 0
      - not run
      - 55,532 cells at global routing (R42's 55,540, 50 removed, 42 added)
+   * - R45 make signoff of 0b45db9 (clean checkout)
+     - 0b45db9
+     - sign-off (SIGNOFF OPEN: electrical, 1 slew miss; clock check failed on skew and clock-path slew)
+     - -0.080 at global routing; +0.023 at sign-off
+     - -0.083; 0.000
+     - +0.017 (fast, sign-off)
+     - 0
+     - 0
+     - 55,719 cells at finish (56.8%)
+   * - R46 clock trim and clock-leaf repeaters in the ECO stage (R45's routed database)
+     - branch work on 8e201b3, trim since 00fe520 only with ECO_CLOCK_TRIM=1
+     - ECO, finish, sign-off slack, clocks and electrical
+     - -0.054 at the ECO's extraction; -0.087 at sign-off
+     - -0.054; -0.087
+     - -0.033 (fast, sign-off)
+     - 0
+     - not run
+     - not read

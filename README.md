@@ -7,30 +7,43 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R43](doc/layout.png)
+![Layout of run R45](doc/layout.png)
 
-The picture is the final GDS of run R43 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R45 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
-below). The last complete `make signoff` is run R43, from a clean checkout of 26a31da. Setup (+0.031 ns at the slow
-corner) and hold (+0.026 ns at the fast corner) pass in every mode and corner, and so does clock-pin slew (132.11 ps
-at the typical corner against 150 ps). One slew miss remains, at bank 3's `A_DIN[55]` (0.606 ns against 0.595 ns).
-Sign-off ended SIGNOFF FAIL only because the pending rows of slack and clocks no longer had a miss under them; those
-rows are removed, and electrical stays open on that one pin. DRC and LVS (SRAMs as black boxes) passed with the 26
-other items. Among the own checks, idle power (14.58% of full load against 15%), one link at a quarter rate (31.54%
-against 35%), scan shift, four-state reset, gating share (98.09%), TopMetal2 and the floorplan check passed. The clock
-check fails: core clock skew 1.092 ns at the slow corner against 0.6 ns (0.656 typical, 0.457 fast) and clock-path
-slew 0.263 ns on 7 pins at the slow corner against 0.24 ns. The misses stand in `signoff/pending` with their figures
-and causes.
+below). The last complete `make signoff` is run R45, from a clean checkout of 0b45db9. Sign-off ended SIGNOFF OPEN:
+setup (+0.023 ns at the slow corner) and hold (+0.017 ns at the fast corner) pass in every mode and corner, and so do
+clock-pin slew (130.41 ps at the typical corner against 150 ps), DRC and LVS (SRAMs as black boxes) with the 25 other
+items. One slew miss remains, at bank 3's `A_DIN[33]` (0.629 ns against 0.595 ns), because the ECO's margin on
+macro inputs did not find the bank SRAMs' pins (mended since, not yet in a full run). Among the own checks, idle
+power (14.57% of full load against 15%), one link at a quarter rate (31.53% against 35%), scan shift, four-state
+reset, gating share (98.09%), TopMetal2 and the floorplan check passed. The clock check fails: core clock skew
+1.088 ns at the slow corner against 0.6 ns (0.649 typical, 0.454 fast) and clock-path slew 0.260 ns on 5 pins at
+the slow corner against 0.24 ns. The misses stand in `signoff/pending` with their figures and causes.
 
-## Since run R43
+## Since run R45
 
 - The ECO stage mends every macro input whose extracted transition passes 0.55 ns (`ECO_MACRO_SLEW`), besides the
-  misses against the limits (f16a8cd). Each round routes every signal net again after its mending, and in R38 and
-  R43 that reroute took SRAM inputs that had passed a few ps past their 0.595 ns limit. On R38's final database the
-  listing finds 26 pins, its six misses among them. Not yet in a full run.
+  misses against the limits (f16a8cd, in R45). Each round routes every signal net again after its mending, and in
+  R38, R43 and R45 that reroute took SRAM inputs past their 0.595 ns limit. In R45 the listing named 33 pins but kept
+  only the 8 of link SRAMs, because it looked each instance up in the database by the timer's unescaped name, and
+  bank 3's `A_DIN[33]` (0.560 ns as listed) ended at 0.629 ns. Since 8e201b3 each pin is found through the timer,
+  and on R45's first-round result the listing keeps all 33. Not yet in a full run.
+- A clock net whose loads see more than 0.22 ns of transition at the slow corner (`ECO_CLOCK_SLEW`) gets a repeater
+  halfway to its far group of loads, fed from the net itself (`ECO_CLOCK_SPLIT=repeat`, the default since 00fe520;
+  the repeater's net is `clock_split_N_out` since f951ee9). In run R46, with the trim below, four nets were split in
+  the first round and one in the second, and with sign-off's SPEF no clock-path pin passed 0.24 ns at any corner
+  (worst 0.211 ns at the slow corner, against R45's 0.260 ns on 5 pins). Not yet in a full run without the trim.
+- The ECO stage can set the core clock's arrivals again from the extracted parasitics (`flow/clock_trim.tcl`,
+  `ECO_CLOCK_TRIM=1`, run R46): leaf chains shortened or lengthened to a target, early subtrees and registers delayed
+  below their gates, each move bounded by setup. On R43's final database with sign-off's SPEF it took the skew from
+  1.092 to 0.525 ns at the slow corner as estimated. In R46, on R45's routed database, the registers that it delayed
+  arrived up to 0.17 ns later once routed than estimated, the second round's target rose from 2.964 to 3.061 ns, link
+  3's low buffer SRAM stayed at 2.59 ns (held by its read path's setup slack), and sign-off's SPEF gave 0.888 ns slow
+  and 0.517 ns typical, with setup -0.087 ns and hold -0.033 ns. It is off by default.
 - After global routing and its repairs, the core clock's delay chains can be set again from the global-route
   parasitics (`flow/clock_balance.tcl`, `CLOCK_BALANCE=1`, run R44). Each gated subtree arrives within about 0.1 ns,
   but on R42's database, which R43 repeats, the subtrees arrived from 2.65 to 3.31 ns at the slow corner: their
@@ -202,9 +215,9 @@ Open items of release 1.0, with run R25's figures:
 | Capacitance | `fanout29321` 412 fF and `fanout29319` 308.8 fF at the slow corner (limit 300 fF) | library limits |
 | Port buffers | 9 `scan_in` ports meet a scan flop with no buffer between (the chains are stitched after the port buffers are placed) | a buffer at every input |
 | Clock-pin slew, typical corner | 329.01 ps at `u_link2.capture_valid`, 23 of 6,274 pins | <= 150 ps |
-| Core clock skew, slow corner | <= 0.6 ns | R43: 1.092 ns (typical 0.656, fast 0.457); R38 0.966 ns; R36 1.046 ns; R25 0.824 ns. Chains set again at global routing (R44, `CLOCK_BALANCE=1`): 0.643 to 0.677 ns, not routed | `make clock-check` with sign-off's SPEF, R43; R44 at global routing | open |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R43: 0.263 ns at `clkbuf_leaf_25_core_clk/A`, 7 pins over in each mode at the slow corner, none at typical and fast; R38 0.297 ns; R36 0.341 ns | `make clock-check` with sign-off's SPEF, R43 | open |
-| Idle standard-cell power | <= 15% of full load | R43: 14.58% (5.205 of 35.700 mW) with SPEF; R38 21.12%; R36 21.74%; R32 19.59% | `make power-workloads`, R43 | met |
+| Core clock skew, slow corner | 0.824 ns | <= 0.6 ns |
+| Clock-path slew, slow corner | 0.450 ns at the input of `clkbuf_leaf_27_core_clk`, 28 of 12,349 pins over | <= 0.24 ns (SDC) |
+| Idle standard-cell power | 20.34% of full load | <= 15% |
 
 ## Targets and results
 
@@ -212,29 +225,29 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R43) | `signoff` bench and gatesim, R43 (26a31da) | met |
-| BIST on the final netlist, through the ring | passes | passes on R43, R38, R32 and R25; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R43 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control on R43, and the same with the BIST pin check; the survivors are proved to change no port | `signoff` mutants, R43, and `--only lock,design,bench,coverage,mutants` on the check | met |
-| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R43 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R45) | `signoff` bench and gatesim, R45 (0b45db9) | met |
+| BIST on the final netlist, through the ring | passes | passes on R45, R43, R38, R32 and R25; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R45 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control on R45, and the same with the BIST pin check (CI on 0f1c929); the survivors are proved to change no port | `signoff` mutants, R45, and CI's `--only lock,design,bench,coverage,mutants` on the check | met |
+| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R45 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
-| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.8% of the core with cells and macros (R43) | runs R10 to R12 (15510c9 on), R43 | built |
-| Setup slack, every mode, slow corner | >= 0 | R43: +0.031 ns (func and BIST), +5.978 ns (shift). R38 -0.084 ns on 1 endpoint; R36 -0.211 ns; R32 -0.646 ns on 648; R07 -4.996 ns | `signoff` slack, R43 (26a31da) | met |
-| Hold slack, every mode | >= 0 | R43: +0.026 ns at the fast corner, +0.042 ns at the slow corner. R38 -0.001 ns; R36 -0.071 ns | `signoff` slack, R43 | met |
-| Slew, capacitance, fanout | library limits | R43: 1 slew (bank 3's `A_DIN[55]` 0.606 ns against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R38 6/0/0; R36 2/0/0; R07 480/135/25 | `signoff` electrical, R43 | open |
-| Core clock skew, slow corner | <= 0.6 ns | R38: 0.966 ns (typical 0.624, fast 0.440); R36 1.046 ns; R32 1.010 ns; R25 0.824 ns | `make clock-check` with sign-off's SPEF, R38 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R43: 132.11 ps, none over; R38 234.33 ps on 5 pins; R36 192.62 ps on 24 | `signoff` clocks, R43 | met |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R38: 0.297 ns at `wire28962/A`, 7 pins over in func at the slow corner, 24 over all modes and corners; R36 0.341 ns; R32 0.491 ns | `make clock-check` with sign-off's SPEF, R38 | open |
-| Flops behind clock gates | >= 90% | R43: 98.09% (6,207 of 6,328) | `make gating` on R43's final netlist | met |
-| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift | `make scan-shift` and `signoff` placement, R43 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.352% | `signoff` ir, R43 | met |
-| Idle standard-cell power | <= 15% of full load | R38: 21.12% (7.977 of 37.779 mW) with SPEF; R36 21.74%; R32 19.59%. Main's gating (R39, R42): 12.73% at the tree, not yet routed | `make power-workloads`, R38; R42 at the tree | open |
-| One link at a quarter rate | <= 35% of full load | R43: 31.54% (15.694 of 49.765 mW) with SPEF; R38 36.98%; R36 37.44% | `make power-workloads`, R43 | met |
-| BIST power, each pass | below full load | R43: 23.644 mW (banks), 19.849 mW (links) | `make power-workloads` with SPEF, R43 | met |
-| Routing | no violation | R43: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R43 | met |
-| DRC, LVS | clean | R43: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R43 | met |
-| No TopMetal2 | none | no shape | `make topmetal2`, R43 | met |
-| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R43 | met |
-| Crossings | every crossing listed and proved | R43: 14 of 14 items | `signoff` crossings, R43 | met |
+| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.8% of the core with cells and macros (R45) | runs R10 to R12 (15510c9 on), R45 | built |
+| Setup slack, every mode, slow corner | >= 0 | R45: +0.023 ns (func and BIST), +6.075 ns (shift). R43 +0.031 ns; R38 -0.084 ns on 1 endpoint; R36 -0.211 ns; R32 -0.646 ns on 648; R07 -4.996 ns | `signoff` slack, R45 (0b45db9) | met |
+| Hold slack, every mode | >= 0 | R45: +0.017 ns at the fast corner, +0.047 ns at the slow corner. R43 +0.026 ns; R38 -0.001 ns; R36 -0.071 ns | `signoff` slack, R45 | met |
+| Slew, capacitance, fanout | library limits | R45: 1 slew (bank 3's `A_DIN[33]` 0.629 ns against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R43 1/0/0; R38 6/0/0; R36 2/0/0; R07 480/135/25 | `signoff` electrical, R45 | open |
+| Core clock skew, slow corner | <= 0.6 ns | R45: 1.088 ns (typical 0.649, fast 0.454); R43 1.092 ns; R38 0.966 ns; R36 1.046 ns; R25 0.824 ns. Trials: chains set again at global routing (R44) 0.643 to 0.677 ns there; the ECO's clock trim (R46) | `make clock-check` with sign-off's SPEF, R45 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R45: 130.41 ps, none over; R43 132.11 ps; R38 234.33 ps on 5 pins; R36 192.62 ps on 24 | `signoff` clocks, R45 | met |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R45: 0.260 ns at `clkbuf_leaf_28_core_clk/A`, 5 pins over in each mode at the slow corner, none at typical and fast; R43 0.263 ns on 7; R38 0.297 ns; R36 0.341 ns | `make clock-check` with sign-off's SPEF, R45 | open |
+| Flops behind clock gates | >= 90% | R45: 98.09% (6,207 of 6,328) | `make gating` on R45's final netlist | met |
+| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift | `make scan-shift` and `signoff` placement, R45 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.352% (VSS), 0.340% (VDD) | `signoff` ir, R45 | met |
+| Idle standard-cell power | <= 15% of full load | R45: 14.57% (5.200 of 35.696 mW) with SPEF; R43 14.58%; R38 21.12%; R36 21.74%; R32 19.59% | `make power-workloads`, R45 | met |
+| One link at a quarter rate | <= 35% of full load | R45: 31.53% (15.690 of 49.762 mW) with SPEF; R43 31.54%; R38 36.98%; R36 37.44% | `make power-workloads`, R45 | met |
+| BIST power, each pass | below full load | R45: 23.637 mW (banks), 19.851 mW (links) | `make power-workloads` with SPEF, R45 | met |
+| Routing | no violation | R45: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R45 | met |
+| DRC, LVS | clean | R45: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R45 | met |
+| No TopMetal2 | none | no shape | `make topmetal2`, R45 | met |
+| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R45 | met |
+| Crossings | every crossing listed and proved | R45: 14 of 14 items | `signoff` crossings, R45 | met |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -242,29 +255,32 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- Electrical limits (R43: 1 slew miss at bank 3's `A_DIN[55]`, 0.606 ns against 0.595 ns). The ECO's last reroute
-  moved that net after its mending; the margin on macro inputs (f16a8cd) has not been through a full run.
-- Core clock skew (R43: 1.092 ns at the slow corner) and clock-path slew (0.263 ns on 7 pins at the slow corner).
-  The chains set again at global routing (R44, off by default) give 0.643 to 0.677 ns there; the rest is the spread inside the subtrees and
-  the 5% derates on about 2.8 ns of unshared latency. The clock-path misses are inputs of leaf and subtree buffers
-  on `sg13g2_buf_16` nets of 700 to 1,200 um.
-- Two mutations survive (R43: 29 of 30 and 19 of 20): bank 2's SRAM gate without its reset term and an
+- Electrical limits (R45: 1 slew miss at bank 3's `A_DIN[33]`, 0.629 ns against 0.595 ns). The ECO's margin on macro
+  inputs kept only the link SRAMs' pins in R45; since 8e201b3 it finds every listed pin, not yet in a full run (in
+  R46 sign-off found no electrical miss).
+- Core clock skew (R45: 1.088 ns at the slow corner, 0.649 ns typical). The subtrees' delay chains, sized on the
+  placement estimate, end from 2.49 to 3.38 ns, and link 3's low buffer SRAM is held early by its read path's setup
+  slack. Three attempts are on record, each off by default: leaf moves and place groups (R40), the chains set again
+  at global routing (R44: 0.677 ns there) and the ECO's clock trim on extracted parasitics (R46: 0.888 ns).
+- Clock-path slew (R45: 0.260 ns on 5 pins at the slow corner), at the far end of four `sg13g2_buf_16` nets; the
+  repeater split, the default since 00fe520, gave 0.211 ns in R46 but has not been through a full run.
+- Two mutations survive (29 of 30 and 19 of 20): bank 2's SRAM gate without its reset term and an
   MBIST address bit outside the `RUN` step on main's RTL. Each changes no port, and `signoff`'s proofs of them run
   out of time. `make formal-gate-reset` and `make formal-mbist-address` give those proofs outside `signoff`.
 
 ## Power by workload
 
-Run R43's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+Run R45's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
 named, over its measured window (`make power-workloads`). Every pin took its activity from the simulation. SRAM
 figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 49.765 | 15.535 | 14.066 | 20.165 |
-| Idle | `idle` | 49,303 to 83,340 | 5.208 | 0.952 | 0.004 | 4.253 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 15.694 | 5.339 | 2.318 | 8.037 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 23.644 | 4.095 | 10.259 | 9.290 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 19.849 | 4.175 | 6.075 | 9.599 |
+| Full load | `workload` | 54,087 to 88,127 | 49.762 | 15.533 | 14.066 | 20.163 |
+| Idle | `idle` | 49,303 to 83,340 | 5.204 | 0.950 | 0.004 | 4.250 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 15.690 | 5.335 | 2.318 | 8.037 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 23.637 | 4.092 | 10.259 | 9.287 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 19.851 | 4.178 | 6.075 | 9.599 |
 
 ## Layout of the repository
 
@@ -305,7 +321,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make clock-check [CLOCK_STAGE=4_cts] [CLOCK_SPEF=folder]` | core clock skew and slew at every clock-tree pin, each mode and corner, with a routed stage read from its extracted SPEF |
 | `make power-workloads NETLIST=... ODB=... [SPEF=...]` | power of the four workloads with their bench window and annotation, their ratios, and the clock power by cell class (`power_table.txt` in the run's folder under `build/power`) |
 | `make signoff` | a clean rebuild to GDS with the ECO stage, then the full sign-off run (its figures written to `runs/signoff.csv`) with every own check beside it, and the clock check on sign-off's parasitics after it |
-| `make eco-route [ECO_ROUNDS=2]` | repair of the routed database against extracted parasitics (data nets to 1.0 ns transition, `ECO_DATA_SLEW`; then every slew and capacitance miss that the timer still reads with the untouched nets' extracted parasitics, by sizing the driver up or buffering it; nets with antenna diodes included, each diode joined again to its pin; hold; setup with `ECO_SETUP=1`), floating clock-gate inputs joined and balanced to their siblings, long clock leaves split with `ECO_CLOCK_SPLIT=1`, a bounded incremental global route and a detailed reroute of every signal net from its guide, with antenna rounds. The second round (`5_5_eco2`, the default) repairs the first round's routed result against the first round's extraction |
+| `make eco-route [ECO_ROUNDS=2]` | repair of the routed database against extracted parasitics (data nets to 1.0 ns transition, `ECO_DATA_SLEW`; then every slew and capacitance miss that the timer still reads with the untouched nets' extracted parasitics, by sizing the driver up or buffering it; nets with antenna diodes included, each diode joined again to its pin; every macro input over 0.55 ns, `ECO_MACRO_SLEW`; hold; in the second round the cells of failing setup paths sized, `ECO_SETUP=size`, and full setup repair with `ECO_SETUP=1`), floating clock-gate inputs joined and balanced to their siblings, a repeater for the far loads of each clock net over 0.22 ns (`ECO_CLOCK_SPLIT=repeat`, `ECO_CLOCK_SLEW`), the core clock trimmed on the extraction with `ECO_CLOCK_TRIM=1`, a bounded incremental global route and a detailed reroute of every signal net from its guide, with antenna rounds. The second round (`5_5_eco2`, the default) repairs the first round's routed result against the first round's extraction |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
 | `make xprop-rtl`, `make xprop-netlist NETLIST=...` | four-state reset simulation in Icarus |
