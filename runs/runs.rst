@@ -452,3 +452,12 @@ run reaches global and detailed routing.
      - 0
      - not run
      - not read
+   * - R47 the ECO stage's new defaults on R45's routed database, with full sign-off
+     - f951ee9
+     - sign-off (SIGNOFF FAIL on an emptied pending row and two fault entries naming the base variant; every other item passed; clock check failed on skew)
+     - +0.006 at the ECO's extraction; +0.037 at sign-off
+     - 0.000; 0.000
+     - +0.024 (fast, sign-off)
+     - 0
+     - 0
+     - 55,782 cells at finish (56.8%)

@@ -7,43 +7,53 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R45](doc/layout.png)
+![Layout of run R47](doc/layout.png)
 
-The picture is the final GDS of run R45 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R47 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
-below). The last complete `make signoff` is run R45, from a clean checkout of 0b45db9. Sign-off ended SIGNOFF OPEN:
-setup (+0.023 ns at the slow corner) and hold (+0.017 ns at the fast corner) pass in every mode and corner, and so do
-clock-pin slew (130.41 ps at the typical corner against 150 ps), DRC and LVS (SRAMs as black boxes) with the 25 other
-items. One slew miss remains, at bank 3's `A_DIN[33]` (0.629 ns against 0.595 ns), because the ECO's margin on
-macro inputs did not find the bank SRAMs' pins (mended since, not yet in a full run). Among the own checks, idle
-power (14.57% of full load against 15%), one link at a quarter rate (31.53% against 35%), scan shift, four-state
-reset, gating share (98.09%), TopMetal2 and the floorplan check passed. The clock check fails: core clock skew
-1.088 ns at the slow corner against 0.6 ns (0.649 typical, 0.454 fast) and clock-path slew 0.260 ns on 5 pins at
-the slow corner against 0.24 ns. The misses stand in `signoff/pending` with their figures and causes.
+below). The last complete `make signoff` from a clean checkout is run R45 (0b45db9). Run R47 took main's ECO stage
+(f951ee9) on R45's routed database through finish, the full sign-off run and every own check; nothing before the
+ECO stage has changed since R45, but R47 is not a clean rebuild. In R47 every sign-off item passed: setup +0.037 ns
+at the slow corner, hold +0.024 ns at the fast corner, no slew, capacitance or fanout miss, clock-pin slew 143.91 ps
+at the typical corner against 150 ps, IR 0.353%, DRC and LVS (SRAMs as black boxes) clean. Its verdict was SIGNOFF
+FAIL only because the pending row of the electrical limits had nothing under it and because two own-check fault
+entries name the `base` variant's files, which R47's variant did not have; with the row removed and those two files
+in place, `signoff run --only electrical,faults` passed both. Among the own checks, idle power (14.65% of full load
+against 15%), one link at a quarter rate (31.56% against 35%), clock-path slew (0.204 ns at the slow corner against
+0.24 ns, no pin over), scan shift, four-state reset, gating share (98.09%), TopMetal2 and the floorplan check passed.
+The clock check fails on core clock skew: 1.096 ns at the slow corner against 0.6 ns (0.668 typical, 0.461 fast),
+which stands in `signoff/pending` with its figures, cause and three attempts.
 
-## Since run R45
+## Since run R45, through run R47
+
+The items below went through run R47 (ECO stage and later, on R45's routed database), except where marked.
 
 - The ECO stage mends every macro input whose extracted transition passes 0.55 ns (`ECO_MACRO_SLEW`), besides the
   misses against the limits (f16a8cd, in R45). Each round routes every signal net again after its mending, and in
   R38, R43 and R45 that reroute took SRAM inputs past their 0.595 ns limit. In R45 the listing named 33 pins but kept
   only the 8 of link SRAMs, because it looked each instance up in the database by the timer's unescaped name, and
-  bank 3's `A_DIN[33]` (0.560 ns as listed) ended at 0.629 ns. Since 8e201b3 each pin is found through the timer,
-  and on R45's first-round result the listing keeps all 33. Not yet in a full run.
+  bank 3's `A_DIN[33]` (0.560 ns as listed) ended at 0.629 ns. Since 8e201b3 each pin is found through the timer.
+  In R47 the listing kept 131 pins in the first round and 17 in the second, and sign-off found no electrical miss
+  (worst slew bank 3's `A_MEN`, 0.578 ns against 0.595 ns). The first round's mending cost setup before its reroute
+  (-0.098 to -0.255 ns); the second round's sizing took it back (+0.006 ns on its extraction, +0.037 ns at sign-off).
 - A clock net whose loads see more than 0.22 ns of transition at the slow corner (`ECO_CLOCK_SLEW`) gets a repeater
   halfway to its far group of loads, fed from the net itself (`ECO_CLOCK_SPLIT=repeat`, the default since 00fe520;
   the repeater's net is `clock_split_N_out` since f951ee9). In run R46, with the trim below, four nets were split in
   the first round and one in the second, and with sign-off's SPEF no clock-path pin passed 0.24 ns at any corner
-  (worst 0.211 ns at the slow corner, against R45's 0.260 ns on 5 pins). Not yet in a full run without the trim.
+  (worst 0.211 ns at the slow corner, against R45's 0.260 ns on 5 pins). In R47, without the trim, the same four nets
+  were split in the first round and none in the second, and the worst clock-path slew with sign-off's SPEF was
+  0.204 ns at the slow corner, no pin over in any mode or corner. R46's netlist, with instance and net both named
+  `clock_split_N`, did not build for the power workloads; R47's did.
 - The ECO stage can set the core clock's arrivals again from the extracted parasitics (`flow/clock_trim.tcl`,
   `ECO_CLOCK_TRIM=1`, run R46): leaf chains shortened or lengthened to a target, early subtrees and registers delayed
   below their gates, each move bounded by setup. On R43's final database with sign-off's SPEF it took the skew from
   1.092 to 0.525 ns at the slow corner as estimated. In R46, on R45's routed database, the registers that it delayed
   arrived up to 0.17 ns later once routed than estimated, the second round's target rose from 2.964 to 3.061 ns, link
   3's low buffer SRAM stayed at 2.59 ns (held by its read path's setup slack), and sign-off's SPEF gave 0.888 ns slow
-  and 0.517 ns typical, with setup -0.087 ns and hold -0.033 ns. It is off by default.
+  and 0.517 ns typical, with setup -0.087 ns and hold -0.033 ns. It is off by default and was not in R47.
 - After global routing and its repairs, the core clock's delay chains can be set again from the global-route
   parasitics (`flow/clock_balance.tcl`, `CLOCK_BALANCE=1`, run R44). Each gated subtree arrives within about 0.1 ns,
   but on R42's database, which R43 repeats, the subtrees arrived from 2.65 to 3.31 ns at the slow corner: their
@@ -51,7 +61,7 @@ the slow corner against 0.24 ns. The misses stand in `signoff/pending` with thei
   and took core clock skew from 0.978 to 0.643 ns at the slow corner and from 0.682 to 0.432 ns at the typical corner
   on that database. In the flow's global-route stage it gave 0.677 and 0.450 ns, but the full route after the
   incremental one routed a leaf net across the link SRAM row again and left six register clock pins over 150 ps
-  (worst 239 ps at the typical corner), so the step is off by default. Not yet routed in detail.
+  (worst 239 ps at the typical corner), so the step is off by default. Not yet routed in detail; not in R47.
 - The `bist` run checks March C- at the BIST pins of all twelve SRAMs (element order, addresses, operations, write
   data, idle edges, the two passes). The SRAMs' `[[macro]]` models in `tb/sram_models.sv` wrap the kit's
   behavioural cores and hand the pins to the testbench, which may not reach inside the design, so the check runs on
@@ -60,7 +70,8 @@ the slow corner against 0.24 ns. The misses stand in `signoff/pending` with thei
   passes on the RTL of 26a31da and on its synthesised netlist from all four starts. The mutants check gives the same
   scores before and after it (29 of 30 and 19 of 20) with the same two survivors, because neither changes an SRAM
   access. `make formal-gate-reset` and `make formal-mbist-address` prove that the two survivors of R43 and the
-  candidate-gate survivor of R38 change no port (Malanga-TOF surviving mutations). Not yet in a full run.
+  candidate-gate survivor of R38 change no port (Malanga-TOF surviving mutations). In R47 sign-off's bench, gatesim
+  (22 of 22 on the final netlist) and mutants (29 of 30, 19 of 20) ran with it and passed.
 
 ## From run R38 to run R43
 
@@ -225,29 +236,29 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R45) | `signoff` bench and gatesim, R45 (0b45db9) | met |
-| BIST on the final netlist, through the ring | passes | passes on R45, R43, R38, R32 and R25; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R45 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control on R45, and the same with the BIST pin check (CI on 0f1c929); the survivors are proved to change no port | `signoff` mutants, R45, and CI's `--only lock,design,bench,coverage,mutants` on the check | met |
-| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R45 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R47, R45) | `signoff` bench and gatesim, R47 (f951ee9) | met |
+| BIST on the final netlist, through the ring | passes | passes on R47, R45, R43, R38, R32 and R25, with the March C- check at every SRAM's BIST pins on R47; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R47 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control on R47 (with the BIST pin check) and R45; the survivors are proved to change no port | `signoff` mutants, R47 | met |
+| Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R47 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
-| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.8% of the core with cells and macros (R45) | runs R10 to R12 (15510c9 on), R45 | built |
-| Setup slack, every mode, slow corner | >= 0 | R45: +0.023 ns (func and BIST), +6.075 ns (shift). R43 +0.031 ns; R38 -0.084 ns on 1 endpoint; R36 -0.211 ns; R32 -0.646 ns on 648; R07 -4.996 ns | `signoff` slack, R45 (0b45db9) | met |
-| Hold slack, every mode | >= 0 | R45: +0.017 ns at the fast corner, +0.047 ns at the slow corner. R43 +0.026 ns; R38 -0.001 ns; R36 -0.071 ns | `signoff` slack, R45 | met |
-| Slew, capacitance, fanout | library limits | R45: 1 slew (bank 3's `A_DIN[33]` 0.629 ns against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R43 1/0/0; R38 6/0/0; R36 2/0/0; R07 480/135/25 | `signoff` electrical, R45 | open |
-| Core clock skew, slow corner | <= 0.6 ns | R45: 1.088 ns (typical 0.649, fast 0.454); R43 1.092 ns; R38 0.966 ns; R36 1.046 ns; R25 0.824 ns. Trials: chains set again at global routing (R44) 0.643 to 0.677 ns there; the ECO's clock trim (R46) | `make clock-check` with sign-off's SPEF, R45 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R45: 130.41 ps, none over; R43 132.11 ps; R38 234.33 ps on 5 pins; R36 192.62 ps on 24 | `signoff` clocks, R45 | met |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R45: 0.260 ns at `clkbuf_leaf_28_core_clk/A`, 5 pins over in each mode at the slow corner, none at typical and fast; R43 0.263 ns on 7; R38 0.297 ns; R36 0.341 ns | `make clock-check` with sign-off's SPEF, R45 | open |
-| Flops behind clock gates | >= 90% | R45: 98.09% (6,207 of 6,328) | `make gating` on R45's final netlist | met |
-| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift | `make scan-shift` and `signoff` placement, R45 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.352% (VSS), 0.340% (VDD) | `signoff` ir, R45 | met |
-| Idle standard-cell power | <= 15% of full load | R45: 14.57% (5.200 of 35.696 mW) with SPEF; R43 14.58%; R38 21.12%; R36 21.74%; R32 19.59% | `make power-workloads`, R45 | met |
-| One link at a quarter rate | <= 35% of full load | R45: 31.53% (15.690 of 49.762 mW) with SPEF; R43 31.54%; R38 36.98%; R36 37.44% | `make power-workloads`, R45 | met |
-| BIST power, each pass | below full load | R45: 23.637 mW (banks), 19.851 mW (links) | `make power-workloads` with SPEF, R45 | met |
-| Routing | no violation | R45: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R45 | met |
-| DRC, LVS | clean | R45: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R45 | met |
-| No TopMetal2 | none | no shape | `make topmetal2`, R45 | met |
-| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R45 | met |
-| Crossings | every crossing listed and proved | R45: 14 of 14 items | `signoff` crossings, R45 | met |
+| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.8% of the core with cells and macros (R47, 55,782 cells) | runs R10 to R12 (15510c9 on), R47 | built |
+| Setup slack, every mode, slow corner | >= 0 | R47: +0.037 ns (func and BIST, `out_ready` to the FIFO's port gate), +6.095 ns (shift). R45 +0.023 ns; R43 +0.031 ns; R38 -0.084 ns on 1 endpoint; R36 -0.211 ns; R32 -0.646 ns on 648; R07 -4.996 ns | `signoff` slack, R47 (f951ee9 on R45's routed database) | met |
+| Hold slack, every mode | >= 0 | R47: +0.024 ns at the fast corner, +0.053 ns typical, +0.073 ns slow. R45 +0.017 ns; R43 +0.026 ns; R38 -0.001 ns; R36 -0.071 ns | `signoff` slack, R47 | met |
+| Slew, capacitance, fanout | library limits | R47: 0 slew (worst bank 3's `A_MEN` 0.578 ns against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R45 1 slew (bank 3's `A_DIN[33]` 0.629 ns); R43 1/0/0; R38 6/0/0; R36 2/0/0; R07 480/135/25 | `signoff` electrical, R47 (29 of 29 items with the emptied pending row, `--only electrical,faults`) | met |
+| Core clock skew, slow corner | <= 0.6 ns | R47: 1.096 ns (typical 0.668, fast 0.461); R45 1.088 ns; R43 1.092 ns; R38 0.966 ns; R36 1.046 ns; R25 0.824 ns. Attempts: leaf moves and place groups (R40), chains set again at global routing (R44, 0.643 to 0.677 ns there), the ECO's clock trim (R46, 0.888 ns) | `make clock-check` with sign-off's SPEF, R47 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R47: 143.91 ps, none over; R45 130.41 ps; R43 132.11 ps; R38 234.33 ps on 5 pins; R36 192.62 ps on 24 | `signoff` clocks, R47 | met |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R47: 0.204 ns at `clkbuf_leaf_10_core_clk/A`, 0 of 13,498 pins over in every mode and corner; R45 0.260 ns on 5 pins; R43 0.263 ns on 7; R38 0.297 ns; R36 0.341 ns | `make clock-check` with sign-off's SPEF, R47 | met |
+| Flops behind clock gates | >= 90% | R47: 98.09% (6,207 of 6,328) | `make gating` on R47's final netlist | met |
+| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift | `make scan-shift` and `signoff` placement, R47 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.353% (VSS), 0.340% (VDD) | `signoff` ir, R47 | met |
+| Idle standard-cell power | <= 15% of full load | R47: 14.65% (5.236 of 35.742 mW) with SPEF; R45 14.57%; R43 14.58%; R38 21.12%; R36 21.74%; R32 19.59% | `make power-workloads`, R47 | met |
+| One link at a quarter rate | <= 35% of full load | R47: 31.56% (15.720 of 49.807 mW) with SPEF; R45 31.53%; R43 31.54%; R38 36.98%; R36 37.44% | `make power-workloads`, R47 | met |
+| BIST power, each pass | below full load | R47: 23.687 mW (banks), 19.891 mW (links) | `make power-workloads` with SPEF, R47 | met |
+| Routing | no violation | R47: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R47 | met |
+| DRC, LVS | clean | R47: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R47 | met |
+| No TopMetal2 | none | no shape | `make topmetal2`, R47 | met |
+| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R47 | met |
+| Crossings | every crossing listed and proved | R47: 14 of 14 items | `signoff` crossings, R47 | met |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -255,32 +266,31 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- Electrical limits (R45: 1 slew miss at bank 3's `A_DIN[33]`, 0.629 ns against 0.595 ns). The ECO's margin on macro
-  inputs kept only the link SRAMs' pins in R45; since 8e201b3 it finds every listed pin, not yet in a full run (in
-  R46 sign-off found no electrical miss).
-- Core clock skew (R45: 1.088 ns at the slow corner, 0.649 ns typical). The subtrees' delay chains, sized on the
-  placement estimate, end from 2.49 to 3.38 ns, and link 3's low buffer SRAM is held early by its read path's setup
-  slack. Three attempts are on record, each off by default: leaf moves and place groups (R40), the chains set again
-  at global routing (R44: 0.677 ns there) and the ECO's clock trim on extracted parasitics (R46: 0.888 ns).
-- Clock-path slew (R45: 0.260 ns on 5 pins at the slow corner), at the far end of four `sg13g2_buf_16` nets; the
-  repeater split, the default since 00fe520, gave 0.211 ns in R46 but has not been through a full run.
+- A `make signoff` from a clean checkout of main. Run R47 took the ECO stage and everything after it on R45's routed
+  database, and its sign-off verdict was FAIL on a pending row with nothing under it (removed since) and on two fault
+  entries of the own checks that name the `base` variant's files.
+- Core clock skew (R47: 1.096 ns at the slow corner, 0.668 ns typical, against 0.6 ns). The subtrees' delay chains,
+  sized on the placement estimate, end from 2.49 to 3.38 ns, link 3's low buffer SRAM is held early by its read
+  path's setup slack, and the 5% derates act on about 2.8 ns of unshared latency. Three attempts are on record, each
+  off by default: leaf moves and place groups (R40), the chains set again at global routing (R44: 0.677 ns there) and
+  the ECO's clock trim on extracted parasitics (R46: 0.888 ns).
 - Two mutations survive (29 of 30 and 19 of 20): bank 2's SRAM gate without its reset term and an
   MBIST address bit outside the `RUN` step on main's RTL. Each changes no port, and `signoff`'s proofs of them run
   out of time. `make formal-gate-reset` and `make formal-mbist-address` give those proofs outside `signoff`.
 
 ## Power by workload
 
-Run R45's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+Run R47's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
 named, over its measured window (`make power-workloads`). Every pin took its activity from the simulation. SRAM
 figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 49.762 | 15.533 | 14.066 | 20.163 |
-| Idle | `idle` | 49,303 to 83,340 | 5.204 | 0.950 | 0.004 | 4.250 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 15.690 | 5.335 | 2.318 | 8.037 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 23.637 | 4.092 | 10.259 | 9.287 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 19.851 | 4.178 | 6.075 | 9.599 |
+| Full load | `workload` | 54,087 to 88,127 | 49.807 | 15.546 | 14.066 | 20.196 |
+| Idle | `idle` | 49,303 to 83,340 | 5.240 | 0.951 | 0.004 | 4.285 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 15.720 | 5.334 | 2.318 | 8.069 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 23.687 | 4.107 | 10.259 | 9.321 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 19.891 | 4.185 | 6.075 | 9.631 |
 
 ## Layout of the repository
 
