@@ -117,17 +117,17 @@ sources.VSS = [["TopMetal1", 376.33, 638.82], ["TopMetal1", 1142.98, 638.82], ["
 
 [[fault]]
 name = "rotated_bank"
-build = "openroad -no_init -no_splash -exit tests/faults/rotate_bank.tcl"
-command = "make check-floorplan"
+build = "FAULT_ODB=build/flow/results/ihp-sg13g2/malanga_tof/$variant/3_3_place_gp.odb openroad -no_init -no_splash -exit tests/faults/rotate_bank.tcl"
+command = "make check-floorplan CHECK_ODB=build/flow/results/ihp-sg13g2/malanga_tof/$variant/3_3_place_gp.odb"
 says = "FLOORPLAN CHECK FAIL"
-needs = ["build/flow/results/ihp-sg13g2/malanga_tof/base/3_3_place_gp.odb"]
+needs = ["build/flow/results/ihp-sg13g2/malanga_tof/$variant/3_3_place_gp.odb"]
 
 [[fault]]
 name = "ungated_fifo"
-build = "bash tests/faults/ungate_fifo.sh"
-command = "bash scripts/gating_share.sh build/flow/results/ihp-sg13g2/malanga_tof/base/1_2_yosys.v"
+build = "bash tests/faults/ungate_fifo.sh build/flow/results/ihp-sg13g2/malanga_tof/$variant/1_2_yosys.v"
+command = "bash scripts/gating_share.sh build/flow/results/ihp-sg13g2/malanga_tof/$variant/1_2_yosys.v"
 says = "GATING FAIL"
-needs = ["build/flow/results/ihp-sg13g2/malanga_tof/base/1_2_yosys.v"]
+needs = ["build/flow/results/ihp-sg13g2/malanga_tof/$variant/1_2_yosys.v"]
 
 [[fault]]
 name = "out_valid_reset"
