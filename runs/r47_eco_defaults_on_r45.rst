@@ -78,6 +78,10 @@ Decision
 ========
 
 The electrical row and the clock-path slew row leave ``signoff/pending``.
+The two fault entries now build, need and check the judged variant's files
+(648a0db); on R47's build without the ``base`` copies,
+``signoff run --only faults -D variant=r47`` passed 3 of 3 (the turned bank
+gave ``FLOORPLAN CHECK FAIL``, the ungated FIFO ``GATING FAIL`` at 80.66%).
 Core clock skew stays pending with R45's cause. What this run has not shown is
 the same result from a clean checkout: the next ``make signoff`` of main gives
 it.

@@ -268,7 +268,8 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 - A `make signoff` from a clean checkout of main. Run R47 took the ECO stage and everything after it on R45's routed
   database, and its sign-off verdict was FAIL on a pending row with nothing under it (removed since) and on two fault
-  entries of the own checks that name the `base` variant's files.
+  entries of the own checks that named the `base` variant's files (they follow the judged variant since 648a0db:
+  `signoff run --only faults -D variant=r47` passed 3 of 3 on R47's build).
 - Core clock skew (R47: 1.096 ns at the slow corner, 0.668 ns typical, against 0.6 ns). The subtrees' delay chains,
   sized on the placement estimate, end from 2.49 to 3.38 ns, link 3's low buffer SRAM is held early by its read
   path's setup slack, and the 5% derates act on about 2.8 ns of unshared latency. Three attempts are on record, each
