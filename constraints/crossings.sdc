@@ -6,11 +6,11 @@ set_false_path -hold -from $resets ;# bounded above, no hold check
 
 # LINK CROSSINGS
 for {set i 0} {$i < 4} {incr i} {
-  set to_core [get_pins "u_link$i.u_write_pointer_sync.stage*/D u_link$i.u_drop_count_sync.stage*/D"]
+  set to_core [get_pins "u_link$i.u_write_pointer_sync.stage*/D u_link$i.u_drop_count_sync.stage*/D u_link$i.u_drop_parity_sync.stage*/D"]
   set to_link_data [get_pins "u_link$i.u_read_pointer_sync.stage*/D"]
   set to_link_reset [get_pins "u_link$i.u_core_reset_sync.stage*/RESET_B u_link$i.u_hold_reset_sync.stage*/RESET_B"]
 
-  # Gray write pointer and Gray drop count into two-flop synchronisers on core_clk.
+  # Gray write pointer, Gray drop count and drop parity flag into two-flop synchronisers on core_clk.
   set_max_delay 8.51 -ignore_clock_latency -from [get_clocks link${i}_clk] -to $to_core
   set_false_path -hold -from [get_clocks link${i}_clk] -to $to_core ;# bounded above, no hold check
 

@@ -147,6 +147,7 @@ module tof_link_ingress #(
   logic       buffer_lost;
   logic [3:0] drop_gray;
   logic [3:0] drop_binary_next;
+  logic       drop_parity;
 
   // POINTER GATE
   // The read pointer never passes the write pointer, and both synchroniser stages hold earlier
@@ -187,11 +188,14 @@ module tof_link_ingress #(
     end
   end
 
+  // The parity flag toggles with every drop, and the core watches it to open its drop count gate
   always_ff @(posedge link_unit_clk or negedge link_core_rst_n) begin
     if (!link_core_rst_n) begin
       drop_gray <= '0;
+      drop_parity <= 1'b0;
     end else if (buffer_lost) begin
       drop_gray <= drop_binary_next ^ (drop_binary_next >> 1);
+      drop_parity <= ~drop_parity;
     end
   end
 
@@ -208,6 +212,9 @@ module tof_link_ingress #(
   logic [9:0] write_binary_core;
   logic [3:0] drop_gray_core;
   logic [3:0] drop_gray_previous;
+  logic       drop_parity_core;
+  logic       drop_parity_changed;
+  logic       drop_settle;
   logic       link_rst_n_core;
   logic       flush;
   logic [9:0] read_binary;
@@ -233,13 +240,23 @@ module tof_link_ingress #(
   assign fill              = write_binary_core - read_binary;
 
   // DROP COUNT GATE
-  // The link drops only while its view of the buffer is full, and the core then sees at least
-  // 505 entries (two writes and five reads behind). Reads take one a cycle, so the fill stays above
-  // 255 long after the drop count has crossed, unless a flush empties the buffer. The flush lasts
-  // at least the link reset's minimum length, or the whole BIST, so the gate opens in both cases.
+  // A link clock may stop with drops that the core has not yet counted, so the gate cannot wait for
+  // a full buffer. The parity flag's synchroniser runs on the ungated clock, and the gate opens while
+  // it differs from the parity of the counted value, for one edge after, and while the synchroniser's
+  // output differs from the counted value. A flag level lasts at least one link period, longer than
+  // a core period, so every toggle is seen and the gate never closes on a count two drops behind.
+  tof_sync #(.WIDTH(1), .STAGES(2)) u_drop_parity_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (drop_parity),
+    .q     (drop_parity_core)
+  );
+
+  assign drop_parity_changed = drop_parity_core ^ (^drop_gray_previous);
+
   tof_clock_gate u_drop_gate (
     .clk       (core_clk),
-    .enable    (fill[9] | fill[8] | flush),
+    .enable    (drop_parity_changed | drop_settle | (drop_gray_core != drop_gray_previous)),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .gated_clk (drop_clk)
@@ -256,8 +273,10 @@ module tof_link_ingress #(
   always_ff @(posedge drop_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drop_gray_previous <= '0;
+      drop_settle <= 1'b0;
     end else begin
       drop_gray_previous <= drop_gray_core;
+      drop_settle <= drop_parity_changed;
     end
   end
 
@@ -634,7 +653,18 @@ module tof_link_ingress #(
 
   // ASSERTIONS
   // Checked from the edge after the first sampled core reset, because the state is arbitrary before it
-  logic reset_seen = 1'b0;
+  logic       reset_seen = 1'b0;
+  logic [3:0] drop_gray_seen = '0;     // drop count as last changed, and core cycles since
+  int         drop_stable = 0;
+
+  always @(posedge core_clk) begin
+    if (drop_gray != drop_gray_seen) begin
+      drop_gray_seen <= drop_gray;
+      drop_stable <= 0;
+    end else if (drop_stable < 8) begin
+      drop_stable <= drop_stable + 1;
+    end
+  end
 
   always @(posedge core_clk) begin
     reset_seen <= reset_seen | ~core_rst_n;
@@ -645,9 +675,8 @@ module tof_link_ingress #(
       else $error("link %0d: capture with the head queue full", LINK);
       assert (show_second == (popped && stored > 3'd1))
       else $error("link %0d: second entry shown without the next event", LINK);
-      assert (fill[9] || fill[8] || flush
-              || (drop_gray == drop_gray_core && drop_gray_core == drop_gray_previous))
-      else $error("link %0d: drop count changed behind its closed gate", LINK);
+      assert (drop_stable < 6 || drop_gray_previous == drop_gray_seen)
+      else $error("link %0d: drop count not counted six core cycles after it settled", LINK);
     end
   end
 
@@ -660,6 +689,8 @@ module tof_link_ingress #(
       assert (!link_hold_rst_n || !link_core_rst_n || test_mode || link_valid || input_valid
               || write_gray != read_gray_link || read_gray == read_gray_link)
       else $error("link %0d: read pointer changed behind its closed gate", LINK);
+      assert (drop_parity == ^drop_gray)
+      else $error("link %0d: drop parity flag out of step with the drop count", LINK);
     end
   end
 

@@ -36,8 +36,8 @@ module tof_ring_node (
   logic             rst_n_sync;
   logic             ack_seen;
   logic             core_reset_seen;
+  logic             held_load;
   logic             held_clear;
-  logic             held_rst_n;
 
   logic             input_valid;     // port register
   logic [7:0]       input_data;
@@ -257,35 +257,29 @@ module tof_ring_node (
   end
 
   // HELD REQUEST
-  // The ring reset must not reach these flops, because the core may be sampling them.
-  // They are cleared instead while the core is in reset and req is already low.
-  always_ff @(posedge ring_clk or negedge rst_n_sync) begin
-    if (!rst_n_sync) begin
-      held_clear <= 1'b0;
-    end else begin
-      held_clear <= core_reset_seen && !req;
-    end
-  end
-
-  assign held_rst_n = test_mode ? ring_rst_n : !held_clear;
+  // The ring reset must not reach these flops, because the core may be sampling them. They are
+  // cleared synchronously instead, while the core is in reset and req is low. A frame that moves
+  // at the same edge loads them, so a clear never takes the request of an access that goes ahead.
+  assign held_load = move && move_execute;
+  assign held_clear = core_reset_seen && !req;
 
   tof_clock_gate u_held_gate (
     .clk       (ring_clk),
-    .enable    (move && move_execute),
-    .rst_n     (held_rst_n),
+    .enable    (held_load || held_clear),
+    .rst_n     (1'b1),
     .test_mode (test_mode),
     .gated_clk (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge held_rst_n) begin
-    if (!held_rst_n) begin
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
-    end else if (move && move_execute) begin
+  always_ff @(posedge held_clk) begin
+    if (held_load) begin
       req_write <= input_buffer[0][0];
       req_addr <= input_buffer[2];
       req_wdata <= {input_buffer[6], input_buffer[5], input_buffer[4], input_buffer[3]};
+    end else if (held_clear) begin
+      req_write <= 1'b0;
+      req_addr <= '0;
+      req_wdata <= '0;
     end
   end
 

@@ -38,7 +38,12 @@ reason = "Gray write pointer of each link, two-flop synchroniser on core_clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link*.drop_gray"]
-reason = "Gray drop count of each link, two-flop synchroniser on core_clk behind a gate that opens on a fill of 256 entries or a flush; the link drops only while the core sees at least 505 entries"
+reason = "Gray drop count of each link, two-flop synchroniser on core_clk behind a gate that opens while the synchronised drop parity flag differs from the parity of the counted value, for one edge after, and while the synchroniser's output differs from the counted value"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link*.drop_parity"]
+reason = "drop parity flag of each link, toggled with every drop, two-flop synchroniser on the ungated core_clk; each level lasts at least one link period, which is longer than a core period"
 
 [[crossing]]
 scheme = "synchroniser"
