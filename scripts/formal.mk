@@ -1,5 +1,5 @@
 .PHONY: formal-head-queue formal-marker-take formal-window-check formal-gating formal-gate-reset \
-  formal-mbist-address
+  formal-mbist-address formal-drop-gate formal-held-request
 
 # SYMBIYOSYS RUNS
 # Tasks run one at a time, and any result other than a pass fails the target, an undecided proof included.
@@ -156,3 +156,53 @@ formal-mbist-address:
 	! cmp -s $(FORMAL)/tof_mbist_variant.sv $(FORMAL)/fault/tof_mbist_variant.sv
 	sed 's#^build/formal/tof_mbist_variant.sv#$(FORMAL)/fault/tof_mbist_variant.sv#' tests/formal/mbist_address.sby > $(FORMAL)/fault/mbist_address.sby
 	$(call formal_tasks,mbist_address)
+
+# DROP COUNT GATE
+# The link ingress with its drop count and parity flag cut from the link side. The harness drives
+# them with a count that changes between core edges no faster than the link clock allows, and
+# near an edge each synchroniser's first flop takes the old or the new value. The fault variants
+# leave the settle flag or the parity term out of the gate's enable and must fail the BMC.
+formal-drop-gate:
+	mkdir -p $(FORMAL)/fault/drop_gate $(FORMAL)/fault/drop_gate_parity
+	sed 's/(drop_parity_changed | drop_settle | (drop_gray_core/(drop_parity_changed | (drop_gray_core/' \
+	  rtl/tof_link_ingress.sv > $(FORMAL)/fault/drop_gate/tof_link_ingress.sv
+	! cmp -s rtl/tof_link_ingress.sv $(FORMAL)/fault/drop_gate/tof_link_ingress.sv
+	sed 's#^rtl/tof_link_ingress.sv#$(FORMAL)/fault/drop_gate/tof_link_ingress.sv#' tests/formal/drop_gate.sby > $(FORMAL)/fault/drop_gate.sby
+	sed 's/(drop_parity_changed | drop_settle | (drop_gray_core/(drop_settle | (drop_gray_core/' \
+	  rtl/tof_link_ingress.sv > $(FORMAL)/fault/drop_gate_parity/tof_link_ingress.sv
+	! cmp -s rtl/tof_link_ingress.sv $(FORMAL)/fault/drop_gate_parity/tof_link_ingress.sv
+	sed 's#^rtl/tof_link_ingress.sv#$(FORMAL)/fault/drop_gate_parity/tof_link_ingress.sv#' tests/formal/drop_gate.sby > $(FORMAL)/fault/drop_gate_parity.sby
+	rm -rf $(FORMAL)/fault/drop_gate_parity_bmc
+	$(FORMAL_SBY) --prefix $(FORMAL)/fault/drop_gate_parity $(FORMAL)/fault/drop_gate_parity.sby bmc > $(FORMAL)/fault/drop_gate_parity_bmc.log 2>&1 || true
+	grep -E 'failed assertion|DONE' $(FORMAL)/fault/drop_gate_parity_bmc.log
+	grep -q '^FAIL' $(FORMAL)/fault/drop_gate_parity_bmc/status || { echo "FORMAL FAIL drop_gate parity fault not found"; exit 1; }
+	$(call formal_tasks,drop_gate)
+
+# HELD REQUEST
+# The ring node with the core's reset and answer free. While req is high, the held request must
+# equal the command bit, address and data of the frame loaded last, and a load must only start an
+# access. The fault variant lets the clear win over a load at the same edge and must fail the BMC.
+# The three mutations of the clear branch that survive the mutants item (the hold path's write
+# bit toggled, the write bit set by the clear and held at one, the data left out of the clear)
+# must pass the same proof, which shows that they change nothing the core samples.
+formal-held-request:
+	mkdir -p $(FORMAL)/fault/held_request
+	sed 's/^    if (held_load) begin$$/    if (held_load \&\& !held_clear) begin/' rtl/tof_ring_node.sv > $(FORMAL)/fault/held_request/tof_ring_node.sv
+	! cmp -s rtl/tof_ring_node.sv $(FORMAL)/fault/held_request/tof_ring_node.sv
+	sed 's#^rtl/tof_ring_node.sv#$(FORMAL)/fault/held_request/tof_ring_node.sv#' tests/formal/held_request.sby > $(FORMAL)/fault/held_request.sby
+	$(call formal_tasks,held_request)
+	for variant in write_toggled write_set data_kept; do \
+	  mkdir -p $(FORMAL)/survivor/$$variant; \
+	  sed -f tests/formal/held_survivors/$$variant.sed rtl/tof_ring_node.sv > $(FORMAL)/survivor/$$variant/tof_ring_node.sv; \
+	  ! cmp -s rtl/tof_ring_node.sv $(FORMAL)/survivor/$$variant/tof_ring_node.sv || exit 1; \
+	  sed "s#^rtl/tof_ring_node.sv#$(FORMAL)/survivor/$$variant/tof_ring_node.sv#" tests/formal/held_request.sby \
+	    > $(FORMAL)/survivor/$$variant.sby; \
+	  for task in prove bmc; do \
+	    rm -rf $(FORMAL)/survivor/$${variant}_$$task; \
+	    $(FORMAL_SBY) --prefix $(FORMAL)/survivor/$$variant $(FORMAL)/survivor/$$variant.sby $$task \
+	      > $(FORMAL)/survivor/$${variant}_$$task.log 2>&1; \
+	    grep -q '^PASS' $(FORMAL)/survivor/$${variant}_$$task/status \
+	      || { echo "FORMAL FAIL held_request survivor $$variant $$task"; exit 1; }; \
+	  done; \
+	  echo "FORMAL PASS held_request survivor $$variant"; \
+	done

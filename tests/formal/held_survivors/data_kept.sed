@@ -1,0 +1,2 @@
+/^      req_wdata <= '0;$/i\
+    end else begin

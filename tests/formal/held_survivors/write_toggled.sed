@@ -1,0 +1,3 @@
+/^      req_wdata <= '0;$/a\
+    end else begin\
+      req_write <= !req_write;
