@@ -34,11 +34,11 @@ Clocks
      - Whenever the block is in use, while ``core_rst_n`` is low, during a
        link reset and during BIST
    * - ``link<i>_clk``
-     - 16.0 ns
+     - 16.0 ns or longer
      - 40 ns
      - May stop at any time
    * - ``ring_clk``
-     - 50 ns
+     - 50 ns or longer
      - 40 ns
      - During a core reset, so that a ring access in flight ends with an
        error status instead of waiting
@@ -188,22 +188,23 @@ reset is asserted low and may be asynchronous to every clock.
      - Minimum low time
      - Clocks that must run while it is low
    * - ``core_rst_n``
-     - 200 ns
+     - 200 ns and at least 4 ring periods
      - ``core_clk`` and ``ring_clk``. Link clocks are needed only for the
        release.
    * - ``link<i>_rst_n``
      - 64 ns
      - ``core_clk``. ``link<i>_clk`` is needed only for the release.
    * - ``ring_rst_n``
-     - 150 ns
+     - 150 ns and at least 3 ring periods
      - ``core_clk``. ``ring_clk`` is needed only for the release.
 
 The lengths are derived in Malanga-TOF plan, section Resets. At power-up we
 suggest this order:
 
 1. Assert every reset and start every clock.
-2. Hold ``core_rst_n`` low for at least 200 ns with ``core_clk`` and
-   ``ring_clk`` running, and the other resets for their own minimum.
+2. Hold ``core_rst_n`` low for at least 200 ns and 4 ring periods with
+   ``core_clk`` and ``ring_clk`` running, and the other resets for their own
+   minimum.
 3. Release the resets, in any order.
 4. Load the calibration table over the ring.
 5. Start the markers, then the links.
@@ -226,7 +227,8 @@ the status that the node writes. The master must observe these rules.
 * Frames that this node only forwards may follow each other with no gap.
 * After a frame for this node, send at most one more frame before its answer
   has left the node, or wait as stated in Malanga-TOF interface, section
-  Overrun. An overrun is reported in bit 7 of the next status.
+  Overrun. An overrun is reported in bit 7 of the status of the next access to
+  end.
 * On status 0x02, read the block's state again once the core is out of reset
   or BIST has ended, and repeat the access. On status 0x03, the address is
   wrong.
@@ -264,9 +266,10 @@ ring.
 4. Reload the calibration table.
 
 Events offered during BIST are lost without being counted, and markers are
-still taken. Table accesses during BIST are refused with status 0x02, and a
-second ``BIST_START`` is ignored with status 0x01. ``core_clk`` must run
-throughout. A core reset stops BIST, and the table must then be reloaded.
+still taken. Table accesses during BIST are refused with status 0x02. While
+BIST runs, a ``CONTROL`` write still sets ``WINDOW_LOG2``, its ``BIST_START``
+is ignored, and the answer is 0x01. ``core_clk`` must run throughout. A core
+reset stops BIST, and the table must then be reloaded.
 
 Pins and layers
 ===============

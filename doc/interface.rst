@@ -5,7 +5,7 @@ Malanga-TOF interface
 The block ``malanga_tof`` has four link inputs on the south edge, the output to
 the framer on the north edge, and the pulse markers, the register ring and the
 test ports on the west edge. It has one parameter, ``PULSE_DEPTH`` (default
-16). Port names are flat, ``link0_clk`` to ``link3_overflow``, and ``<i>``
+8). Port names are flat, ``link0_clk`` to ``link3_overflow``, and ``<i>``
 below stands for 0 to 3.
 
 Ports
@@ -41,7 +41,7 @@ Budgets are the external delays at the slow corner. Every input is driven by
      - in
      - 1
      -
-     - period 16.0 ns
+     - period 16.0 ns or longer
      - Link *i* clock, asynchronous to every other clock
    * - ``link<i>_rst_n``
      - in
@@ -108,7 +108,7 @@ Budgets are the external delays at the slow corner. Every input is driven by
      - in
      - 1
      -
-     - period 50 ns
+     - period 50 ns or longer
      - Ring clock
    * - ``ring_rst_n``
      - in
@@ -173,8 +173,8 @@ high, unless the link side is held by a reset or by BIST. The link has no
 backpressure. Each link buffers 512 events, and an event that finds the buffer
 full is lost. For an event sampled at link edge L0 and lost, ``link<i>_overflow``
 is high from edge L1 to edge L2 and ``LINK_DROPS[i]`` counts it. The link side
-sees the core's reads a few link cycles late, so an event can be lost just
-after the core has freed entries. Outside resets and BIST, every event
+sees the core's reads a few link clock edges late, so an event can be lost
+just after the core has freed entries. Outside resets and BIST, every event
 offered is either delivered once, dropped and counted in exactly one counter,
 or lost with an overflow pulse.
 
@@ -237,16 +237,19 @@ frame is forwarded unchanged.
 
 The node stores and forwards. It receives a frame into its input buffer and
 moves it to its output buffer when that is free, at the earliest one cycle
-after the last byte. From there it sends it on 8 consecutive cycles. A
-forwarded frame's first byte leaves at most 4 ring cycles after the edge that
-sampled its last byte when the output buffer was free, and frames that arrive
-back to back leave back to back.
+after the last byte. A frame waiting behind an answer moves at the edge that
+puts the answer's last byte on ``ring_out_data``. From the output buffer the
+node sends a frame on 8 consecutive cycles. A forwarded frame's first byte
+leaves at most 4 ring cycles after the edge that sampled its last byte when
+the output buffer was free, and frames that arrive back to back leave back to
+back.
 
 An executed frame waits in the output buffer until the core access is done.
-It then leaves with done set, the hop count unchanged, the read data in bytes 3
-to 6 (a write keeps its data bytes) and the status in byte 7. The first byte
-of the answer leaves at most 24 ring cycles after the edge that sampled the
-frame's last byte, while the core clock runs and the core is not in reset.
+It then leaves with done set, command bits 6:0 and the hop count unchanged,
+the read data in bytes 3 to 6 (a write keeps its data bytes) and the status in
+byte 7. The first byte of the answer leaves at most 24 ring cycles after the
+edge that sampled the frame's last byte, while the core clock runs and the
+core is not in reset.
 Synchronising the request and the acknowledge takes at most three cycles of
 their clocks each, and the slowest access (a table read behind 16 waiting
 cycles and a bubble) about 20 core cycles, so the bound leaves about half as
@@ -270,8 +273,8 @@ Status codes
    * - 0x03
      - Unmapped address. A write is ignored, a read returns 0.
    * - Bit 7
-     - Overrun. A frame has been discarded since the last executed frame. It
-       is added to the next status and then cleared.
+     - Overrun. A frame has been discarded since the last access ended. It is
+       added to the status of the next access to end and then cleared.
 
 Overrun
 -------
@@ -307,7 +310,8 @@ seen it low once.
 Registers
 ---------
 
-Registers are 32 bits at word addresses. Writes to read-only registers are
+Registers are 32 bits at word addresses. Bits that the table does not list
+read 0, and writes to them are ignored. Writes to read-only registers are
 ignored with status 0x01. Any address not listed gives status 0x03. A counter
 read returns the value of one core edge and does not clear the counter.
 
@@ -413,7 +417,7 @@ read returns the value of one core edge and does not clear the counter.
    * - 0x23
      - ``TABLE_RDATA_LO``
      - RO
-     - 0
+     - \-
      - A read fetches entry ``TABLE_ADDR``, returns bits 31:0 and holds bits
        63:32
    * - 0x24
@@ -449,7 +453,9 @@ after it.
        markers and events are lost, counters, registers and the pulse history
        are cleared, and the table is kept.
      - Marker sampled at the third core edge after the rise. Event sampled at
-       the fourth link edge after the second core edge after the rise.
+       the fourth link edge after the second core edge after the rise. A frame
+       for this node whose last byte is sampled at or after the first ring
+       edge after the rise is executed.
    * - ``link<i>_rst_n``
      - Link *i*'s events are ignored and ``link<i>_overflow`` is low from the
        fall. Its buffered events are flushed. The other ports carry on.
@@ -496,8 +502,9 @@ Queued markers not after an event
 When the two front markers are both not after the chosen event, the front one
 is taken alone and the event waits one cycle. This repeats until one marker
 not after the event remains, which is taken with the event. The event is
-therefore always resolved against the newest marker not after it, including a
-marker with exactly its time.
+therefore always resolved against the newest marker taken that is not after
+it, including a marker with exactly its time. A marker lost at the full queue
+is never used.
 
 Equal timestamps
 ----------------
@@ -527,8 +534,9 @@ delivered at most once.
 Markers are still taken during BIST. Ring accesses to registers work, and
 table accesses (a write of ``TABLE_WDATA_HI`` or a read of
 ``TABLE_RDATA_LO``) are refused with status 0x02 and leave ``TABLE_ADDR``
-unchanged. A ``BIST_START`` write while BIST runs is ignored with status 0x01.
-BIST works with any link clock stopped.
+unchanged. While BIST runs, a ``CONTROL`` write still sets ``WINDOW_LOG2``,
+its ``BIST_START`` is ignored, and the answer is 0x01. BIST works with any
+link clock stopped.
 
 When a ``STATUS`` read answers with ``BIST_BUSY`` 0 and ``BIST_DONE`` 1, the
 links have been released, and events offered after that answer are accepted
@@ -578,4 +586,4 @@ A frame during the access of an earlier one
 
 While an executed frame waits for its access, one further frame is stored.
 The next frame that starts before that stored frame has moved is discarded
-and reported as an overrun in the status of the next executed frame.
+and reported as an overrun in the status of the next access to end.

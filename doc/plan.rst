@@ -187,14 +187,17 @@ Link side
 * Pointers are 10-bit binary with Gray copies for the crossings. The buffer is
   full when ``(wptr - rptr_sync) mod 1024 == 512``. The link side sees the core's
   reads through a two-flop synchroniser, so its view of the fill level trails
-  the core by up to three link cycles.
+  the core by up to three link clock edges. After the link clock stops, the
+  events sampled at the last edge before the stop and at the first edge after
+  it can therefore still be lost.
 * An event that finds the buffer full is lost. ``link<i>_overflow`` is high
   for one link cycle, from edge L1 for the event sampled at L0, and the
   link's 4-bit Gray drop count advances by one.
-* The drop count is cleared only by the core reset. The core synchronises it
-  and adds ``(new - old) mod 16`` to ``LINK_DROPS[i]`` every core cycle. The
-  count can advance at most once per 16 ns link cycle, so it cannot wrap
-  between two core samples.
+* The drop count is cleared only by the core reset. The core synchronises it,
+  together with a parity flag that toggles with every drop, and adds
+  ``(new - old) mod 16`` to ``LINK_DROPS[i]`` every core cycle. The count can
+  advance at most once per 16 ns link cycle, so it cannot wrap between two
+  core samples.
 
 The 2P macro has no collision handling. Port B therefore reads an entry only
 after its write pointer has crossed to the core, which is always at least two
@@ -291,8 +294,8 @@ The merge picks the oldest present head by a tournament of pairwise modular
 compares. Heads 0 and 1 play first, heads 2 and 3 second, and the two winners
 play last. A tie goes to the lower link number and an absent head always
 loses, so exactly one present head wins for any inputs, even for heads
-``2^47`` apart. One link's events keep their order because each link has one
-queue.
+``2^47`` apart. For heads exactly ``2^47`` apart the choice is free. One
+link's events keep their order because each link has one queue.
 
 The chosen event is issued when some head is present, the credit count is
 above zero and the table does not request a bubble in that cycle.
@@ -593,6 +596,8 @@ runs at 40 ns.
      - Gray code, two-flop ``tof_sync``
    * - Drop count, link to core
      - 4-bit Gray count, two-flop ``tof_sync``
+   * - Drop parity flag, link to core
+     - Two-flop ``tof_sync`` on the ungated ``core_clk``
    * - ``link<i>_rst_n`` to core
      - Two-flop ``tof_sync``, used as a synchronous clear
    * - Ring request to core, acknowledge to ring
@@ -681,10 +686,12 @@ Ring reset
 
 ``ring_rst_n`` is asserted asynchronously and released by two flops on
 ``ring_clk``. It clears the node's frame state, its buffers and the request
-flop, but not the held address and data, which the core may be sampling. A
-core access in flight completes in the core and may take effect, but no
-answer is sent. Frames are accepted from the third ring edge after
-``ring_rst_n`` rises.
+flop, but not the held address and data, which the core may be sampling.
+These have no reset and are cleared at a ring edge at which the synchronised
+core reset is high and the request is low, unless a frame that moves to the
+output buffer for execution at that edge loads them. A core access in flight
+completes in the core and may take effect, but no answer is sent. Frames are
+accepted from the third ring edge after ``ring_rst_n`` rises.
 
 Minimum lengths
 ---------------
@@ -697,14 +704,14 @@ Minimum lengths
      - Minimum low time
      - Clocks that must run
    * - ``core_rst_n``
-     - 200 ns (4 ring periods)
+     - 200 ns and at least 4 ring periods
      - ``core_clk`` and ``ring_clk``. Link clocks are needed only for the
        release.
    * - ``link<i>_rst_n``
      - 64 ns (4 link periods)
      - ``core_clk``. ``link<i>_clk`` is needed only for the release.
    * - ``ring_rst_n``
-     - 150 ns (3 ring periods)
+     - 150 ns and at least 3 ring periods
      - ``core_clk``. ``ring_clk`` is needed only for the release.
 
 The synchronised core reset can be up to one core period shorter than the
@@ -823,10 +830,10 @@ activity, or the two combined otherwise.
 Of the 6,328 flops of the synthesised netlist, 121 stay outside every gate.
 Most are synchronisers whose source can change at a time that their domain
 cannot know: on the core side of each link the write pointer and the link
-reset (22 flops), the core reset and the ring request (2 flops each). The ring
-node keeps its 29 flops on ``ring_clk`` ungated, because that clock runs at
-20 MHz. The other synchronisers sit behind gates that open whenever their
-source may move.
+reset (22 flops), and the drop parity flag of each link, the core reset and
+the ring request (2 flops each). The ring node keeps its 29 flops on
+``ring_clk`` ungated, because that clock runs at 20 MHz. The other
+synchronisers sit behind gates that open whenever their source may move.
 
 * The read-pointer synchroniser of each link, its three link-side reset
   synchronisers and the input valid flag share ``u_pointer_gate`` on the link
@@ -836,14 +843,15 @@ source may move.
   before the next write. The gate is open while a reset synchroniser has not
   released (through the gate's ``rst_n``), and while ``link_valid`` or the
   input valid flag is high.
-* The drop-count synchroniser of each link and its previous value share
-  ``u_drop_gate``. A link drops only while its own view of the buffer is full.
-  The core then sees at least 505 entries, because its write pointer is at
-  most two writes behind and the link's read pointer at most five reads
-  behind. Reads take at most one entry a cycle, so the fill stays above 255
-  long after the new count has crossed. The gate opens on a fill of 256 or
-  more and during a flush, which lasts at least the link reset's minimum
-  length or the whole BIST.
+* The drop-count synchroniser of each link, its previous value and a settle
+  flag share ``u_drop_gate``. The link toggles a parity flag with every drop,
+  and its synchroniser (``u_drop_parity_sync``) runs on the ungated clock. The
+  gate is open while the synchronised flag differs from the parity of the
+  counted value, for one edge after that, and while the drop-count
+  synchroniser's output differs from the counted value. A flag level lasts at
+  least one link period (16.0 ns or longer), longer than a core period
+  (8.51 ns), so every toggle is seen and the gate never closes while the count
+  is behind. A stopped link clock therefore leaves no drop uncounted.
 * The register file's handshake state and ``CONTROL`` register sit behind
   ``u_control_gate``. Once armed and idle they change only after a request
   has been seen.
@@ -893,7 +901,8 @@ is given.
      - Input data
    * - ``u_link<i>.u_link_gate`` (``link<i>_clk``)
      - Input valid or overflow flag
-     - Write pointer, drop count, overflow flag, SRAM write ports
+     - Write pointer, drop count and parity flag, overflow flag, SRAM write
+       ports
    * - ``u_link<i>.u_pointer_gate`` (``link<i>_clk``)
      - ``link_valid``, input valid, write pointer unequal to the synchronised
        read pointer, or a link-side reset synchroniser not released
@@ -912,8 +921,9 @@ is given.
        BIST capture
      - Capture valid, credit refund, queue pointers, credits, entry count, pop
    * - ``u_link<i>.u_drop_gate``
-     - Fill of 256 entries or more, or a flush
-     - Drop-count synchroniser and its previous value
+     - Synchronised drop parity differs from the counted value's, for one edge
+       after, or the drop-count synchroniser differs from the counted value
+     - Drop-count synchroniser, its previous value and the settle flag
    * - ``u_link<i>.u_head_gate``
      - A load of the first or second entry (from ``show_second``,
        ``popped``, the entry count and capture valid)
@@ -985,7 +995,7 @@ is given.
      - Request start, decode and table-read strobes
      - Request, staging, read data and answer registers
    * - ``u_ring``, twelve gates (``ring_clk``)
-     - Input valid, byte store, move, access and send state
+     - Input valid, byte store, move, held-request clear, access and send state
      - Port, input bytes, held request, output buffer, send registers
    * - ``u_mbist.u_unit_gate``
      - ``BIST_BUSY`` or start
