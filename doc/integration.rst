@@ -212,8 +212,9 @@ suggest this order:
 The first transfer accepted after each release is given in Malanga-TOF
 interface, section Resets at the ports. Events that arrive before the first
 marker are unresolved and counted, so the order of the last step only avoids
-needless drops. Every clock gate in a domain is open while that domain is in
-reset, so the block draws more clock power in reset than when idle.
+needless drops. The clock gate of every register with a reset is open while
+that reset is asserted, so the block draws more clock power in reset than when
+idle.
 
 Register ring
 =============
