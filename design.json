@@ -53,7 +53,8 @@
       "+test=bist",
       "+test=frames_masks",
       "+test=latency",
-      "+test=scan_reset"
+      "+test=scan_reset",
+      "+test=ring_reset_edge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -125,6 +125,7 @@ module malanga_tof_tb;
   real     link_period [4] = '{default: 0.0};
   real     link_phase  [4] = '{default: 0.0};
   bit      link_running[4] = '{default: '0};
+  bit      link_stop_high[4] = '{default: '0};
   real     ring_period = 0.0;
   longint  core_edges = '0;
   realtime core_edge_time = 0.0;
@@ -263,7 +264,8 @@ module malanga_tof_tb;
           if (!link_running[g])
             wait (link_running[g]);
           link_edges[g]++;
-        end
+        end else if (link_stop_high[g] && !link_running[g])
+          wait (link_running[g]);
         link_clk[g] = ~link_clk[g];
       end
     end
@@ -1417,6 +1419,13 @@ module malanga_tof_tb;
       fail($sformatf("link reset flushed %0d events of link 3, expected the %0d in its buffer and head queue", flushed,
                      LINK_BUFFER + HEAD_QUEUE));
     link_traffic(3, 0.5, 60);
+
+    // Link clocks stopped while their buffers overflow
+    drain();
+    clock_stop_case(1, 1'b0, 90);
+    clock_stop_case(3, 1'b1, 90);
+    clock_stop_case(0, 1'b1, 37);
+    clock_stop_case(2, 1'b0, 61);
     finish_run();
   endtask
 
@@ -2831,6 +2840,225 @@ module malanga_tof_tb;
     finish_run();
   endtask
 
+  // RING ACCESS AT THE CORE RESET RELEASE
+  localparam int  RESET_EDGE_SPAN = 11;     // ring edges from the fall edge to the last one before the rise
+  localparam real RESET_EDGE_FALL = 6.6;    // ns after the ring edge
+
+  int reset_edge_ok    [int];
+  int reset_edge_error [int];
+  int reset_edge_phase [2][4];
+
+  // The reset falls after ring edge n and rises rise_ns after edge n + RESET_EDGE_SPAN, so edge 0 (the first
+  // after the rise) is n + RESET_EDGE_SPAN + 1 and the frame's last byte is sampled at edge k.
+  task automatic reset_edge_case(int k, bit write, logic [7:0] address, real rise_ns);
+    logic [31:0] reset_value;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0]  command;
+    logic [7:0]  status;
+    longint      fall_edge;
+    longint      first_edge;
+    longint      last_edge;
+    longint      rise_edge;
+    realtime     rise_phase;
+    int          answer_index;
+    bit          arrived;
+    ring_frame_t answer;
+    string       kind;
+    string       what;
+
+    reset_value = (address == REG_CONTROL) ? 32'(WINDOW_LOG2_RESET) : 32'h0;
+    if (!write)
+      data = $urandom();
+    else if (address == REG_CONTROL) begin
+      data = 32'($urandom_range(WINDOW_LOG2_MAX - 1, 0));
+      if (data >= reset_value)
+        data++;
+    end else
+      data = 32'($urandom_range(2047, 1));
+    command = {1'b0, 6'($urandom()), write};
+    kind = write ? "write" : "read";
+    what = $sformatf("%s 0x%02h, last byte at edge %0d, rise %0.1f ns into the ring cycle", kind, address, k, rise_ns);
+
+    ring_align();
+    fall_edge    = ring_edges + 1;
+    first_edge   = fall_edge + RESET_EDGE_SPAN + 1 + k - 7;
+    answer_index = ring_frames.size();
+    fork
+      begin
+        while (ring_edges < fall_edge)
+          @(posedge ring_clk);
+        #(RESET_EDGE_FALL);
+        core_reset_apply(RESET_EDGE_SPAN * ring_period + rise_ns - RESET_EDGE_FALL);
+      end
+      begin
+        @(posedge core_rst_n);
+        rise_edge  = ring_edges;
+        rise_phase = $realtime - core_edge_time;
+      end
+      begin
+        while (ring_edges < first_edge - 1)
+          @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_send(make_frame(command, 8'h00, address, data, 8'($urandom())), last_edge);
+      end
+    join
+
+    if (last_edge - rise_edge - 1 != longint'(k))
+      fail($sformatf("%s: the last byte came at edge %0d", what, last_edge - rise_edge - 1));
+    ring_wait_frame(answer_index, 60, arrived);
+    if (!arrived) begin
+      fail($sformatf("%s: no answer", what));
+      return;
+    end
+    answer = ring_frames[answer_index];
+    status = answer.bytes[63:56];
+    if (answer.bytes[23:0] != {address, 8'h00, command | 8'h80})
+      fail($sformatf("%s: answer %016h does not match the frame", what, answer.bytes));
+    if (write && answer.bytes[55:24] != data)
+      fail($sformatf("%s: answer data %08h, expected the written %08h", what, answer.bytes[55:24], data));
+
+    // Tally by outcome, and by quarter of the core cycle in which the rise fell
+    if (status == STATUS_OK)
+      reset_edge_ok[k] = reset_edge_ok.exists(k) ? reset_edge_ok[k] + 1 : 1;
+    else if (status == STATUS_ERROR)
+      reset_edge_error[k] = reset_edge_error.exists(k) ? reset_edge_error[k] + 1 : 1;
+    else
+      fail($sformatf("%s: status %02h", what, status));
+    if (status == STATUS_OK || status == STATUS_ERROR)
+      reset_edge_phase[status == STATUS_ERROR][int'($floor(4.0 * rise_phase / core_period)) % 4]++;
+    if (k >= 0 && status != STATUS_OK)
+      fail($sformatf("%s: status %02h, expected 01", what, status));
+    if (!write && status == STATUS_OK && answer.bytes[55:24] != reset_value)
+      fail($sformatf("%s: answered 01 with %08h, the register holds %08h", what, answer.bytes[55:24], reset_value));
+
+    ring_read(address, value);
+    expected = (write && status == STATUS_OK) ? data : reset_value;
+    if (value != expected)
+      fail($sformatf("%s: answered %02h, then the register reads %08h, expected %08h", what, status, value, expected));
+    if (address == REG_CONTROL)
+      window_log2 = int'(value);
+  endtask
+
+  task automatic test_ring_reset_edge();
+    real         rise_offsets[3] = '{25.9, 37.4, 46.8};
+    logic [7:0]  addresses[2] = '{REG_CONTROL, REG_TABLE_ADDR};
+    int          ok_total;
+    int          error_total;
+
+    bring_up();
+
+    // From edge 2 on, the reset synchroniser of the ring node has settled before the frame moves, so one
+    // access a case suffices there, taking the four in turn
+    foreach (rise_offsets[offset])
+      for (int k = -3; k <= 6; k++)
+        for (int access = 0; access < 4; access++)
+          if (k < 2 || access == (k + offset) % 4)
+            reset_edge_case(k, access < 2, addresses[access % 2], rise_offsets[offset]);
+
+    ok_total    = 0;
+    error_total = 0;
+    for (int k = -3; k <= 6; k++) begin
+      int ok;
+      int error;
+      ok    = reset_edge_ok.exists(k) ? reset_edge_ok[k] : 0;
+      error = reset_edge_error.exists(k) ? reset_edge_error[k] : 0;
+      ok_total    += ok;
+      error_total += error;
+      note($sformatf("last byte at edge %0d: %0d answered 01, %0d answered 02", k, ok, error));
+    end
+    note($sformatf("rise in core cycle quarters 0-3: 01 %0d %0d %0d %0d, 02 %0d %0d %0d %0d",
+                   reset_edge_phase[0][0], reset_edge_phase[0][1], reset_edge_phase[0][2], reset_edge_phase[0][3],
+                   reset_edge_phase[1][0], reset_edge_phase[1][1], reset_edge_phase[1][2], reset_edge_phase[1][3]));
+    $display("RING RESET EDGE cases %0d, status 01 %0d, status 02 %0d", ok_total + error_total, ok_total,
+             error_total);
+    if (ok_total == 0 || error_total == 0)
+      fail("the sweep did not reach both status 01 and status 02");
+    finish_run();
+  endtask
+
+  // LINK CLOCK STOP
+  function automatic int lost_count(int link);
+    int count;
+    count = 0;
+    foreach (events[index])
+      if (events[index].epoch == epoch && events[index].link == link && events[index].fate == FATE_LOST)
+        count++;
+    return count;
+  endfunction
+
+  // The link overflows with the output stalled, and its clock stops with the valid high and two events
+  // still to be judged against a full buffer: the one in the input register and the one on the port.
+  // The core drains the buffer meanwhile, so the link sees stale read pointers for two edges after the restart.
+  task automatic clock_stop_case(int link, bit stop_high, int lost_target);
+    int          held;
+    int          lost_before;
+    int          lost_after;
+    logic [31:0] value;
+    logic [7:0]  status;
+    string       what;
+
+    what = $sformatf("link %0d clock stopped low", link);
+    if (stop_high)
+      what = $sformatf("link %0d clock stopped high", link);
+    held = LINK_BUFFER + HEAD_QUEUE + OUTPUT_CREDITS + 1;
+    overflow_allowed[link] = 1'b1;
+    ready_forced_low       = 1'b1;
+    link_stop_high[link]   = stop_high;
+    for (int number = 0; number < held + lost_target + 3; number++)
+      void'(push_event(link, random_pixel(), stamp_now() + stamp_t'(number / 2)));
+
+    // A clock stopped low halts before the edge that samples the second event; one stopped high, after the first
+    wait (link_queue[link].size() == (stop_high ? 2 : 1));
+    if (stop_high)
+      @(posedge link_clk[link]);
+    link_running[link] = 1'b0;
+
+    ready_forced_low = 1'b0;
+    wait_core(1000);
+    if (link_valid[link] !== 1'b1 || link_overflow[link] !== 1'b1)
+      fail($sformatf("%s: valid %b and overflow %b during the stop, expected both high", what, link_valid[link],
+                     link_overflow[link]));
+
+    // A clock stopped high holds the pulse of its last edge, which the link driver counts at the next falling edge
+    lost_before = lost_count(link) + int'(stop_high && link_overflow[link] === 1'b1);
+    ring_read(REG_LINK_DROPS + 8'(link), value);
+    if (value != 32'(lost_before))
+      fail($sformatf("%s: LINK_DROPS_%0d reads %0d with %0d overflow pulses seen", what, link, value, lost_before));
+
+    // The clock restarts at the edge that samples the frame's last byte, so the request reaches the core
+    // about 15 to 20 core cycles after the last overflow pulse
+    fork
+      ring_access(1'b0, REG_LINK_DROPS + 8'(link), 32'($urandom()), value, status);
+      begin
+        wait (ring_in_valid === 1'b1);
+        repeat (8) @(posedge ring_clk);
+        link_running[link] = 1'b1;
+      end
+    join
+    lost_after = lost_count(link);
+    if (status != STATUS_OK)
+      fail($sformatf("%s: LINK_DROPS_%0d read returned status %02h", what, link, status));
+    if (value != 32'(lost_after))
+      fail($sformatf("%s: LINK_DROPS_%0d reads %0d just after the restart with %0d overflow pulses seen", what, link,
+                     value, lost_after));
+    wait_core(500);
+    if (lost_count(link) != lost_after)
+      fail($sformatf("%s: overflow pulses after the read", what));
+    ring_read(REG_LINK_DROPS + 8'(link), value);
+    if (value != 32'(lost_after))
+      fail($sformatf("%s: LINK_DROPS_%0d reads %0d with %0d overflow pulses seen", what, link, value, lost_after));
+    note($sformatf("%s: %0d events lost before the stop and %0d at the restart, LINK_DROPS_%0d reads %0d", what,
+                   lost_before, lost_after - lost_before, link, value));
+    if (lost_after == lost_before)
+      fail($sformatf("%s: no event lost at the restart, so the case checks nothing", what));
+
+    drain();
+    overflow_allowed[link] = 1'b0;
+    link_stop_high[link]   = 1'b0;
+  endtask
+
   // MAIN
   initial begin
     real watchdog_us;
@@ -2867,7 +3095,7 @@ module malanga_tof_tb;
 
     // Link clocks differ a little where a run checks crossings
     link_phase = '{0.9, 4.9, 8.7, 12.3};
-    if (test_name == "resets" || test_name == "backpressure" || test_name == "overflow")
+    if (test_name inside {"resets", "backpressure", "overflow"})
       link_period = '{16.0, 15.91, 16.07, 16.13};
     else
       link_period = '{16.0, 16.0, 16.0, 16.0};
@@ -2885,7 +3113,7 @@ module malanga_tof_tb;
     join_none
 
     if (!(test_name inside {"workload", "idle", "one_link", "overflow", "backpressure", "resets", "ring_table", "bist",
-                            "frames_masks", "latency", "scan_reset"})) begin
+                            "frames_masks", "latency", "scan_reset", "ring_reset_edge"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2960,6 +3188,12 @@ module malanga_tof_tb;
     wait (test_started);
     if (test_name == "scan_reset")
       test_scan_reset();
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring_reset_edge")
+      test_ring_reset_edge();
   end
 
 endmodule
