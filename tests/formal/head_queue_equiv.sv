@@ -97,37 +97,54 @@ module head_queue_equiv (
     assume (u_release.read_high == u_revised.read_high);
   end
 
-  // A link reset lasts at least four cycles (its minimum of four link periods), and the BIST engine
-  // holds the links for the whole of its run. The gated drop count relies on both.
-  logic [3:0] link_reset_history;
-  logic [3:0] bist_hold_history;
-
-  always_ff @(posedge clk) begin
-    link_reset_history <= {link_reset_history[2:0], ~link_rst_n};
-    bist_hold_history  <= {bist_hold_history[2:0], bist_hold};
-  end
-
-  always_comb begin
-    if (started && link_reset_history[0] && link_rst_n) begin
-      assume (&link_reset_history);
-    end
-    if (started && bist_hold_history[0] && !bist_hold && core_rst_n) begin
-      assume (&bist_hold_history);
-    end
-  end
-
   // PORTS
   // The assertions inside both designs are checked as well, the new one against a capture into a
-  // full queue among them
+  // full queue among them. lost_delta is compared through its sum below, because the new drop count
+  // gate opens at other edges.
   always_comb begin
     assert (revised_out.head_valid == release_out.head_valid);
     assert (!release_out.head_valid || revised_out.head_data == release_out.head_data);
     assert (revised_out.event_read == release_out.event_read);
     assert (revised_out.window_drop == release_out.window_drop);
-    assert (revised_out.lost_delta == release_out.lost_delta);
     assert (revised_out.link_overflow == release_out.link_overflow);
     assert (revised_out.bist_dout_low == release_out.bist_dout_low);
     assert (revised_out.bist_dout_high == release_out.bist_dout_high);
+  end
+
+  // DROP COUNT
+  // The loss counter adds lost_delta in every cycle. In each copy its sum, modulo 16, must equal the
+  // counted value, and the counted value must equal the link count once that count has not changed
+  // at the last five edges. A drop needs a full buffer of 512 entries, so only the proof reaches one.
+  function automatic logic [3:0] drop_value(input logic [3:0] gray);
+    for (int i = 3; i >= 0; i--) begin
+      drop_value[i] = (i == 3) ? gray[3] : drop_value[i+1] ^ gray[i];
+    end
+  endfunction
+
+  logic [4:0][3:0] drop_history;  // link count before each of the last five edges, newest first
+  logic [3:0]      release_lost_sum;
+  logic [3:0]      revised_lost_sum;
+  logic            drop_settled;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_history     <= '0;
+      release_lost_sum <= '0;
+      revised_lost_sum <= '0;
+    end else begin
+      drop_history     <= {drop_history[3:0], u_revised.drop_gray};
+      release_lost_sum <= release_lost_sum + release_out.lost_delta;
+      revised_lost_sum <= revised_lost_sum + revised_out.lost_delta;
+    end
+  end
+
+  assign drop_settled = (drop_history == {5{u_revised.drop_gray}});
+
+  always_comb begin
+    assert (release_lost_sum == drop_value(u_release.drop_gray_previous));
+    assert (revised_lost_sum == drop_value(u_revised.drop_gray_previous));
+    assert (!drop_settled || u_release.drop_gray_previous == u_release.drop_gray);
+    assert (!drop_settled || u_revised.drop_gray_previous == u_revised.drop_gray);
   end
 
   // COVERAGE
@@ -142,7 +159,7 @@ module head_queue_equiv (
 `ifdef INDUCTION
   // INDUCTION INVARIANTS
   // These hold in every reachable state and let k-induction close. The registers outside the
-  // head queue are the same in both copies.
+  // head queue are the same in both copies, apart from the drop count crossing.
 `define SAME(signal) assert (u_revised.signal == u_release.signal);
 
   always_comb begin
@@ -158,11 +175,8 @@ module head_queue_equiv (
     `SAME(u_read_pointer_sync.stage[1])
     `SAME(u_write_pointer_sync.stage[0])
     `SAME(u_write_pointer_sync.stage[1])
-    `SAME(u_drop_count_sync.stage[0])
-    `SAME(u_drop_count_sync.stage[1])
     `SAME(u_link_reset_sync.stage[0])
     `SAME(u_link_reset_sync.stage[1])
-    `SAME(drop_gray_previous)
     `SAME(read_binary)
     `SAME(read_gray)
     `SAME(sram_bist_en)
@@ -201,7 +215,6 @@ module head_queue_equiv (
   logic [9:0] read_first;
   logic [9:0] read_link;
   logic       link_running;
-  logic       drop_pending;
 
   assign write_link   = binary(u_revised.write_gray);
   assign write_first  = binary(u_revised.u_write_pointer_sync.stage[0]);
@@ -210,9 +223,6 @@ module head_queue_equiv (
   assign read_first   = binary(u_revised.u_read_pointer_sync.stage[0]);
   assign read_link    = binary(u_revised.read_gray_link);
   assign link_running = u_revised.link_hold_rst_n;
-  assign drop_pending = u_revised.drop_gray != u_revised.u_drop_count_sync.stage[0]
-                      || u_revised.u_drop_count_sync.stage[0] != u_revised.drop_gray_core
-                      || u_revised.drop_gray_core != u_revised.drop_gray_previous;
 
   always_comb begin
     assert (u_revised.read_gray == (read_core ^ (read_core >> 1)));
@@ -223,7 +233,52 @@ module head_queue_equiv (
     assert (!link_running || read_core - read_first <= 10'd1);
     assert (!link_running || read_first - read_link <= 10'd1 || (read_link == '0 && !u_revised.input_valid));
     assert (!link_running || write_link - read_link <= 10'd512 || (read_link == '0 && !u_revised.input_valid));
-    assert (!drop_pending || u_revised.fill >= 10'd500 || u_revised.flush);
+  end
+
+  // Drop count crossings. The release synchroniser runs on every edge, so its stages hold the link
+  // count of one, two and three edges back. In the new copy the parity stages hold the parity of the
+  // link count one and two edges back, each count stage is at most three drops behind the one
+  // before, the counted value at most five behind the link, and a closed gate holds the count of
+  // two edges back.
+  logic [3:0] drop_link;
+  logic [3:0] drop_first;
+  logic [3:0] drop_core;
+  logic [3:0] drop_counted;
+  logic       drop_gate_open;
+
+  assign drop_link      = drop_value(u_revised.drop_gray);
+  assign drop_first     = drop_value(u_revised.u_drop_count_sync.stage[0]);
+  assign drop_core      = drop_value(u_revised.drop_gray_core);
+  assign drop_counted   = drop_value(u_revised.drop_gray_previous);
+  assign drop_gate_open = u_revised.drop_parity_changed | u_revised.drop_settle
+                        | (u_revised.drop_gray_core != u_revised.drop_gray_previous);
+
+  always_comb begin
+    assert (u_release.u_drop_count_sync.stage[0] == drop_history[0]);
+    assert (u_release.drop_gray_core == drop_history[1]);
+    assert (u_release.drop_gray_previous == drop_history[2]);
+    assert (u_revised.drop_parity == ^u_revised.drop_gray);
+    assert (u_revised.u_drop_parity_sync.stage[0] == ^drop_history[0]);
+    assert (u_revised.u_drop_parity_sync.stage[1] == ^drop_history[1]);
+    assert (drop_link - drop_value(drop_history[0]) <= 4'd1);
+    for (int i = 0; i < 4; i++) begin
+      assert (drop_value(drop_history[i]) - drop_value(drop_history[i+1]) <= 4'd1);
+    end
+    assert (drop_link - drop_first <= 4'd3);
+    assert (drop_first - drop_core <= 4'd3);
+    assert (drop_core - drop_counted <= 4'd3);
+    assert (drop_link - drop_counted <= 4'd5);
+    assert (drop_gate_open || u_revised.drop_gray_previous == drop_history[1]);
+  end
+
+  // The new copy's own drop assertion counts core cycles since the link count last changed. Its
+  // registers have no reset, so in a reset cycle they still hold the count of the edge before.
+  always_comb begin
+    assert (!core_rst_n || u_revised.drop_gray_seen == drop_history[0]);
+    assert (u_revised.drop_stable >= 0 && u_revised.drop_stable <= 8);
+    for (int i = 1; i < 5; i++) begin
+      assert (u_revised.drop_stable < i || drop_history[i-1] == drop_history[i]);
+    end
   end
 
   // The link-side reset synchronisers fill with ones from stage 0, the hold and pointer
@@ -242,7 +297,9 @@ module head_queue_equiv (
     assert (core_stages == 3'b000 || core_stages == 3'b001 || core_stages == 3'b011 || core_stages == 3'b111);
     assert (pointer_stages == hold_stages[1:0]);
     assert (core_stages[2] || (write_link == '0 && write_first == '0 && write_core == '0 && read_core == '0
-                               && u_revised.drop_gray == '0 && !drop_pending));
+                               && u_revised.drop_gray == '0 && drop_history == '0
+                               && u_revised.u_drop_count_sync.stage[0] == '0 && u_revised.drop_gray_core == '0
+                               && u_revised.drop_gray_previous == '0 && !u_revised.drop_settle));
     assert ((hold_stages & ~core_stages) == 3'b000);
   end
 
