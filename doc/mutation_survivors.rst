@@ -2,8 +2,9 @@
 Malanga-TOF surviving mutations
 ================================
 
-Three mutations survive the testbench in the mutants check, on main (26a31da)
-or in run R38. None of them changes a port or an SRAM access.
+Six mutations survive the testbench in the mutants check, on main (f20c641,
+28 of 30 and 17 of 20 caught), on 26a31da or in run R38. None of them changes a
+port or an SRAM access.
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +26,28 @@ or in run R38. None of them changes a port or an SRAM access.
      - the address toggles bit 1 at every guard and drain edge, while every
        BIST ``MEN`` is low
      - ``make formal-mbist-address``
+   * - Ring node's ``req_write`` inverted on the hold path of the held
+       request (``tof_ring_node.sv``, the ``held_clear`` branch), f20c641
+     - ``req_write`` toggles at a gated edge with neither a load nor a clear,
+       which the gate never gives outside test mode
+     - ``make formal-held-request``
+   * - The clear's ``req_write`` stuck at 1, f20c641
+     - ``req_write`` is 1 after a clear
+     - ``make formal-held-request``
+   * - The clear's condition inverted for ``req_wdata``, f20c641
+     - ``req_wdata`` keeps its value at a clear
+     - ``make formal-held-request``
 
 ``signoff`` proves such mutations equivalent, or sets aside those that change
 only a RAM's idle pins, but its analysis runs out of time on the whole design.
-We prove them on the units instead. Each target runs SymbiYosys with z3: BMC from
-reset, k-induction, coverage, and a faulty variant that must fail the BMC. The
-mutated copies are made from ``rtl/`` at run time and renamed
-(``tof_compute_variant``, ``tof_clock_gate_variant``, ``tof_mbist_variant``).
-The wrappers and task files are in ``tests/formal``. As in the other proofs,
-``core_clk`` is one solver step and each gate is a clock enable.
+We prove them on the units instead. Each target runs SymbiYosys, with z3 or,
+for the held request, Yices: BMC from reset, k-induction, coverage, and a faulty
+variant that must fail the BMC. The mutated copies are made from ``rtl/`` at run
+time and renamed (``tof_compute_variant``, ``tof_clock_gate_variant``,
+``tof_mbist_variant``) or kept apart in the formal build folder. The wrappers
+and task files are in ``tests/formal``. As in the other proofs, one clock cycle
+(``core_clk``, or ``ring_clk`` for the ring node) is one solver step and each
+gate is a clock enable.
 
 Bank SRAM gate
 ==============
@@ -97,6 +111,31 @@ its ``MEN`` is high. The induction adds that all other registers are equal and
 that the variant's address differs in bit 1 exactly after an odd number of
 guard or drain edges. A BMC cannot reach the first drain, which follows 5,120
 accesses, so the drain rests on the induction.
+
+Held request clear
+==================
+
+The ring node clears its held request while the core is seen in reset and
+``req`` is low, and a frame that moves for execution at the same edge loads it
+instead. ``req`` rises only from ``ACCESS_ARM``, which a load starts, and the
+clear needs ``req`` low and the core in reset, which ends ``ACCESS_ARM``
+without a request. The core samples the held request only while it sees
+``req`` high, so the values that a clear leaves are never used, and the three
+mutations of the clear branch change only those.
+
+The proof runs on ``tof_ring_node`` alone, one ring cycle per solver step, with
+the ring inputs, the core's reset state and its answer free, ``test_mode`` low
+and the ring reset free after the first cycle. A harness copy of the command
+bit, address and data is loaded at every held load. Whenever ``req`` is high
+the held request must equal that copy, and a load must happen only in
+``ACCESS_IDLE``. The induction adds that ``req`` is high only in
+``ACCESS_REQUEST``, that an access runs exactly while the output buffer waits,
+and that the held request equals the copy through ``ACCESS_ARM`` and
+``ACCESS_REQUEST``. The three mutations, written as source edits in
+``tests/formal/held_survivors``, must pass the same proof and BMC. A variant in
+which the clear wins over a load at the same edge must fail the BMC. The proof
+says nothing about the core's side of the handshake, which the crossing list
+treats as qualified by the synchronised request.
 
 BIST pins in the testbench
 ==========================
@@ -227,6 +266,27 @@ Run on this machine, one task at a time.
      - BMC, cycles 0 to 24
      - fails at cycle 15, the second access, as it must
      - 13 s
+   * - Held request ``cover``
+     - 24 cycles
+     - both reached: a request after a clear, and after a load that met a
+       clear at the same edge (cycle 14)
+     - 1 s
+   * - Held request ``prove``
+     - k-induction over 4 cycles
+     - proven
+     - under 1 s
+   * - Held request ``bmc``
+     - cycles 0 to 23 from reset
+     - pass
+     - 2 s
+   * - Held request, clear before load
+     - BMC, cycles 0 to 23
+     - fails at cycle 14 on ``req_addr``, as it must
+     - 1 s
+   * - Held request, the three mutations
+     - k-induction and BMC as above
+     - proven, pass
+     - 2 s or less each
 
 Not covered
 ===========
