@@ -827,11 +827,11 @@ than one gate on its clock path. A register group inside a unit has a gate of
 its own, whose enable is the group's enable when that implies the unit's
 activity, or the two combined otherwise.
 
-Of the 6,328 flops of the synthesised netlist, 121 stay outside every gate.
+Of the 6,343 flops of the final netlist of run R48, 128 stay outside every gate.
 Most are synchronisers whose source can change at a time that their domain
 cannot know: on the core side of each link the write pointer and the link
 reset (22 flops), and the drop parity flag of each link, the core reset and
-the ring request (2 flops each). The ring node keeps its 29 flops on
+the ring request (2 flops each). The ring node keeps its 28 flops on
 ``ring_clk`` ungated, because that clock runs at 20 MHz. The other
 synchronisers sit behind gates that open whenever their source may move.
 

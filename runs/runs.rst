@@ -461,3 +461,12 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 55,782 cells at finish (56.8%)
+   * - R48 make signoff of f20c641 (clean checkout; testbench and documents of e25f988)
+     - f20c641
+     - sign-off (SIGNOFF PASS; own checks failed on idle power 15.30% and core clock skew 0.920 ns)
+     - -0.079 at global routing; +0.071 at sign-off
+     - 0.000 at sign-off
+     - +0.002 (slow, sign-off); +0.009 fast
+     - 0
+     - 0
+     - 54,788 cells placed (56.6%)

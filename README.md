@@ -7,25 +7,49 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R47](doc/layout.png)
+![Layout of run R48](doc/layout.png)
 
-The picture is the final GDS of run R47 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R48 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
-below). The last complete `make signoff` from a clean checkout is run R45 (0b45db9). Run R47 took main's ECO stage
-(f951ee9) on R45's routed database through finish, the full sign-off run and every own check; nothing before the
-ECO stage has changed since R45, but R47 is not a clean rebuild. In R47 every sign-off item passed: setup +0.037 ns
-at the slow corner, hold +0.024 ns at the fast corner, no slew, capacitance or fanout miss, clock-pin slew 143.91 ps
-at the typical corner against 150 ps, IR 0.353%, DRC and LVS (SRAMs as black boxes) clean. Its verdict was SIGNOFF
-FAIL only because the pending row of the electrical limits had nothing under it and because two own-check fault
-entries name the `base` variant's files, which R47's variant did not have; with the row removed and those two files
-in place, `signoff run --only electrical,faults` passed both. Among the own checks, idle power (14.65% of full load
-against 15%), one link at a quarter rate (31.56% against 35%), clock-path slew (0.204 ns at the slow corner against
-0.24 ns, no pin over), scan shift, four-state reset, gating share (98.09%), TopMetal2 and the floorplan check passed.
-The clock check fails on core clock skew: 1.096 ns at the slow corner against 0.6 ns (0.668 typical, 0.461 fast),
-which stands in `signoff/pending` with its figures, cause and three attempts.
+below). The last complete `make signoff` from a clean checkout is run R48 (f20c641, with e25f988's testbench and
+documents). Its sign-off run ended SIGNOFF PASS, 30 items passed: setup +0.071 ns and hold +0.002 ns at the slow
+corner, hold +0.009 ns at the fast corner, no slew, capacitance or fanout miss, clock-pin slew 105.77 ps, IR 0.378%,
+crossings 15 of 15, gate-level runs 24 of 24, DRC and LVS (SRAMs as black boxes) clean. `make signoff` ended
+`SIGN-OFF FAIL: power-workloads clock-check`. Idle power is 15.30% of full load against 15% (R47 14.65%), and core
+clock skew 0.920 ns at the slow corner against 0.6 ns (0.562 typical, 0.369 fast). Both stand in `signoff/pending`
+with their figures and causes. One link at a quarter rate (32.05%), clock-path slew (0.196 ns, no pin over), scan
+shift, four-state reset, gating share (97.98%), TopMetal2 and the floorplan check passed.
+
+## Since run R47, through run R48
+
+The items below went through run R48, `make signoff` of f20c641 from a clean checkout. The checkout moved on to
+e25f988 during the run; the commits between change only the testbench, the documents and the formal targets, so
+the flow built f20c641 and sign-off judged it with e25f988's testbench.
+
+- The ring node's held request (`req_write`, `req_addr`, `req_wdata`) has no reset. It is cleared at a ring edge at
+  which the node sees the core in reset with `req` low, and a frame that moves for execution at that edge loads it
+  instead (f20c641). A frame for this node whose last byte is sampled at or after the first ring edge after
+  `core_rst_n` rises is executed. The testbench run `ring_reset_edge` sends one frame per core reset with its last
+  byte from three ring edges before to six after that edge, writing and reading `CONTROL` and `TABLE_ADDR` and
+  reading each back: 75 cases, 45 answered 0x01 and 30 answered 0x02, every one from edge 0 on answered 0x01 with
+  its effect. On 973f324's RTL, where an asynchronous clear could catch the load, it fails with 23 errors (writes
+  answered 0x01 without effect, reads answered 0x01 with the value of `ID`). `make formal-held-request` proves on
+  the ring node that the held request equals the frame loaded last whenever `req` is high.
+- The drop count of each link crosses behind a gate that follows a parity flag (f20c641). The link toggles the flag
+  with every drop, the core synchronises it on the ungated clock (two flops per link), and `u_drop_gate` is open
+  while the synchronised flag differs from the parity of the counted value, for one edge after, and while the
+  drop-count synchroniser differs from the counted value. A drop at any time, a stopped link clock included, reaches
+  `LINK_DROPS` within six core cycles of the last change. `make formal-drop-gate` proves this with the count
+  changing no faster than a 16 ns link clock and either value taken near an edge (five cycles are not enough, and
+  the gate without the settle flag or without the parity term fails). The `overflow` run ends with four link clocks
+  stopped low or high while their buffers overflow, drained and restarted: `LINK_DROPS` equals the overflow pulses
+  (92, 92, 39 and 63); on 973f324's RTL every case read two short. `make formal-head-queue` passes with the drop-count
+  registers compared through their sums.
+- Specification: `PULSE_DEPTH` defaults to 8, `TABLE_RDATA_LO` has no reset value, clock periods are minimums, and
+  ten further rules are stated (Malanga-TOF interface and integration notes).
 
 ## Since run R45, through run R47
 
@@ -236,29 +260,29 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 19 of 19 items, gate-level 22 of 22 (R47, R45) | `signoff` bench and gatesim, R47 (f951ee9) | met |
+| Testbench on RTL and both netlists | all runs pass | bench 20 of 20 items, gate-level 24 of 24 (R48) | `signoff` bench and gatesim, R48 | met |
 | BIST on the final netlist, through the ring | passes | passes on R47, R45, R43, R38, R32 and R25, with the March C- check at every SRAM's BIST pins on R47; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R47 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 29 of 30, 19 of 20 control on R47 (with the BIST pin check) and R45; the survivors are proved to change no port | `signoff` mutants, R47 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 17 of 20 control on R48; the five survivors are proved to change nothing that the core or a port sees (Malanga-TOF surviving mutations) | `signoff` mutants, R48 | met |
 | Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R47 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
 | Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.8% of the core with cells and macros (R47, 55,782 cells) | runs R10 to R12 (15510c9 on), R47 | built |
-| Setup slack, every mode, slow corner | >= 0 | R47: +0.037 ns (func and BIST, `out_ready` to the FIFO's port gate), +6.095 ns (shift). R45 +0.023 ns; R43 +0.031 ns; R38 -0.084 ns on 1 endpoint; R36 -0.211 ns; R32 -0.646 ns on 648; R07 -4.996 ns | `signoff` slack, R47 (f951ee9 on R45's routed database) | met |
-| Hold slack, every mode | >= 0 | R47: +0.024 ns at the fast corner, +0.053 ns typical, +0.073 ns slow. R45 +0.017 ns; R43 +0.026 ns; R38 -0.001 ns; R36 -0.071 ns | `signoff` slack, R47 | met |
-| Slew, capacitance, fanout | library limits | R47: 0 slew (worst bank 3's `A_MEN` 0.578 ns against 0.595 ns), 0 capacitance, 0 fanout, every port buffered. R45 1 slew (bank 3's `A_DIN[33]` 0.629 ns); R43 1/0/0; R38 6/0/0; R36 2/0/0; R07 480/135/25 | `signoff` electrical, R47 (29 of 29 items with the emptied pending row, `--only electrical,faults`) | met |
-| Core clock skew, slow corner | <= 0.6 ns | R47: 1.096 ns (typical 0.668, fast 0.461); R45 1.088 ns; R43 1.092 ns; R38 0.966 ns; R36 1.046 ns; R25 0.824 ns. Attempts: leaf moves and place groups (R40), chains set again at global routing (R44, 0.643 to 0.677 ns there), the ECO's clock trim (R46, 0.888 ns) | `make clock-check` with sign-off's SPEF, R47 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R47: 143.91 ps, none over; R45 130.41 ps; R43 132.11 ps; R38 234.33 ps on 5 pins; R36 192.62 ps on 24 | `signoff` clocks, R47 | met |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R47: 0.204 ns at `clkbuf_leaf_10_core_clk/A`, 0 of 13,498 pins over in every mode and corner; R45 0.260 ns on 5 pins; R43 0.263 ns on 7; R38 0.297 ns; R36 0.341 ns | `make clock-check` with sign-off's SPEF, R47 | met |
-| Flops behind clock gates | >= 90% | R47: 98.09% (6,207 of 6,328) | `make gating` on R47's final netlist | met |
+| Setup slack, every mode, slow corner | >= 0 | R48: +0.071 ns (func and BIST), +6.673 ns (shift). R47 +0.037 ns; R45 +0.023 ns; R43 +0.031 ns; R38 -0.084 ns; R32 -0.646 ns | `signoff` slack, R48 (f20c641) | met |
+| Hold slack, every mode | >= 0 | R48: +0.002 ns slow, +0.025 ns typical, +0.009 ns fast. R47 +0.024 ns fast; R45 +0.017 ns | `signoff` slack, R48 | met |
+| Slew, capacitance, fanout | library limits | R48: 0 slew, 0 capacitance, 0 fanout (28 of 28 items). R47 0/0/0; R45 1/0/0; R07 480/135/25 | `signoff` electrical, R48 | met |
+| Core clock skew, slow corner | <= 0.6 ns | R48: 0.920 ns (typical 0.562, fast 0.369); R47 1.096 ns; R45 1.088 ns; R43 1.092 ns. Attempts: leaf moves and place groups (R40), chains set again at global routing (R44), the ECO's clock trim (R46, 0.888 ns) | `make clock-check` with sign-off's SPEF, R48 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R48: 105.77 ps; R47 143.91 ps; R45 130.41 ps | `signoff` clocks, R48 | met |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R48: 0.196 ns at `clkbuf_regs_5_link0_clk/A`, 0 of 12,397 pins over; R47 0.204 ns | `make clock-check` with sign-off's SPEF, R48 | met |
+| Flops behind clock gates | >= 90% | R48: 97.98% (6,215 of 6,343); R47 98.09% | `make gating` on R48's final netlist | met |
 | Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift | `make scan-shift` and `signoff` placement, R47 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | 0.353% (VSS), 0.340% (VDD) | `signoff` ir, R47 | met |
-| Idle standard-cell power | <= 15% of full load | R47: 14.65% (5.236 of 35.742 mW) with SPEF; R45 14.57%; R43 14.58%; R38 21.12%; R36 21.74%; R32 19.59% | `make power-workloads`, R47 | met |
-| One link at a quarter rate | <= 35% of full load | R47: 31.56% (15.720 of 49.807 mW) with SPEF; R45 31.53%; R43 31.54%; R38 36.98%; R36 37.44% | `make power-workloads`, R47 | met |
-| BIST power, each pass | below full load | R47: 23.687 mW (banks), 19.891 mW (links) | `make power-workloads` with SPEF, R47 | met |
-| Routing | no violation | R47: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R47 | met |
-| DRC, LVS | clean | R47: DRC 3 of 3 items (main and extra rules; density not checked), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R47 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | R48: 0.378% | `signoff` ir, R48 | met |
+| Idle standard-cell power | <= 15% of full load | R48: 15.30% (5.328 of 34.819 mW) with SPEF; R47 14.65%; R45 14.57%; R43 14.58%; R38 21.12% | `make power-workloads`, R48 | open |
+| One link at a quarter rate | <= 35% of full load | R48: 32.05% (15.666 of 48.885 mW); R47 31.56% | `make power-workloads`, R48 | met |
+| BIST power, each pass | below full load | R48: 22.914 mW (banks), 19.028 mW (links) | `make power-workloads` with SPEF, R48 | met |
+| Routing | no violation | R48: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R48 | met |
+| DRC, LVS | clean | R48: DRC 3 of 3 items (4,798 s), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R48 | met |
 | No TopMetal2 | none | no shape | `make topmetal2`, R47 | met |
 | Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R47 | met |
-| Crossings | every crossing listed and proved | R47: 14 of 14 items | `signoff` crossings, R47 | met |
+| Crossings | every crossing listed and proved | R48: 15 of 15 items | `signoff` crossings, R48 | met |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -266,32 +290,29 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- A `make signoff` from a clean checkout of main. Run R47 took the ECO stage and everything after it on R45's routed
-  database, and its sign-off verdict was FAIL on a pending row with nothing under it (removed since) and on two fault
-  entries of the own checks that named the `base` variant's files (they follow the judged variant since 648a0db:
-  `signoff run --only faults -D variant=r47` passed 3 of 3 on R47's build).
-- Core clock skew (R47: 1.096 ns at the slow corner, 0.668 ns typical, against 0.6 ns). The subtrees' delay chains,
-  sized on the placement estimate, end from 2.49 to 3.38 ns, link 3's low buffer SRAM is held early by its read
-  path's setup slack, and the 5% derates act on about 2.8 ns of unshared latency. Three attempts are on record, each
-  off by default: leaf moves and place groups (R40), the chains set again at global routing (R44: 0.677 ns there) and
-  the ECO's clock trim on extracted parasitics (R46: 0.888 ns).
-- Two mutations survive (29 of 30 and 19 of 20): bank 2's SRAM gate without its reset term and an
-  MBIST address bit outside the `RUN` step on main's RTL. Each changes no port, and `signoff`'s proofs of them run
-  out of time. `make formal-gate-reset` and `make formal-mbist-address` give those proofs outside `signoff`.
+- Idle power (R48: 15.30% of full load against 15%; R47 14.65%). The idle clock rose by 0.172 mW and the full-load
+  clock fell by 0.933 mW against R47. The eight ungated drop parity synchroniser flops were placed away from their
+  links' ungated synchronisers and took their own buffers on the ungated tree. Next: place them in their link's group.
+- Core clock skew (R48: 0.920 ns at the slow corner, 0.562 ns typical, against 0.6 ns), pending after three attempts
+  (R40, R44, R46), each off by default.
+- Five mutations survive (28 of 30 and 17 of 20): bank 2's SRAM gate without its reset term, an MBIST address bit
+  outside the `RUN` step, and three in the held request's clear branch. `make formal-gate-reset`,
+  `make formal-mbist-address` and `make formal-held-request` prove that they change nothing that a port or the core
+  sees.
 
 ## Power by workload
 
-Run R47's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+Run R48's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
 named, over its measured window (`make power-workloads`). Every pin took its activity from the simulation. SRAM
 figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 49.807 | 15.546 | 14.066 | 20.196 |
-| Idle | `idle` | 49,303 to 83,340 | 5.240 | 0.951 | 0.004 | 4.285 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 15.720 | 5.334 | 2.318 | 8.069 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 23.687 | 4.107 | 10.259 | 9.321 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 19.891 | 4.185 | 6.075 | 9.631 |
+| Full load | `workload` | 54,087 to 88,127 | 48.885 | 15.556 | 14.066 | 19.263 |
+| Idle | `idle` | 49,303 to 83,340 | 5.332 | 0.870 | 0.004 | 4.457 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 15.666 | 5.287 | 2.318 | 8.062 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 22.914 | 3.771 | 10.259 | 8.885 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 19.028 | 3.831 | 6.075 | 9.122 |
 
 ## Layout of the repository
 
@@ -312,8 +333,9 @@ The project needs the sign-off command `signoff`, which judges the design, toget
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its slang front end, Verilator, Icarus Verilog 13, KLayout's Python
 module (`$PYTHON_EXE`), jq, and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur
 (`apt-get install rumur`) and a C compiler, `make formal-head-queue`, `make formal-gate-reset` and
-`make formal-mbist-address` SymbiYosys with z3, and `make formal-marker-take` and `make formal-gating` SymbiYosys
-with Yices and z3. `make formal-window-check` needs only Yosys.
+`make formal-mbist-address` SymbiYosys with z3, `make formal-drop-gate` and `make formal-held-request` SymbiYosys
+with Yices, and `make formal-marker-take` and `make formal-gating` SymbiYosys with Yices and z3.
+`make formal-window-check` needs only Yosys.
 
 ## Commands
 
