@@ -574,11 +574,11 @@ Clocks and crossings
      - Everything from port B of the link buffers to the output, the
        registers, BIST and the SRAM BIST clocks
    * - ``link0_clk`` to ``link3_clk``
-     - 16.0 ns
+     - 16.0 ns or longer
      - Input register, port A, write pointer, overflow and drop count of their
        own link
    * - ``ring_clk``
-     - 50 ns
+     - 50 ns or longer
      - Ring node
 
 All six clocks are asynchronous to each other. In shift mode every clock port
@@ -708,7 +708,7 @@ Minimum lengths
      - ``core_clk`` and ``ring_clk``. Link clocks are needed only for the
        release.
    * - ``link<i>_rst_n``
-     - 64 ns (4 link periods)
+     - 64 ns
      - ``core_clk``. ``link<i>_clk`` is needed only for the release.
    * - ``ring_rst_n``
      - 150 ns and at least 3 ring periods
@@ -738,7 +738,7 @@ the fall, and its pointer is final at the core at most three core edges later
 (25.5 ns), while the clear lasts until the second core edge after the rise. So
 17.0 ns of low time suffices. The link-side release takes three link edges
 (more than 32 ns), by which time the core's read pointer has reached its final
-value. We specify 64 ns, four of the link's own periods.
+value. We specify 64 ns, whatever the link clock's period.
 
 The ring reset clears the request flop at once, and the request stays low
 after the release until a new frame has been received, so the core always
