@@ -14,7 +14,7 @@
 # stays as routed.
 ECO_ROUNDS ?= 2
 ECO_SCRIPTS = flow/eco_route.tcl flow/eco_limits.tcl flow/extract.tcl flow/guides.tcl flow/clock_pins.tcl \
-  flow/clock_trim.tcl flow/clock_balance.tcl
+  flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_power.tcl
 ifeq ($(ECO_ROUNDS),1)
 ECO_ROUTE = $(RESULTS)/5_4_eco.odb
 else

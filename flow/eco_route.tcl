@@ -168,6 +168,20 @@ proc eco_rejoin_diodes {block diode_guards} {
 # driver from the net above, 0 leaves the nets). On R45's and R43's routed databases four nets
 # were split, and in run R46's rounds the worst clock-path slew at the slow corner went from
 # 0.260 to 0.211 ns. The new nets are routed with the other changed nets.
+# ALWAYS-ON CLOCK POWER
+# The first round replaces the always-on clock tree's sg13g2_buf_16 by ECO_CLOCK_SIZE
+# (sg13g2_buf_8 by default; 0 leaves them) wherever no pin that one drives then sees more
+# than ECO_CLOCK_SIZE_SLEW (0.15 ns) at the slow corner (clock_power.tcl). The steps below
+# then time the tree as sized, and the changed cells' nets are routed again with the others.
+set clock_size [expr {[info exists ::env(ECO_CLOCK_SIZE)] ? $::env(ECO_CLOCK_SIZE) : "sg13g2_buf_8"}]
+if {$clock_size ne "0" && ![info exists ::env(ECO_ROUTED_PARASITICS)]} {
+  source [file join [file dirname [info script]] clock_power.tcl]
+  size_always_on_clock_buffers $clock_size \
+    [expr {[info exists ::env(ECO_CLOCK_SIZE_SLEW)] ? $::env(ECO_CLOCK_SIZE_SLEW) : 0.15}] \
+    $::env(REPORTS_DIR)/${eco_output}_clock_power.rpt
+  report_closure clock_power func
+}
+
 source [file join [file dirname [info script]] clock_pins.tcl]
 reconnect_floating_gate_clocks
 balance_joined_gates sg13g2_buf_4
