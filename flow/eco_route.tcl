@@ -269,7 +269,8 @@ if {$eco_setup eq "1"} {
     -skip_pin_swap -max_iterations 300 -verbose
   report_closure sized func
 }
-repair_timing_helper -hold -hold_margin 0.03
+# Hold is repaired to ECO_HOLD_MARGIN (0.03 ns; the third round 0.06 ns, eco.mk).
+repair_timing_helper -hold -hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 eco_rejoin_diodes $block $diode_guards
 report_closure repaired func
 
