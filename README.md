@@ -354,7 +354,7 @@ illegal macro, an unconnected supply or a floorplan miss), and then `signoff run
 | `make clock-check [CLOCK_STAGE=4_cts] [CLOCK_SPEF=folder]` | core clock skew and slew at every clock-tree pin, each mode and corner, with a routed stage read from its extracted SPEF |
 | `make power-workloads NETLIST=... ODB=... [SPEF=...]` | power of the four workloads with their bench window and annotation, their ratios, and the clock power by cell class (`power_table.txt` in the run's folder under `build/power`) |
 | `make signoff` | a clean rebuild to GDS with the ECO stage, then the full sign-off run (its figures written to `runs/signoff.csv`) with every own check beside it, and the clock check on sign-off's parasitics after it |
-| `make eco-route [ECO_ROUNDS=2]` | repair of the routed database against extracted parasitics (data nets to 1.0 ns transition, `ECO_DATA_SLEW`; then every slew and capacitance miss that the timer still reads with the untouched nets' extracted parasitics, by sizing the driver up or buffering it; nets with antenna diodes included, each diode joined again to its pin; every macro input over 0.55 ns, `ECO_MACRO_SLEW`; hold; in the second round the cells of failing setup paths sized, `ECO_SETUP=size`, and full setup repair with `ECO_SETUP=1`), floating clock-gate inputs joined and balanced to their siblings, a repeater for the far loads of each clock net over 0.22 ns (`ECO_CLOCK_SPLIT=repeat`, `ECO_CLOCK_SLEW`), the core clock trimmed on the extraction with `ECO_CLOCK_TRIM=1`, a bounded incremental global route and a detailed reroute of every signal net from its guide, with antenna rounds. The second round (`5_5_eco2`, the default) repairs the first round's routed result against the first round's extraction |
+| `make eco-route [ECO_ROUNDS=3]` | in the first round, each always-on clock `sg13g2_buf_16` replaced by `sg13g2_buf_8` where none of its loads then sees more than 0.15 ns at the slow corner (`ECO_CLOCK_SIZE`, `ECO_CLOCK_SIZE_SLEW`); repair of the routed database against extracted parasitics (data nets to 1.0 ns transition, `ECO_DATA_SLEW`; then every slew and capacitance miss that the timer still reads with the untouched nets' extracted parasitics, by sizing the driver up or buffering it; nets with antenna diodes included, each diode joined again to its pin; every macro input over 0.55 ns, `ECO_MACRO_SLEW`; hold; in the second round the cells of failing setup paths sized, `ECO_SETUP=size`, and full setup repair with `ECO_SETUP=1`), floating clock-gate inputs joined and balanced to their siblings, a repeater for the far loads of each clock net over 0.22 ns (`ECO_CLOCK_SPLIT=repeat`, `ECO_CLOCK_SLEW`), the core clock trimmed on the extraction with `ECO_CLOCK_TRIM=1`, a bounded incremental global route and a detailed reroute of every signal net from its guide, with antenna rounds. The second round (`5_5_eco2`) repairs the first round's routed result against the first round's extraction, and the third (`5_6_eco3`, the default last) repairs only hold, to a 0.06 ns margin (`ECO_HOLD_MARGIN`), and the limits on the second's extraction |
 | `make check-floorplan` | the floorplan and scan check on the placed database |
 | `make scan-shift NETLIST=...` | shifts a pattern through every scan chain of a netlist |
 | `make xprop-rtl`, `make xprop-netlist NETLIST=...` | four-state reset simulation in Icarus |
