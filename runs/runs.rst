@@ -470,3 +470,12 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 54,788 cells placed (56.6%)
+   * - R49 always-on clock buffers sized and a third, hold-only ECO round, on R48's routed database, with full sign-off
+     - f70152c (rounds 1 and 2 from e3e3872)
+     - sign-off (SIGNOFF PASS; own checks failed on core clock skew 0.869 ns only; idle power 12.75%)
+     - -0.167 as routed; +0.153 at sign-off
+     - 0.000 at sign-off
+     - +0.085 (slow, sign-off); +0.020 fast
+     - 0
+     - 0
+     - 54,902 cells placed (56.6%)
