@@ -827,7 +827,7 @@ than one gate on its clock path. A register group inside a unit has a gate of
 its own, whose enable is the group's enable when that implies the unit's
 activity, or the two combined otherwise.
 
-Of the 6,343 flops of the final netlist of run R48, 128 stay outside every gate.
+Of the 6,343 flops of the final netlist of run R49, 128 stay outside every gate.
 Most are synchronisers whose source can change at a time that their domain
 cannot know: on the core side of each link the write pointer and the link
 reset (22 flops), and the drop parity flag of each link, the core reset and
@@ -1659,11 +1659,11 @@ the bench prints for it.
      - One pass at a time, about 40 mW each
      - Below full load
 
-Run R25 (``make signoff`` from a clean checkout of commit 628a986, the run
-that judged release 1.0) measured them on its routed netlist with the SPEF of
-``make finish``, at the typical corner, with every pin annotated from the
-simulation (``make power-workloads``). The SRAM figures rest on the kit's
-Liberty views. Cells are the standard cells outside the clock network.
+Run R49 (the ECO stage of f70152c on run R48's routed database, then finish
+and sign-off) measured them on its routed netlist with the SPEF of ``make
+finish``, at the typical corner, with every pin annotated from the simulation
+(``make power-workloads``). The SRAM figures rest on the kit's Liberty views.
+Cells are the standard cells outside the clock network.
 
 .. list-table::
    :header-rows: 1
@@ -1676,44 +1676,48 @@ Liberty views. Cells are the standard cells outside the clock network.
      - Clock (mW)
    * - Full load
      - 54,087 to 88,127
-     - 54.312
-     - 17.889
+     - 47.876
+     - 15.598
      - 14.066
-     - 22.358
+     - 18.212
    * - Idle
      - 49,303 to 83,340
-     - 8.189
-     - 1.979
+     - 4.314
+     - 0.904
      - 0.004
-     - 6.206
+     - 3.406
    * - One link
      - 49,487 to 84,681
-     - 17.991
-     - 6.101
+     - 14.653
+     - 5.324
      - 2.318
-     - 9.573
+     - 7.011
    * - BIST, bank pass
      - 41,535 to 128,728
-     - 24.822
-     - 4.404
+     - 21.909
+     - 3.814
      - 10.259
-     - 10.159
+     - 7.835
    * - BIST, link pass
      - 128,813 to 216,007
-     - 20.930
-     - 4.444
+     - 18.020
+     - 3.872
      - 6.075
-     - 10.411
+     - 8.073
 
-Idle standard-cell power is 20.34% of full load's (limit 15%; run R20
-20.41%, run R07 on the earlier RTL 20.84%) and one link 33.13% (limit 35%;
-R07 39.02%). In idle the clock network takes 6.21 mW, nearly all above the
-gates, among it the ungated tree's buffers that feed the gates (1.99 mW) and
-the registers (1.97 mW), other cells of that tree ahead of the registers
-(1.10 mW), the 294 ungated registers' clock pins (1.11 mW; synchronisers and
-reset synchronisers) and the tree builder's delay buffers ahead of ungated
-registers (0.48 mW). The trees below the gates take 0.02 mW in idle and the
-143 gate cells 0.23 mW.
+Idle standard-cell power is 12.75% of full load's (limit 15%) and one link
+30.61% (limit 35%). In idle the clock network takes 3.41 mW, nearly all above
+the gates: the tree builder's buffers that feed the 148 gates (74 cells, 1.76
+mW) and the flow's other cells ahead of gates (12 cells, 0.30 mW), the tree
+builder's buffers that feed the 128 ungated registers and the 40 SRAM clock
+pins (40 cells, 0.77 mW) and the flow's other cells there (7 cells, 0.18 mW),
+the delay buffers ahead of ungated registers (17 cells, 0.14 mW), the ungated
+registers' clock pins (0.53 mW) and the 148 gate cells (0.23 mW). The trees
+below the gates take 0.02 mW in idle.
+Every cell of the always-on tree toggles at every edge in every workload, so
+its buffers are the ECO stage's ``sg13g2_buf_8`` wherever every load then stays
+within 0.15 ns at the slow corner, and ``sg13g2_buf_16`` elsewhere (R49: 128 of
+the 153 that the first round found).
 
 Run R32 measured 19.59% for idle and 35.34% for one link. About 6.8 mW is
 spent alike in every workload (the tree above the gates, the ungated

@@ -7,21 +7,43 @@ TOF, wavelength) per 117.5 MHz core cycle to the output framer. A register ring 
 calibration table, the counters and the memory BIST. The block is one flat level, `malanga_tof`, on IHP SG13G2 with
 twelve of the kit's SRAMs, in a 3:1 strip between the link deserializers (south) and the framer (north).
 
-![Layout of run R48](doc/layout.png)
+![Layout of run R49](doc/layout.png)
 
-The picture is the final GDS of run R48 (drawn by `make layout-image` with the kit's layer colours, cell layers
+The picture is the final GDS of run R49 (drawn by `make layout-image` with the kit's layer colours, cell layers
 hidden): the four table banks along the north edge, the two buffer rows of the four links along the south, the
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
 below). The last complete `make signoff` from a clean checkout is run R48 (f20c641, with e25f988's testbench and
-documents). Its sign-off run ended SIGNOFF PASS, 30 items passed: setup +0.071 ns and hold +0.002 ns at the slow
-corner, hold +0.009 ns at the fast corner, no slew, capacitance or fanout miss, clock-pin slew 105.77 ps, IR 0.378%,
-crossings 15 of 15, gate-level runs 24 of 24, DRC and LVS (SRAMs as black boxes) clean. `make signoff` ended
-`SIGN-OFF FAIL: power-workloads clock-check`. Idle power is 15.30% of full load against 15% (R47 14.65%), and core
-clock skew 0.920 ns at the slow corner against 0.6 ns (0.562 typical, 0.369 fast). Both stand in `signoff/pending`
-with their figures and causes. One link at a quarter rate (32.05%), clock-path slew (0.196 ns, no pin over), scan
-shift, four-state reset, gating share (97.98%), TopMetal2 and the floorplan check passed.
+documents). Run R49 took R48's routed database through main's ECO stage (f70152c), finish, the full sign-off run and
+every own check; nothing before the ECO stage has changed since f20c641. Its sign-off run ended SIGNOFF PASS, 30 items
+passed: setup +0.153 ns and hold +0.085 ns at the slow corner, hold +0.020 ns at the fast corner, no slew,
+capacitance or fanout miss, clock-pin slew 102.31 ps, IR 0.360%, crossings 15 of 15, gate-level runs 24 of 24, DRC
+and LVS (SRAMs as black boxes) clean. Of the own checks only the clock check failed: core clock skew 0.869 ns at the
+slow corner against 0.6 ns (0.534 typical, 0.374 fast), which stands in `signoff/pending` with its figures and
+cause. Idle power 12.75% of full load, one link at a quarter rate 30.61%, BIST power, clock-path slew (0.197 ns, no
+pin over), scan shift, four-state reset, gating share (97.98%), TopMetal2 and the floorplan check passed.
+
+## Since run R48, through run R49
+
+The items below went through run R49 (ECO stage and later, on R48's routed database).
+
+- The ECO stage's first round sizes the always-on clock tree (e3e3872, `flow/clock_power.tcl`). Every cell of the
+  tree between a clock port and the clock gates, the ungated registers and the SRAM clock pins toggles at every edge
+  in every workload, and in R48 these cells drew 4.24 of the 5.38 mW that the power session totals for idle, most of
+  it in 153 `sg13g2_buf_16`. Each such buffer becomes a `sg13g2_buf_8` where every load of it then sees at most
+  0.15 ns of transition at the slow corner (`ECO_CLOCK_SIZE`, `ECO_CLOCK_SIZE_SLEW`), and stays otherwise. In R49
+  128 of 153 were replaced, and idle standard-cell power went from 15.30% to 12.75% of full load (idle clock 4.457
+  to 3.406 mW), one link at a quarter rate from 32.05% to 30.61%. Placing the drop parity synchronisers beside their
+  links, the other cause named after R48, would have saved an estimated few tens of microwatts against the 0.105 mW
+  that 15% needed, and was not done. The drop-count repair is unchanged: the testbench's `overflow` run with stopped
+  link clocks passed in R49's sign-off (bench 20 of 20, gate-level runs 24 of 24), and `make formal-drop-gate`
+  passes on main.
+- A third ECO round (f70152c, `5_6_eco3`, the default `ECO_ROUNDS=3`) repairs only hold, to a 0.06 ns margin
+  (`ECO_HOLD_MARGIN`), and the limits, on the second round's extraction. In R49 the second round's reroute left
+  bank 2's `A_DIN[34]` at -0.011 ns of hold at the slow corner and -0.001 ns at the fast corner (its own estimate
+  had been +0.043 ns), and that result failed sign-off's slack items. The third round added 84 cells and sized 8,
+  and sign-off then read hold +0.085 ns slow and +0.020 ns fast, setup +0.153 ns.
 
 ## Since run R47, through run R48
 
@@ -260,29 +282,29 @@ Open items of release 1.0, with run R25's figures:
 |---|---|---|---|---|
 | Throughput, four links with markers | >= 117.5 M events/s | 117.51 | testbench workload run, R32 (`signoff` bench) | met |
 | Latency, head to port, no contention | <= 13 core cycles | 12 | testbench latency run, R32 | met |
-| Testbench on RTL and both netlists | all runs pass | bench 20 of 20 items, gate-level 24 of 24 (R48) | `signoff` bench and gatesim, R48 | met |
-| BIST on the final netlist, through the ring | passes | passes on R47, R45, R43, R38, R32 and R25, with the March C- check at every SRAM's BIST pins on R47; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R47 | met |
-| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 17 of 20 control on R48; the five survivors are proved to change nothing that the core or a port sees (Malanga-TOF surviving mutations) | `signoff` mutants, R48 | met |
+| Testbench on RTL and both netlists | all runs pass | bench 20 of 20 items, gate-level 24 of 24 (R49) | `signoff` bench and gatesim, R49 | met |
+| BIST on the final netlist, through the ring | passes | passes on R49, R48, R47, R45, R43, R38, R32 and R25, with the March C- check at every SRAM's BIST pins since R47; failed on R18 (status 0x6, bank 0) | `signoff` gatesim, R49 | met |
+| Mutants caught | 26 of 30 all, 14 of 20 control | 28 of 30, 17 of 20 control on R49; the five survivors are proved to change nothing that the core or a port sees (Malanga-TOF surviving mutations) | `signoff` mutants, R49 | met |
 | Line and branch coverage | >= 90% | 99.35% lines, 97.53% branches | `signoff` coverage, R47 | met |
 | Size | about 31,000 cells | 32,264 logic cells at `PULSE_DEPTH` 8 | run R01, eb1ab5e | set by `PULSE_DEPTH` |
-| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.8% of the core with cells and macros (R47, 55,782 cells) | runs R10 to R12 (15510c9 on), R47 | built |
-| Setup slack, every mode, slow corner | >= 0 | R48: +0.071 ns (func and BIST), +6.673 ns (shift). R47 +0.037 ns; R45 +0.023 ns; R43 +0.031 ns; R38 -0.084 ns; R32 -0.646 ns | `signoff` slack, R48 (f20c641) | met |
-| Hold slack, every mode | >= 0 | R48: +0.002 ns slow, +0.025 ns typical, +0.009 ns fast. R47 +0.024 ns fast; R45 +0.017 ns | `signoff` slack, R48 | met |
-| Slew, capacitance, fanout | library limits | R48: 0 slew, 0 capacitance, 0 fanout (28 of 28 items). R47 0/0/0; R45 1/0/0; R07 480/135/25 | `signoff` electrical, R48 | met |
-| Core clock skew, slow corner | <= 0.6 ns | R48: 0.920 ns (typical 0.562, fast 0.369); R47 1.096 ns; R45 1.088 ns; R43 1.092 ns. Attempts: leaf moves and place groups (R40), chains set again at global routing (R44), the ECO's clock trim (R46, 0.888 ns) | `make clock-check` with sign-off's SPEF, R48 | open |
-| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R48: 105.77 ps; R47 143.91 ps; R45 130.41 ps | `signoff` clocks, R48 | met |
-| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R48: 0.196 ns at `clkbuf_regs_5_link0_clk/A`, 0 of 12,397 pins over; R47 0.204 ns | `make clock-check` with sign-off's SPEF, R48 | met |
-| Flops behind clock gates | >= 90% | R48: 97.98% (6,215 of 6,343); R47 98.09% | `make gating` on R48's final netlist | met |
-| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift | `make scan-shift` and `signoff` placement, R47 | met |
-| Static IR drop at full load, five feeds per rail | <= 1.6% | R48: 0.378% | `signoff` ir, R48 | met |
-| Idle standard-cell power | <= 15% of full load | R48: 15.30% (5.328 of 34.819 mW) with SPEF; R47 14.65%; R45 14.57%; R43 14.58%; R38 21.12% | `make power-workloads`, R48 | open |
-| One link at a quarter rate | <= 35% of full load | R48: 32.05% (15.666 of 48.885 mW); R47 31.56% | `make power-workloads`, R48 | met |
-| BIST power, each pass | below full load | R48: 22.914 mW (banks), 19.028 mW (links) | `make power-workloads` with SPEF, R48 | met |
-| Routing | no violation | R48: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R48 | met |
-| DRC, LVS | clean | R48: DRC 3 of 3 items (4,798 s), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R48 | met |
-| No TopMetal2 | none | no shape | `make topmetal2`, R47 | met |
-| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R47 | met |
-| Crossings | every crossing listed and proved | R48: 15 of 15 items | `signoff` crossings, R48 | met |
+| Outline at RTL freeze | 52%, 3:1, die 4,892,654 to 4,902,450 um2 | 3,833.28 x 1,277.64 um (4,897,552 um2); 56.6% of the core with cells and macros (R49, 54,902 cells) | runs R10 to R12 (15510c9 on), R49 | built |
+| Setup slack, every mode, slow corner | >= 0 | R49: +0.153 ns (func and BIST), +6.632 ns (shift). R48 +0.071 ns; R47 +0.037 ns; R45 +0.023 ns; R38 -0.084 ns; R32 -0.646 ns | `signoff` slack, R49 (f70152c) | met |
+| Hold slack, every mode | >= 0 | R49: +0.085 ns slow, +0.051 ns typical, +0.020 ns fast. R48 +0.002 ns slow; R47 +0.024 ns fast | `signoff` slack, R49 | met |
+| Slew, capacitance, fanout | library limits | R49: 0 slew, 0 capacitance, 0 fanout (28 of 28 items). R48 0/0/0; R45 1/0/0; R07 480/135/25 | `signoff` electrical, R49 | met |
+| Core clock skew, slow corner | <= 0.6 ns | R49: 0.869 ns (typical 0.534, fast 0.374); R48 0.920 ns; R47 1.096 ns; R45 1.088 ns. Attempts: leaf moves and place groups (R40), chains set again at global routing (R44), the ECO's clock trim (R46, 0.888 ns) | `make clock-check` with sign-off's SPEF, R49 | open |
+| Clock-pin slew, sign-off | <= 150 ps at the typical corner | R49: 102.31 ps; R48 105.77 ps; R47 143.91 ps | `signoff` clocks, R49 | met |
+| Clock-path slew | <= 0.24 ns at the slow corner (SDC) | R49: 0.197 ns at `clkbuf_regs_5_link0_clk/A`, 0 of 12,397 pins over; R48 0.196 ns | `make clock-check` with sign-off's SPEF, R49 | met |
+| Flops behind clock gates | >= 90% | R49: 97.98% (6,215 of 6,343); R47 98.09% | `make gating` on R49's final netlist | met |
+| Scan chains | 16, each <= 700 flops, shift through all | 16 chains, all shift | `make scan-shift` and `signoff` placement, R49 | met |
+| Static IR drop at full load, five feeds per rail | <= 1.6% | R49: 0.360% | `signoff` ir, R49 | met |
+| Idle standard-cell power | <= 15% of full load | R49: 12.75% (4.310 of 33.810 mW without SRAM) with SPEF; R48 15.30%; R47 14.65%; R38 21.12% | `make power-workloads`, R49 | met |
+| One link at a quarter rate | <= 35% of full load | R49: 30.61% (14.653 of 47.876 mW); R48 32.05% | `make power-workloads`, R49 | met |
+| BIST power, each pass | below full load | R49: 21.909 mW (banks), 18.020 mW (links) | `make power-workloads` with SPEF, R49 | met |
+| Routing | no violation | R49: 0 violations, no open net, antenna clean | `signoff` routing and antenna, R49 | met |
+| DRC, LVS | clean | R49: DRC 3 of 3 items (5,671 s), LVS clean with SRAMs as black boxes | `signoff` drc and lvs, R49 | met |
+| No TopMetal2 | none | no shape | `make topmetal2`, R49 | met |
+| Four-state reset simulation, final netlist | no control output unknown | 0 unknown after reset | `make xprop-netlist`, R49 | met |
+| Crossings | every crossing listed and proved | R49: 15 of 15 items | `signoff` crossings, R49 | met |
 
 Figures of the testbench come from its own runs on the RTL, and power figures from its runs on the routed netlist
 with the extracted SPEF at the typical corner. The SRAM figures rest on the kit's Liberty views. The run records in
@@ -290,10 +312,7 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## What is open
 
-- Idle power (R48: 15.30% of full load against 15%; R47 14.65%). The idle clock rose by 0.172 mW and the full-load
-  clock fell by 0.933 mW against R47. The eight ungated drop parity synchroniser flops were placed away from their
-  links' ungated synchronisers and took their own buffers on the ungated tree. Next: place them in their link's group.
-- Core clock skew (R48: 0.920 ns at the slow corner, 0.562 ns typical, against 0.6 ns), pending after three attempts
+- Core clock skew (R49: 0.869 ns at the slow corner, 0.534 ns typical, against 0.6 ns), pending after three attempts
   (R40, R44, R46), each off by default.
 - Five mutations survive (28 of 30 and 17 of 20): bank 2's SRAM gate without its reset term, an MBIST address bit
   outside the `RUN` step, and three in the held request's clear branch. `make formal-gate-reset`,
@@ -302,17 +321,17 @@ with the extracted SPEF at the typical corner. The SRAM figures rest on the kit'
 
 ## Power by workload
 
-Run R48's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
+Run R49's routed netlist with the SPEF of `make finish` at the typical corner, with the activity of the testbench run
 named, over its measured window (`make power-workloads`). Every pin took its activity from the simulation. SRAM
 figures rest on the kit's Liberty views (`typ_1p20V_25C`). Cells means standard cells outside the clock network.
 
 | Workload | Testbench run | Window (ns) | Total (mW) | Cells (mW) | SRAM (mW) | Clock (mW) |
 |---|---|---|---|---|---|---|
-| Full load | `workload` | 54,087 to 88,127 | 48.885 | 15.556 | 14.066 | 19.263 |
-| Idle | `idle` | 49,303 to 83,340 | 5.332 | 0.870 | 0.004 | 4.457 |
-| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 15.666 | 5.287 | 2.318 | 8.062 |
-| BIST, bank pass | `bist` | 41,535 to 128,728 | 22.914 | 3.771 | 10.259 | 8.885 |
-| BIST, link pass | `bist` | 128,813 to 216,007 | 19.028 | 3.831 | 6.075 | 9.122 |
+| Full load | `workload` | 54,087 to 88,127 | 47.876 | 15.598 | 14.066 | 18.212 |
+| Idle | `idle` | 49,303 to 83,340 | 4.314 | 0.904 | 0.004 | 3.406 |
+| One link at a quarter rate | `one_link` | 49,487 to 84,681 | 14.653 | 5.324 | 2.318 | 7.011 |
+| BIST, bank pass | `bist` | 41,535 to 128,728 | 21.909 | 3.814 | 10.259 | 7.835 |
+| BIST, link pass | `bist` | 128,813 to 216,007 | 18.020 | 3.872 | 6.075 | 8.073 |
 
 ## Layout of the repository
 
