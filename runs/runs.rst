@@ -479,3 +479,12 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 54,902 cells placed (56.6%)
+   * - R50 make signoff of 0ca84cc (clean checkout)
+     - 0ca84cc
+     - sign-off (SIGNOFF PASS; own checks failed on core clock skew 0.869 ns only; every figure equal to R48's up to routing and R49's after)
+     - -0.079 at global routing; +0.153 at sign-off
+     - 0.000 at sign-off
+     - +0.085 (slow, sign-off); +0.020 fast
+     - 0
+     - 0
+     - 54,902 cells placed (56.6%)

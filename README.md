@@ -14,19 +14,21 @@ hidden): the four table banks along the north edge, the two buffer rows of the f
 Metal5 and TopMetal1 grid, and the signal routing between them.
 
 **The design is not signed off. Release 1.0 is commit 628a986, released with its misses listed** (see Release 1.0
-below). The last complete `make signoff` from a clean checkout is run R48 (f20c641, with e25f988's testbench and
-documents). Run R49 took R48's routed database through main's ECO stage (f70152c), finish, the full sign-off run and
-every own check; nothing before the ECO stage has changed since f20c641. Its sign-off run ended SIGNOFF PASS, 30 items
-passed: setup +0.153 ns and hold +0.085 ns at the slow corner, hold +0.020 ns at the fast corner, no slew,
-capacitance or fanout miss, clock-pin slew 102.31 ps, IR 0.360%, crossings 15 of 15, gate-level runs 24 of 24, DRC
-and LVS (SRAMs as black boxes) clean. Of the own checks only the clock check failed: core clock skew 0.869 ns at the
-slow corner against 0.6 ns (0.534 typical, 0.374 fast), which stands in `signoff/pending` with its figures and
-cause. Idle power 12.75% of full load, one link at a quarter rate 30.61%, BIST power, clock-path slew (0.197 ns, no
-pin over), scan shift, four-state reset, gating share (97.98%), TopMetal2 and the floorplan check passed.
+below). The last complete `make signoff` from a clean checkout is run R50 (0ca84cc). It repeated every figure of run
+R48 up to the routed database and of run R49 after it; R49 had taken R48's routed database through the ECO stage of
+f70152c, finish, the full sign-off run and every own check. R50's sign-off run ended SIGNOFF PASS, 30 items passed:
+setup +0.153 ns and hold +0.085 ns at the slow corner, hold +0.020 ns at the fast corner, no slew, capacitance or
+fanout miss, clock-pin slew 102.31 ps, IR 0.360%, crossings 15 of 15, gate-level runs 24 of 24, DRC and LVS (SRAMs as
+black boxes) clean. `make signoff` ended `SIGN-OFF FAIL: clock-check`: of the own checks only the clock check failed,
+on core clock skew 0.869 ns at the slow corner against 0.6 ns (0.534 typical, 0.374 fast), which stands in
+`signoff/pending` with its figures and cause. Idle power 12.75% of full load, one link at a quarter rate 30.61%, BIST
+power, clock-path slew (0.197 ns, no pin over), scan shift, four-state reset, gating share (97.98%), TopMetal2 and the
+floorplan check passed.
 
 ## Since run R48, through run R49
 
-The items below went through run R49 (ECO stage and later, on R48's routed database).
+The items below went through run R49 (ECO stage and later, on R48's routed database) and run R50 (`make signoff` of
+0ca84cc from a clean checkout), which gave the same figures.
 
 - The ECO stage's first round sizes the always-on clock tree (e3e3872, `flow/clock_power.tcl`). Every cell of the
   tree between a clock port and the clock gates, the ungated registers and the SRAM clock pins toggles at every edge
